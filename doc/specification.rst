@@ -1,0 +1,350 @@
+=======================================
+Lualaba-TRK specification
+=======================================
+
+Lualaba-TRK tracks 10 x LANES GPS L1 C/A and Galileo E1-C channels from 2-bit I
+and Q samples at 32.736 Msps, with a core clock of 118 MHz. It is a flat IHP
+SG13G2 chip in a 56-pad ring. LANES is 4. The pins, registers and memory maps
+are in the Lualaba-TRK interface. The limits that this document derives its
+margins from are the specification's locked limits (level lualaba, modes func,
+shift and bist).
+
+1 Data flow
+===========
+
+1.1 Capture and blocks
+----------------------
+
+Samples are captured on fe_clk at the west pads, packed eight to a 32-bit word
+and written through port A of one of two 512 x 32 two-port sample buffers.
+Sample j of a word is bits 4j+3 to 4j as {i_sign, i_mag, q_sign, q_mag}, so the
+earliest sample lies in bits 3 to 0. A buffer holds one block of 4,096 samples
+(125.12 us, 14,765 core cycles). When a block is complete the writer moves to the
+other bank and flips the block toggle. The block record (instant valid, source
+and sample index) is written before the toggle flips and is held for the whole
+next block. The core synchronizes the toggle and reads the completed block from
+bank NOT toggle. Only the toggle, the record it qualifies and static control
+bits cross from the fe domain as logic.
+
+1.2 Passes
+----------
+
+All lanes work on the same slot at the same time, so each block is streamed ten
+times, once a slot. One word feeds the lanes for two cycles as two quads of four
+samples. A pass is 1,024 quads, one a cycle with no gap, numbered q = 0 to
+1,023. Before a pass the lanes swap their active and shadow register sets, so the
+shadow set then holds the outgoing slot, which is written back while the next
+slot is loaded into it. Between two passes the sequencer waits until every lane
+has loaded all updates of its outgoing channel and its shadow set holds the next
+slot, then starts the next pass. If a new block is ready before the tenth pass
+ends, STATUS.overrun is set and the new block is dropped whole. A dropped block's
+samples are never processed, so the host restarts its channels.
+
+1.3 Lane arithmetic
+-------------------
+
+Each lane holds one channel in its active set. The arithmetic below is exact
+and is what the reference model computes.
+
+Carrier NCO. carrier_phase P is unsigned 32 bits and carrier_rate W signed 32
+bits. Sample k of a quad (k = 0 to 3) has phase P_k = P + k W mod 2^32, and
+after the quad P becomes P + 4 W mod 2^32. carrier_cycles counts the wraps: +1
+when W is not negative and P + 4 W reaches 2^32, -1 when W is negative and P + 4
+W falls below 0 (as unsigned sums). The phase index of a sample is p = P_k[31:29].
+
+=== ==== ====
+p   cos  sin
+=== ==== ====
+0   2    1
+1   1    2
+2   -1   2
+3   -2   1
+4   -2   -1
+5   -1   -2
+6   1    -2
+7   2    -1
+=== ==== ====
+
+The wiped sample is I' = I cos + Q sin and Q' = Q cos - I sin.
+
+Code NCO. The code phase is code_chip n (0 to L-1) with code_frac F (32 bits);
+code_rate R is unsigned and below 2^29. Sample k has F_k = F + k R mod 2^32 and
+n_k = n + c_k, where c_k is the carry of F + k R, and n_k = L counts as 0. The
+next quad starts at k = 4. If n + c_k reaches L for some k in 1 to 3, the code
+epoch falls at sample k of the quad; if only for k = 4, it falls at sample 0 of
+the next quad. In both cases the quad that holds the epoch's last sample is the
+current one.
+
+Taps. The five taps are at the following phases from the prompt (F_k, n_k), with
+h the half spacing in 1/32 chip.
+
+===== ===============
+tap   phase
+===== ===============
+VE    prompt + 1/2 chip
+E     prompt + h/32 chip
+P     prompt
+L     prompt - h/32 chip
+VL    prompt - 1/2 chip
+===== ===============
+
+A tap's chip is its phase's whole part mod L, and its replica is +1 for chip
+bit 0 and -1 for 1. For E1-C the replica is also multiplied by -1 when the tap's
+fraction is 1/2 or more (BOC(1,1), sine phased). Each tap's I and Q accumulators
+add the replica times I' and Q' of each sample. Samples before the epoch sample
+go to the finished set and the rest to the new set, which starts from zero.
+Accumulators are 24-bit signed and wrap.
+
+C/A codes come from the G1 and G2 registers (G1 1 + x^3 + x^10, G2 1 + x^2 + x^3 +
+x^6 + x^8 + x^9 + x^10, output G1 stage 10 xor the PRN's two G2 phase taps).
+The lane keeps chips n-1, n and n+1 and steps the generator once each time n
+moves on. E1-C chips come from a window of three code words (previous, current
+and next, mod 64 words), so a move of one chip either way never waits for a
+fetch. When the current word changes, the word that left the window is fetched
+again for the new side.
+
+Disabled channels run through the pass with no epoch and no update.
+
+1.4 Discriminator
+-----------------
+
+The discriminator is shared by all lanes. An epoch whose last sample is in quad
+q of a pass is ready at the discriminator in cycle q + 5, counting the cycle in
+which quad 0 enters the lanes as 0. Epochs are granted oldest first, lower lane
+first in a tie, at the later of their ready cycle and 9 cycles after the previous
+grant. An update granted in cycle g takes effect from the quad that enters the
+lane in cycle g + 13, so the latency with no other epoch pending is 18 cycles.
+If that quad lies past the pass's end, the update takes effect from the first
+quad of the channel's next pass.
+
+Each accumulator A is first scaled to a = clamp(A >>> DISC_SHIFT, -32,768,
+32,767). The discriminator then forms the following values. Products and sums
+are exact; >>> is an arithmetic shift; results wrap to 32 bits.
+
+=================== ============================================================
+value               definition
+=================== ============================================================
+power of tap x      a_xI^2 + a_xQ^2, unsigned, for VE, P and VL
+e_carr              a_PQ if a_PI >= 0, else -a_PQ
+e_code              ((a_EI - a_LI) a_PI + (a_EQ - a_LQ) a_PQ) >>> 16
+freq_state'         freq_state + ((e_carr x CARR_K2) >>> 8)
+carrier_rate'       freq_state' + ((e_carr x CARR_K1) >>> 8)
+code_state'         code_state + ((e_code x CODE_K2) >>> 8)
+aid                 (carrier_rate' x 2,788,953) >>> 32, signed
+code_rate'          2^27 + aid + code_state' + ((e_code x CODE_K1) >>> 8)
+=================== ============================================================
+
+2,788,953 is 2^32 / 1,540, the ratio of the L1 carrier to the chip rate, so the
+code loop is carrier aided. For an E1-C channel with bj_enable set, the bump-jump
+counter then moves as follows: +1 if power VE is above power P and not below
+power VL, otherwise -1 if power VL is above power P, otherwise one step toward 0.
+The counter is 6-bit signed and saturates at +31 and -32. If it reaches
++bj_threshold the code phase moves by +1/2 chip, and at -bj_threshold by -1/2
+chip, and the counter is cleared. A threshold of 0 never jumps. For C/A
+channels and with bj_enable clear the counter is returned unchanged. The update returns the
+new rates, both loop states, the counter and the jump. The jump is added to the
+code phase at the start of the quad in which the update takes effect.
+
+A backward jump that takes the prompt back over the code epoch sets borrow. The
+next epoch crossing then only clears borrow: it splits nothing, sends no epoch
+and does not count. epoch_count counts every other crossing.
+
+1.5 Measurements
+----------------
+
+A block can carry one measurement instant (interface, Section 8). As a lane's
+pass crosses the instant sample it latches that sample's own code phase, carrier
+phase, counts and rates (after any update in effect at that quad), and context_io
+writes the record to the set's words in the state memory. The timebase assigns
+sets, freezes them after the block's tenth pass and frees them on release.
+
+1.6 Host access
+---------------
+
+The host port is an SPI slave on spi_sck. Each written word crosses to the core
+in a holding register qualified by a request toggle; each read returns through a
+data register qualified by an acknowledge toggle. Host writes to tracking state
+go through the staging record (interface, Section 7), so the active and shadow
+sets are written only by the lane and the discriminator.
+
+2 Units
+=======
+
+The RTL is SystemVerilog, one module per file. SRAMs, clock gates, clock muxes
+and synchronizers are used only through wrappers.
+
+=============== ======================================================== ======== =========
+unit            function                                                 clock    cells
+=============== ======================================================== ======== =========
+lualaba_chip    pad ring and core                                                 56 pads
+lualaba_core    integration, clock muxes, reset synchronizers, macros
+fe_capture      capture, packing, port A writes, ping-pong, toggle,      fe       600
+                time mark, measurement epoch, epoch_stb
+sample_reader   pass sequencer, port B reads, sample fan-out pipeline    core     500
+lane (x LANES)  lane_ctrl, carrier_nco, code_nco, ca_gen, code_window,   core     6,000
+                correlator, context_io
+code_store      four code memories' ports, arbiter, read bus, host path  core     900
+discriminator   epoch queue, errors, bump-jump, loop filters, return     core     3,200
+host_if         spi_slave, host_cdc, reg_file                            spi,core 1,800
+timebase        block number, measurement sets, irq, cycle counters      core     400
+mbist           mbist_ctrl and one mbist_collar per macro port           core, fe 1,800
+=============== ======================================================== ======== =========
+
+The sample fan-out has a register at the buffers' pins, one near the centre and
+one at each lane's input, so that no stage spans more than about 700 um. The
+lane input registers carry a keep attribute so that synthesis does not merge
+them.
+
+3 Memories
+==========
+
+All memories are kit macros with BIST ports. A_DLY and B_DLY are tied to 1 and
+every BM and BIST_BM pin is tied high, since every write is a whole word. Each
+macro port has CLK and BIST_CLK on one net.
+
+=================== ================================ ================ ==============================
+instances           macro                            size (um)        use
+=================== ================================ ================ ==============================
+u_sbuf_0, u_sbuf_1  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  sample buffers
+u_code_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  E1-C primary codes
+u_state_0 to 3      RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
+=================== ================================ ================ ==============================
+
+Clock to output at the slow corner is 6.63 ns for the two-port macro and 6.42
+and 5.15 ns for the others. With 5% derate and the flop's setup the two-port
+read leaves about 0.9 ns of the period, so every DOUT goes straight into a flop
+beside the pins. Input hold at the slow corner is 0.7 to 1.05 ns against a
+flop's 0.3 ns clock to output, so flop-driven inputs take about two delay cells
+each, some 2,000 in all.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The SDC clock names are the port names. All clocks are mutually asynchronous.
+
+========= ============ ========== ============ ==============================
+clock     period (ns)  modes      uncertainty  notes
+========= ============ ========== ============ ==============================
+core_clk  8.474        func, bist 0.254 setup  from the north pad
+core_clk  40.0         shift      1.2 setup    scan shift at 25 MHz
+fe_clk    30.547       func       0.916 setup  forwarded with the samples
+spi_sck   50.0         func       1.5 setup    runs only within frames
+========= ============ ========== ============ ==============================
+
+Hold uncertainty is 50 ps everywhere. In test_mode the fe and SPI domains take
+core_clk through static clock muxes whose leaves land within 0.1 ns of the core
+leaves. fe_clk insertion delay is at most 3.5 ns.
+
+4.2 Crossings
+-------------
+
+Every crossing uses the sync_2ff wrapper, a toggle, or a request and acknowledge
+handshake, and keeps a set_max_delay of one core period with set_false_path
+-hold.
+
+============================== =============== ============ =====================================
+signal                         from            to           scheme
+============================== =============== ============ =====================================
+block toggle                   fe              core         synchronizer
+block record                   fe              core         qualified by the toggle
+fe_en, time_mark               pins            fe           synchronizer
+meas_enable                    core            fe           synchronizer
+meas_source, MEAS_PERIOD       core            fe           static while meas_enable is 0
+fe_reset                       core            fe           reset synchronizer
+SPI request toggle             spi             core         synchronizer
+SPI holding register           spi             core         qualified by the request
+SPI acknowledge toggle         core            spi          synchronizer
+read data register             core            spi          qualified by the acknowledge
+bist_start                     pin             core         synchronizer
+port A collar fail flags       fe              core         static after BIST
+BIST controls to port A        core            fe           static in func mode
+============================== =============== ============ =====================================
+
+4.3 Resets
+----------
+
+rst_n asserts every domain at once. The core and fe domains each release
+through a reset synchronizer, which in test_mode is bypassed by rst_n so that
+scan controls it. CONTROL.core_reset and CONTROL.fe_reset join rst_n ahead of
+their synchronizers. The block toggle, the bank bit, the SPI request toggle and
+holding register, the register file and the BIST results are reset by rst_n
+alone. spi_cs_n high clears the SPI bit counter and shift register
+asynchronously; its fall is timed as recovery against the first spi_sck rise.
+Each reset's effect and minimum length are in the interface, Section 2. The
+minimum lengths cover the longest clock (4 fe_clk periods, 122 ns) and the
+two-stage release of each synchronizer.
+
+5 Floorplan
+===========
+
+The core is square at 53% starting utilization (cells and macros over the core)
+and its outline is set from the first synthesis's area plus the hold padding.
+Macros sit on the core edges with their pins toward the logic, except the
+sample buffers, which stand back to back inboard of the west edge. Macros block
+Metal1 to Metal4, so only Metal5 crosses them. The rows and columns form a
+pinwheel, so every corner keeps a 40 um halo. Lane 0 lies in the north-west
+quadrant, lane 1 north-east, lane 2 south-west and lane 3 south-east, each in
+front of its state memory. fe_capture lies between the west state memories and
+the sample buffers, the discriminator, mbist_ctrl and the clock root east of the
+buffers, and host_if near the east edge. Each mbist_collar sits in its macro's
+pin channel.
+
+6 Power
+=======
+
+A core ring and a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal)
+stripes are fed from the seven core pad pairs. Metal1 carries the cell rails.
+The SRAM supply pins on Metal4 are joined from the mesh by Metal5 stripes and
+via stacks. Static IR drop is at most 3% per rail at the workload's power.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every flop is a scan flop (sg13g2_sdfrbpq) on one of four chains that differ by
+at most one flop, from scan_in[i] to scan_out[i], stitched by placement. Clock
+gates are sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a
+synchronizer's first stage.
+
+7.2 Memory BIST
+---------------
+
+mbist_ctrl runs March C- on every port at once, with a checkerboard background:
+word value D0 has the odd bits set and D1 is its inverse. The elements are
+up(w D0), up(r D0, w D1), up(r D1, w D0), down(r D0, w D1), down(r D1, w D0),
+up(r D0), over 512 addresses; a 256-word macro does nothing at the upper half.
+Phase one tests port A of the sample buffers and all single-port memories, and
+phase two tests port B of the sample buffers. From the cycle bist_start is seen,
+bist_active idles fe_capture's writes, the sample reader, context_io and the
+code store. Each collar raises BIST_EN one idle cycle before its first operation
+and drops it one idle cycle after its last, with MEN and BIST_MEN low in those
+cycles. Both BIST_EN pins of a sample buffer stay high through both phases,
+with the idle port's BIST_MEN low. Each collar drives even and odd BIST_DIN bits
+from two padded trunks, compares the registered DOUT, and keeps a fail flag.
+The port A collars run on the port's own clock net. bist_done and bist_fail
+report the run, and the per-macro flags stay readable in BIST_RESULT.
+
+8 Derived figures
+=================
+
+The main sizes and margins follow from the figures above.
+
+============================== ========================================= ===========
+figure                         derivation                                value
+============================== ========================================= ===========
+block length                   4,096 / 32.736 MHz x 118 MHz              14,765 cycles
+streaming per block            10 passes x 1,024 quads                   10,240 cycles
+busy, nominal                  (10,240 + 10 x 4) / 14,765                69.6%
+busy, every pass on epochs     (10,240 + 10 x 45) / 14,765               72.4%
+epoch latency                  5 to the grant + 13 to effect             18 cycles
+end-of-pass wait, worst        4 epochs at 9-cycle spacing + 13 + 5      45 cycles
+BIST length                    2 x 10 x 512 + phase changes              about 10,250 cycles
+sample input budget            65% of 30.547 ns taken outside            19.9 ns
+SPI input and output           45% of 50 ns                              22.5 ns
+scan port budget               40% of 40 ns                              16 ns
+============================== ========================================= ===========

@@ -1,0 +1,86 @@
+# Lualaba-TRK: the specification's limits for the flat chip
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Planned size is about 31,000 cells; this is twice that as a ceiling
+cells = 62000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+
+[decks]
+density = true
+
+# Clocks, by mode; setup uncertainty is 3% of each period, hold 50 ps
+
+[timing]
+max_delay_ns = 8.474
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func", "bist"]
+period_ns      = 8.474
+uncertainty_ns = [0.05, 0.2543]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name           = "fe_clk"
+modes          = ["func"]
+period_ns      = 30.547
+uncertainty_ns = [0.05, 0.9165]
+
+[[timing.clock]]
+name           = "spi_sck"
+modes          = ["func"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# Ports, by interface; the first entry that names a port binds
+
+[[timing.port]]
+name     = ["fe_i*", "fe_q*"]
+modes    = ["func"]
+input_ns = [2.0, 19.9]
+against  = "pin"
+
+[[timing.port]]
+name       = ["spi_cs_n", "spi_mosi", "spi_miso"]
+modes      = ["func"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+against    = "pin"
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against    = "pin"
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10000.0
+
+# Throughput, epoch loop latency and BIST length, from the testbench
+
+[[goal]]
+figure = "bench_busy_pct"
+max    = 75.0
+
+[[goal]]
+figure = "bench_max_epoch_latency_cycles"
+max    = 20
+
+[[goal]]
+figure = "bench_max_bist_cycles"
+max    = 12000
