@@ -20,6 +20,11 @@
     "rtl/context_io.sv",
     "rtl/lane_ctrl.sv",
     "rtl/lane.sv",
+    "rtl/loop_filter.sv",
+    "rtl/disc_power.sv",
+    "rtl/disc_multiplier.sv",
+    "rtl/disc_scale.sv",
+    "rtl/disc_queue.sv",
     "rtl/discriminator.sv",
     "rtl/timebase.sv",
     "rtl/spi_slave.sv",
@@ -34,24 +39,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "fe_clk", "period_ns": 30.547, "target_ns": 30.547},
-    {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 30.547,
+      "target_ns": 30.547
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lualaba_tb",
-    "files": ["tb/lualaba_tb.sv"],
+    "files": [
+      "tb/lualaba_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lualaba_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lualaba_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lualaba_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

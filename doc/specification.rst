@@ -153,9 +153,11 @@ and does not count. epoch_count counts every other crossing.
 ----------------
 
 A block can carry one measurement instant (interface, Section 8). As a lane's
-pass crosses the instant sample it latches that sample's own code phase, carrier
-phase, counts and rates (after any update in effect at that quad), and context_io
-writes the record to the set's words in the state memory. The timebase assigns
+pass crosses the instant sample it latches that sample's own code phase (F_k,
+n_k, borrow), carrier phase P_k and rates, with the words of any update in effect
+at that quad. carrier_cycles then includes the wraps from P to P_k (the same rule
+as for P + 4 W), and epoch_count includes an epoch that falls at or before that
+sample. context_io writes the record to the set's words in the state memory. The timebase assigns
 sets, freezes them after the block's tenth pass and frees them on release.
 
 1.6 Host access
