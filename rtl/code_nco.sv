@@ -1,0 +1,188 @@
+// ----------------------------------------------------------------------------
+// code_nco.sv  Code phase, epoch detection, borrow and jump
+// ----------------------------------------------------------------------------
+
+module code_nco
+  import lualaba_pkg::*;
+(
+  input  logic            advance,
+  input  logic            code_type,
+  input  logic [31:0]     frac,
+  input  logic [31:0]     rate,
+  input  logic [11:0]     chip,
+  input  logic            borrow,
+  input  logic [31:0]     epoch_count,
+  input  logic            jump_forward,
+  input  logic            jump_back,
+  input  logic [1:0]      instant_sample,
+  output logic [3:0]      sample_carry,
+  output logic [3:0][4:0] sample_frac_top,
+  output logic [31:0]     frac_next,
+  output logic [11:0]     chip_next,
+  output logic            chip_advance,
+  output logic            borrow_next,
+  output logic [31:0]     epoch_count_next,
+  output logic            epoch,
+  output logic [2:0]      split,
+  output logic            word_forward,
+  output logic            word_back,
+  output logic [31:0]     instant_frac,
+  output logic [11:0]     instant_chip,
+  output logic            instant_borrow,
+  output logic [31:0]     instant_epoch_count
+);
+
+  // ==========================================================================
+  // Sample phases
+  // ==========================================================================
+
+  logic [32:0] sum_1;
+  logic [32:0] sum_2;
+  logic [32:0] sum_3;
+  logic [32:0] sum_4;
+  logic [3:0]  carry;
+
+  assign sum_1 = {1'b0, frac} + {1'b0, rate};
+  assign sum_2 = {1'b0, frac} + {rate, 1'b0};
+  assign sum_3 = {1'b0, frac} + {1'b0, rate} + {rate, 1'b0};
+  assign sum_4 = {1'b0, frac} + {rate[30:0], 2'b00};
+
+  assign carry[0] = 1'b0;
+  assign carry[1] = advance && sum_1[32];
+  assign carry[2] = advance && sum_2[32];
+  assign carry[3] = advance && sum_3[32];
+
+  assign sample_carry       = carry;
+  assign sample_frac_top[0] = frac[31:27];
+  assign sample_frac_top[1] = sum_1[31:27];
+  assign sample_frac_top[2] = sum_2[31:27];
+  assign sample_frac_top[3] = sum_3[31:27];
+
+  // ==========================================================================
+  // Chip candidates modulo the code length
+  // ==========================================================================
+
+  logic [11:0] last_chip;
+  logic        at_last;
+  logic        at_second_last;
+  logic        at_zero;
+  logic [11:0] chip_minus;
+  logic [11:0] chip_plus;
+  logic [11:0] chip_plus_two;
+
+  assign last_chip      = code_type ? 12'(E1C_LENGTH - 1) : 12'(CA_LENGTH - 1);
+  assign at_last        = chip == last_chip;
+  assign at_second_last = chip == last_chip - 12'd1;
+  assign at_zero        = chip == 12'd0;
+
+  assign chip_minus    = at_zero ? last_chip : chip - 12'd1;
+  assign chip_plus     = at_last ? 12'd0 : chip + 12'd1;
+  assign chip_plus_two = at_last ? 12'd1 : (at_second_last ? 12'd0 : chip + 12'd2);
+
+  // ==========================================================================
+  // Advance by the quad, then the jump
+  // ==========================================================================
+
+  logic        advance_carry;
+  logic [31:0] frac_advanced;
+  logic        forward_step;
+  logic        back_step;
+  logic        advance_crossing;
+  logic        forward_crossing;
+  logic        back_crossing;
+  logic        crossing;
+  logic        advanced_at_last;
+  logic        advanced_at_zero;
+
+  assign advance_carry = advance && sum_4[32];
+  assign chip_advance  = advance_carry;
+  assign frac_advanced = advance ? sum_4[31:0] : frac;
+
+  // A half-chip jump flips bit 31 and moves the chip on its carry or borrow
+  assign forward_step = jump_forward && frac_advanced[31];
+  assign back_step    = jump_back && !frac_advanced[31];
+  assign frac_next    = frac_advanced ^ {(jump_forward || jump_back), 31'd0};
+
+  logic select_plus_two;
+  logic select_plus;
+  logic select_minus;
+
+  assign select_plus_two = advance_carry && forward_step;
+  assign select_plus     = advance_carry ? !forward_step && !back_step : forward_step;
+  assign select_minus    = !advance_carry && back_step;
+
+  always_comb begin
+    if (select_plus_two) begin
+      chip_next = chip_plus_two;
+    end else if (select_plus) begin
+      chip_next = chip_plus;
+    end else if (select_minus) begin
+      chip_next = chip_minus;
+    end else begin
+      chip_next = chip;
+    end
+  end
+
+  assign advanced_at_last = advance_carry ? at_second_last : at_last;
+  assign advanced_at_zero = advance_carry ? at_last : at_zero;
+
+  assign advance_crossing = advance_carry && at_last;
+  assign forward_crossing = forward_step && advanced_at_last;
+  assign back_crossing    = back_step && advanced_at_zero;
+  assign crossing         = advance_crossing || forward_crossing;
+
+  // A crossing after a backward jump over the epoch only clears borrow
+  assign epoch            = crossing && !borrow;
+  assign borrow_next      = back_crossing || (borrow && !crossing);
+  assign epoch_count_next = epoch ? epoch_count + 32'd1 : epoch_count;
+
+  always_comb begin
+    if (!advance_crossing) begin
+      split = 3'd4;
+    end else if (carry[1]) begin
+      split = 3'd1;
+    end else if (carry[2]) begin
+      split = 3'd2;
+    end else if (carry[3]) begin
+      split = 3'd3;
+    end else begin
+      split = 3'd4;
+    end
+  end
+
+  // Word changes come from the selects, so no compare follows the adder
+  logic word_last_chip;
+  logic word_second_last_chip;
+  logic word_first_chip;
+
+  assign word_last_chip        = (chip[5:0] == 6'd63) || at_last;
+  assign word_second_last_chip = (chip[5:0] == 6'd62) || at_second_last;
+  assign word_first_chip       = chip[5:0] == 6'd0;
+
+  assign word_forward = (select_plus && word_last_chip)
+                        || (select_plus_two && (word_last_chip || word_second_last_chip));
+  assign word_back    = select_minus && word_first_chip;
+
+  // ==========================================================================
+  // Instant sample
+  // ==========================================================================
+
+  logic instant_carry;
+  logic instant_crossing;
+
+  always_comb begin
+    unique case (instant_sample)
+      2'd1:    instant_frac = advance ? sum_1[31:0] : frac;
+      2'd2:    instant_frac = advance ? sum_2[31:0] : frac;
+      2'd3:    instant_frac = advance ? sum_3[31:0] : frac;
+      default: instant_frac = frac;
+    endcase
+  end
+
+  assign instant_carry       = carry[instant_sample];
+  assign instant_crossing    = instant_carry && at_last;
+  assign instant_chip        = instant_carry ? chip_plus : chip;
+  assign instant_borrow      = borrow && !instant_crossing;
+  assign instant_epoch_count = (instant_crossing && !borrow) ? epoch_count + 32'd1 : epoch_count;
+
+endmodule
