@@ -76,7 +76,7 @@ reset        source                         clears                              
 ============ ============================== ====================================== ===================
 chip         rst_n low                      everything, in every domain            100 ns
 core         CONTROL.core_reset = 1         sample reader, lanes, code store,      4 core cycles
-                                            discriminator, timebase, counters
+                                            discriminator, timebase, channels
 fe           CONTROL.fe_reset = 1           capture, packing, word address,        4 fe_clk cycles
                                             time mark, epoch counter
 SPI frame    spi_cs_n high                  SPI bit counter and shift register     one spi_sck period
@@ -93,7 +93,7 @@ The following rules apply.
   access made while the core is in reset is refused: a write is dropped, a read
   returns zero, and STATUS.refused is set. While the core is in reset its block
   toggle detector follows the synchronized toggle, so no block is seen when the
-  core reset ends, and the channel contexts in the state memories are kept.
+  core reset ends. Every channel is stopped (Section 8).
 - The fe reset, like fe_en low, stops capture and restarts the word address of
   the bank being written. It sends no block event. Capture resumes at the first
   sample of that bank.
@@ -307,7 +307,8 @@ case                                         outcome
 ============================================ ==================================================
 host and lane on one state memory            the lane's locked accesses (write-back, load,
                                              measurement write) finish first; a host access
-                                             waits at most 24 core cycles, then runs whole
+                                             waits at most 24 core cycles, or 40 in the first
+                                             40 cycles after a reset, then runs whole
 host commit during the slot's write-back     the commit waits for the burst and is then
 or load                                      written whole; it applies at the slot's next load
                                              whose block number equals its target
@@ -357,11 +358,17 @@ with T ahead of the load stays posted.
 ==============
 
 A measurement instant is one sample, either the first time-mark edge in a
-block or a measurement epoch (CONTROL.meas_source). The time-mark sample is the
-one captured on the second fe_clk rise after time_mark rises. The epoch falls
-every MEAS_PERIOD samples while meas_enable is set, the first one MEAS_PERIOD
-samples after it is set; epoch_stb rises with the fe_clk edge after that
+block or a measurement epoch (CONTROL.meas_source), and only while meas_enable
+is set. The time-mark sample is the one captured on the second fe_clk rise after
+time_mark rises. The epoch counts captured samples only: with P = MEAS_PERIOD
+it falls on captured samples P-1, 2P-1 and so on, counted from the first sample
+captured after meas_enable is seen. Set meas_enable while capture is stopped
+for a defined first epoch. epoch_stb rises with the fe_clk edge after that
 sample's capture and stays high for two fe_clk periods.
+
+After a chip or core reset each lane clears the enable bit and the staging
+record of its ten slots before it loads slot 0, so a channel runs only after a
+start. The other words of a slot record are not cleared.
 
 When the core starts a block that holds an instant, the instant takes the free
 set of lower number. Each lane writes a record for every slot as its pass

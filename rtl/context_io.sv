@@ -333,6 +333,7 @@ module context_io
 
   typedef enum logic [2:0] {
     IDLE,
+    CLEAR,
     WRITEBACK,
     LOAD,
     MEASURE,
@@ -340,7 +341,9 @@ module context_io
   } burst_t;
 
   burst_t     burst;
-  logic [3:0] step;
+  logic [4:0] step;
+  logic       clear_pending;
+  logic       start_clear;
   logic       burst_end;
   logic       start_writeback;
   logic       start_load;
@@ -352,10 +355,11 @@ module context_io
 
   always_comb begin
     unique case (burst)
-      WRITEBACK: burst_end = step == 4'(CONTEXT_WORDS - 1);
-      LOAD:      burst_end = step == 4'd13;
-      MEASURE:   burst_end = step == 4'(MEAS_WORDS - 1);
-      COMMIT:    burst_end = step == 4'(STAGING_WORDS - 1);
+      CLEAR:     burst_end = step == 5'(2 * SLOTS - 1);
+      WRITEBACK: burst_end = step == 5'(CONTEXT_WORDS - 1);
+      LOAD:      burst_end = step == 5'd13;
+      MEASURE:   burst_end = step == 5'(MEAS_WORDS - 1);
+      COMMIT:    burst_end = step == 5'(STAGING_WORDS - 1);
       default:   burst_end = 1'b0;
     endcase
   end
@@ -367,8 +371,11 @@ module context_io
     start_writeback = 1'b0;
     start_load      = 1'b0;
     start_measure   = 1'b0;
+    start_clear     = 1'b0;
     if (burst == IDLE && !bist_active) begin
-      if (host_commit_valid && !host_commit_done) begin
+      if (clear_pending) begin
+        start_clear = 1'b1;
+      end else if (host_commit_valid && !host_commit_done) begin
         start_commit = 1'b1;
       end else if (host_read_valid && !read_busy && !read_guard) begin
         start_read = 1'b1;
@@ -387,7 +394,10 @@ module context_io
       burst <= IDLE;
       step  <= '0;
     end else if (!bist_active) begin
-      if (start_commit) begin
+      if (start_clear) begin
+        burst <= CLEAR;
+        step  <= '0;
+      end else if (start_commit) begin
         burst <= COMMIT;
         step  <= '0;
       end else if (start_writeback) begin
@@ -403,7 +413,7 @@ module context_io
         if (burst_end) begin
           burst <= IDLE;
         end
-        step <= step + 4'd1;
+        step <= step + 5'd1;
       end
     end
   end
@@ -419,7 +429,7 @@ module context_io
   logic [3:0] load_position;
   logic [7:0] position_addr;
 
-  assign load_position = (step == 4'd2) ? 4'd0 : step - 4'd3;
+  assign load_position = (step == 5'd2) ? 4'd0 : 4'(step - 5'd3);
 
   always_comb begin
     position_addr = slot_base(load_slot) + 8'(load_position);
@@ -443,6 +453,11 @@ module context_io
       issue_tag   = '{TAG_HOST, 4'd0};
     end else if (!bist_active) begin
       unique case (burst)
+        CLEAR: begin
+          issue_valid = 1'b1;
+          issue_write = 1'b1;
+          issue_addr  = slot_base(step[4:1]) + (step[0] ? STAGING_CONTROL : 8'(WORD_CONTEXT + 5));
+        end
         WRITEBACK: begin
           issue_valid     = 1'b1;
           issue_write     = 1'b1;
@@ -451,19 +466,19 @@ module context_io
           writeback_shift = 1'b1;
         end
         LOAD: begin
-          if (step == 4'd0) begin
+          if (step == 5'd0) begin
             issue_valid = 1'b1;
             issue_addr  = slot_base(load_slot) + STAGING_CONTROL;
             issue_tag   = '{TAG_CONTROL, 4'd0};
-          end else if (step == 4'd1) begin
+          end else if (step == 5'd1) begin
             issue_valid = 1'b1;
             issue_addr  = slot_base(load_slot) + STAGING_RATES;
             issue_tag   = '{TAG_RATES, 4'd0};
-          end else if (step == 4'd13) begin
+          end else if (step == 5'd13) begin
             issue_valid = consume;
             issue_write = 1'b1;
             issue_addr  = slot_base(load_slot) + STAGING_CONTROL;
-          end else if (step != 4'd3) begin
+          end else if (step != 5'd3) begin
             issue_valid = 1'b1;
             issue_addr  = position_addr;
             issue_tag   = '{TAG_POSITION, load_position};
@@ -508,6 +523,16 @@ module context_io
         mem_addr <= issue_addr;
         mem_din  <= issue_data;
       end
+    end
+  end
+
+  // Slot records come up random, so every enable and staging word is
+  // cleared once after each reset, ahead of the first load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b1;
+    end else if (burst == CLEAR && burst_end && !bist_active) begin
+      clear_pending <= 1'b0;
     end
   end
 

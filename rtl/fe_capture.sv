@@ -143,16 +143,18 @@ module fe_capture (
   logic        epoch_hit;
   logic        epoch_pulse;
 
-  assign epoch_hit = meas_on & (epoch_countdown == 24'd0);
+  // Counts captured samples only, so the first epoch is the period's last
+  // sample counted from the first capture after meas_enable is seen
+  assign epoch_hit = meas_on & capturing & (epoch_countdown == 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_countdown <= '0;
     end else if (!meas_on) begin
-      epoch_countdown <= meas_period;
+      epoch_countdown <= meas_period - 24'd1;
     end else if (epoch_hit) begin
       epoch_countdown <= meas_period - 24'd1;
-    end else begin
+    end else if (capturing) begin
       epoch_countdown <= epoch_countdown - 24'd1;
     end
   end
@@ -177,7 +179,7 @@ module fe_capture (
   logic        instant_found;
   logic [11:0] instant_index;
 
-  assign instant_hit = meas_source ? (mark_level & ~mark_previous) : epoch_hit;
+  assign instant_hit = meas_on & (meas_source ? (mark_level & ~mark_previous) : epoch_hit);
   assign instant_new = capturing & instant_hit & ~instant_found;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -263,7 +263,8 @@ module sample_reader
   logic        word_low;
   logic        word_high;
   logic        centre_load;
-  logic [31:0] dout_pins;
+  logic [1:0][31:0] dout_pins;
+  logic [31:0]      dout_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,15 +278,18 @@ module sample_reader
     end
   end
 
-  // Pin register, loaded in every cycle because DOUT holds between reads.
-  // The bank select is the only logic ahead of it.
+  // Pin registers, one a buffer, loaded in every cycle because DOUT holds
+  // between reads. Nothing may stand ahead of them: the read leaves about
+  // 0.9 ns of the period at the slow corner.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_pins <= '0;
     end else begin
-      dout_pins <= bank ? buf_dout[1] : buf_dout[0];
+      dout_pins <= buf_dout;
     end
   end
+
+  assign dout_bank = bank ? dout_pins[1] : dout_pins[0];
 
   // Centre register, low quad of a word first
   assign centre_load = word_low | word_high;
@@ -297,7 +301,7 @@ module sample_reader
       centre.valid <= centre_load;
       if (centre_load) begin
         centre.quad    <= centre.valid ? centre.quad + 10'd1 : 10'd0;
-        centre.samples <= word_high ? dout_pins[31:16] : dout_pins[15:0];
+        centre.samples <= word_high ? dout_bank[31:16] : dout_bank[15:0];
       end
     end
   end
