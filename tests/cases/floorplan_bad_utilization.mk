@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# floorplan_bad_utilization.mk  Flow settings with a wrong starting utilization
+# ----------------------------------------------------------------------------
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_2P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = lualaba_chip
+export DESIGN_NICKNAME = lualaba
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# Functional constraints with scan_en left free, so that shift paths get
+# hold repair in the same run
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/lualaba_flow.sdc
+
+# ORFS drops SDC_FILE after synthesis; the checks read the source again
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The pad ring is placed by our own FOOTPRINT_TCL, so the platform's
+# automatic IO file list is turned off and every view is named here once.
+export LOAD_ADDITIONAL_FILES = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                         $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                        $(ADDITIONAL_LIBS)
+
+# Pads are instantiated in the RTL only. ABC otherwise maps input pads
+# as buffers, which placement then rejects (RSZ-2001).
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+
+# Hierarchical synthesis keeps the per-lane registers apart and leaves
+# each large unit's cells under its instance name for the placement guides.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# The default ABC script gives slow logic on this kit, and ABC's buffers
+# would otherwise double the cell count.
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Starting utilization counts cells, hold padding and macros over the core
+export CORE_UTILIZATION_TARGET = 60
+export HOLD_PADDING_CELLS      = 2000
+export HOLD_PADDING_MASTER     = sg13g2_dlygate4sd3_1
+export CORE_TO_PAD_CLEARANCE   = 55
+export MACRO_HALO              = 40
+
+export DONT_BUFFER_PORTS   = 1
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.55
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
