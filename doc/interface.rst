@@ -5,8 +5,8 @@ Lualaba-TRK interface
 This document gives everything that is seen at the pins and through the host
 port: pins, the SPI frame, registers, the memory maps, the channel start and
 retune sequence, and the outcome wherever two requests can meet. The design and
-its timing are in the Lualaba-TRK specification. LANES is 4 unless stated; a
-channel number c lies in lane c / 10 and slot c mod 10.
+its timing are in the Lualaba-TRK specification. LANES is 3, so the chip has
+30 channels; a channel number c lies in lane c / 10 and slot c mod 10.
 
 1 Pins
 ======
@@ -138,7 +138,7 @@ address           content
 ================= ========================================================
 0x0000 - 0x00FF   registers (Section 5)
 0x1000 - 0x1FFF   code memories (Section 4.1)
-0x2000 - 0x29FF   state memories, 0x200 a lane (Section 4.2)
+0x2000 - 0x25FF   state memories, 0x200 a lane (Section 4.2)
 ================= ========================================================
 
 Any other address reads 0 and ignores writes.

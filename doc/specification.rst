@@ -4,7 +4,8 @@ Lualaba-TRK specification
 
 Lualaba-TRK tracks 10 x LANES GPS L1 C/A and Galileo E1-C channels from 2-bit I
 and Q samples at 32.736 Msps, with a core clock of 118 MHz. It is a flat IHP
-SG13G2 chip in a 56-pad ring. LANES is 4. The pins, registers and memory maps
+SG13G2 chip in a 56-pad ring. LANES is 3 (Section 2.1), so the chip tracks 30
+channels. The pins, registers and memory maps
 are in the Lualaba-TRK interface. The limits that this document derives its
 margins from are the specification's locked limits (level lualaba, modes func,
 shift and bist).
@@ -173,29 +174,51 @@ sets are written only by the lane and the discriminator.
 =======
 
 The RTL is SystemVerilog, one module per file. SRAMs, clock gates, clock muxes
-and synchronizers are used only through wrappers.
+and synchronizers are used only through wrappers. The cell counts below come
+from synthesis of each unit alone to the slow-corner library (yosys, abc), before
+scan and repair.
 
 =============== ======================================================== ======== =========
 unit            function                                                 clock    cells
 =============== ======================================================== ======== =========
 lualaba_chip    pad ring and core                                                 56 pads
 lualaba_core    integration, clock muxes, reset synchronizers, macros
-fe_capture      capture, packing, port A writes, ping-pong, toggle,      fe       600
+fe_capture      capture, packing, port A writes, ping-pong, toggle,      fe       470
                 time mark, measurement epoch, epoch_stb
-sample_reader   pass sequencer, port B reads, sample fan-out pipeline    core     500
-lane (x LANES)  lane_ctrl, carrier_nco, code_nco, ca_gen, code_window,   core     6,000
+sample_reader   pass sequencer, port B reads, sample fan-out pipeline    core     730
+lane (x LANES)  lane_ctrl, carrier_nco, code_nco, ca_gen, code_window,   core     12,800
                 correlator, context_io
-code_store      four code memories' ports, arbiter, read bus, host path  core     900
-discriminator   epoch queue, errors, bump-jump, loop filters, return     core     3,200
-host_if         spi_slave, host_cdc, reg_file                            spi,core 1,800
-timebase        block number, measurement sets, irq, cycle counters      core     400
-mbist           mbist_ctrl and one mbist_collar per macro port           core, fe 1,800
+code_store      four code memories' ports, arbiter, read bus, host path  core     1,000
+discriminator   epoch holding registers, grant, scaling, two shared      core     10,000
+                multipliers, bump-jump, loop filters, return
+host_if         spi_slave, host_cdc, reg_file                            spi,core 2,500
+timebase        measurement sets                                         core     140
+mbist           mbist_ctrl and one mbist_collar per macro port           core, fe 1,700
 =============== ======================================================== ======== =========
 
 The sample fan-out has a register at the buffers' pins, one near the centre and
 one at each lane's input, so that no stage spans more than about 700 um. The
 lane input registers carry a keep attribute so that synthesis does not merge
 them.
+
+2.1 Size
+--------
+
+The plan sized the chip at about 31,000 cells for four lanes, but the first
+synthesis of the whole chip counts far more, because each lane holds some 2,500
+flops (active and shadow sets, code words, pipeline) and the discriminator holds
+each lane's epoch record. LANES is set to the value whose count comes nearest
+31,000, which is 3.
+
+======= ============ ================== ====================
+LANES   cells        flops              cell area (um2)
+======= ============ ================== ====================
+3       54,995       11,378             1,012,220
+4       68,492       14,201             1,270,040
+======= ============ ================== ====================
+
+The counts include 56 pads and 10 macros and leave out the macros' area. Both
+come from the run recorded under runs/ as the first synthesis.
 
 3 Memories
 ==========

@@ -120,7 +120,7 @@ module lualaba_chip (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_0 ();
 
   lualaba_core #(
-    .LANES             (4),
+    .LANES             (3),
     .CHANNELS_PER_LANE (10)
   ) u_core (
     .core_clk   (core_clk_core),
