@@ -62,16 +62,24 @@
   },
   "bench": {
     "top": "lualaba_tb",
-    "files": [
-      "tb/lualaba_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "files": ["tb/spi_master.sv", "tb/fe_driver.sv", "tb/program_runner.sv", "tb/lualaba_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_live",
+      "+test=resets +seed=7",
+      "+test=spi",
+      "+test=bumpjump",
+      "+test=passend",
+      "+test=startphase",
+      "+test=timemark +fe_phase_ns=11.9",
+      "+test=meassets",
+      "+test=capture",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

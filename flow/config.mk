@@ -18,7 +18,12 @@ export DESIGN_NAME     = lualaba_chip
 export DESIGN_NICKNAME = lualaba
 
 export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE       ?= $(PROJECT_DIR)/constraints/lualaba_func.sdc
+# Functional constraints with scan_en left free, so that shift paths get
+# hold repair in the same run
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/lualaba_flow.sdc
+
+# ORFS drops SDC_FILE after synthesis; the checks read the source again
+export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # ============================================================================
 # Libraries and corners
@@ -95,6 +100,7 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # ============================================================================

@@ -15,7 +15,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        WORK_HOME=$(FLOW_BUILD) \
        NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place check-floorplan clean-flow
+.PHONY: synth floorplan place floorplan-check clean-flow
 
 synth:
 	$(ORFS) synth
@@ -26,9 +26,9 @@ floorplan:
 place:
 	$(ORFS) place
 
-check-floorplan: place
-	openroad -exit -no_init -no_splash -threads $(FLOW_CORES) $(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	    $(FLOW_RESULTS) $(FLOW_MK_DIR)/config.mk
+floorplan-check: place
+	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \
+	    openroad -exit -no_init -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

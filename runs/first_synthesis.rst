@@ -32,6 +32,6 @@ discriminator holds each lane's epoch record (about 320 bits a lane) and shares
 two 17 x 16 multipliers, about 10,000 cells in all.
 
 Decision. LANES is 3, which gives 30 channels; the customer accepts three to
-five lanes. Four lanes would also pass the specification's ceiling of 62,000
-cells only with no margin for scan and repair. The floorplan keeps the plan's
+five lanes. Four lanes would also exceed the specification's ceiling of 62,000
+cells before scan and repair. The floorplan keeps the plan's
 pinwheel for three lanes, with the south-east state memory position empty.
