@@ -176,7 +176,11 @@ def snapshot(context):
 
 
 def apply_jump(context, jump):
-    """Half-chip jump at the start of a quad; a backward jump over the epoch sets borrow."""
+    """Half-chip jump at the start of a quad; a backward jump over the epoch sets borrow.
+
+    A forward jump over the epoch stops the model, since it cannot occur. An
+    update takes effect at most 36 quads after its epoch, so the prompt is then
+    under 144 chips past it at any 32-bit code rate."""
     if jump == 0:
         return
     limit = context.length * TWO32

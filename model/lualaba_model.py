@@ -9,14 +9,18 @@ import numpy as np
 from codes import ca_code
 from discriminator import EPOCH_READY_DELAY, GRANT_TO_EFFECT, GrantScheduler, discriminate
 from lane import apply_jump, next_crossing, process
-from records import SLOTS, TYPE_E1C, Context, apply_request
+from records import (KIND_WITHDRAW, LANES, SLOTS, TYPE_E1C, Context, apply_request, is_late,
+                     staging_words)
 
-LANES           = 4
 QUADS           = 1024
 BLOCK_SAMPLES   = 4096
 SAMPLE_RATE     = 32.736e6
 CORE_CLOCK      = 118e6
-PASS_START      = 4
+
+# From quad 1023, or the last late update in effect, to the next quad 0.
+# The lanes report ready a few cycles after their pipelines drain, the
+# sequencer waits 3 cycles and quad 0 follows its start pulse by 4.
+PASS_GAP        = 8
 
 
 @dataclass
@@ -69,6 +73,7 @@ class Results:
     late:          list = field(default_factory=list)
     pass_cycles:   list = field(default_factory=list)
     saved:         list = field(default_factory=list)
+    staging:       list = field(default_factory=list)
     history:       dict = field(default_factory=dict)
 
     def latency_alone(self):
@@ -98,6 +103,7 @@ class Chip:
         self.active  = [[Context() for _ in range(SLOTS)] for _ in range(lanes)]
         self.saved   = [[Context() for _ in range(SLOTS)] for _ in range(lanes)]
         self.staging = [[None] * SLOTS for _ in range(lanes)]
+        self.memory  = [[[0, 0, 0] for _ in range(SLOTS)] for _ in range(lanes)]
 
     def chips(self, context):
         if context.code_type == TYPE_E1C:
@@ -155,6 +161,7 @@ class Chip:
                 frozen[instant.set] = True
 
         results.saved = self.saved
+        results.staging = self.memory
         return results
 
     def load(self, block, slot, commits, results):
@@ -162,15 +169,18 @@ class Chip:
             for commit in commits:
                 if commit.lane == lane and commit.slot == slot and commit.first_load == block:
                     self.staging[lane][slot] = commit.request
+                    self.memory[lane][slot] = staging_words(commit.request)
             request = self.staging[lane][slot]
-            if request is None:
+            if request is None or request.kind == KIND_WITHDRAW:
                 continue
-            if request.target == block:
+            if request.target & 0xFFFF == block & 0xFFFF:
                 self.active[lane][slot] = apply_request(self.active[lane][slot], request)
                 self.staging[lane][slot] = None
-            elif request.target < block:
+                self.memory[lane][slot][2] = 0
+            elif is_late(request.target, block):
                 results.late.append((block, 10 * lane + slot))
                 self.staging[lane][slot] = None
+                self.memory[lane][slot][2] = 0
 
     # ------------------------------------------------------------------------
     # One pass of every lane in lockstep
@@ -241,7 +251,7 @@ class Chip:
             advance(lane, QUADS)
             if pending[lane] is not None:
                 self.apply_update(contexts[lane], pending[lane])
-        results.pass_cycles[block].append(PASS_START + max(QUADS, last_effect))
+        results.pass_cycles[block].append(max(QUADS, last_effect) + PASS_GAP)
 
     def apply_update(self, context, event):
         update = event.update

@@ -42,6 +42,8 @@ STATUS_OVERRUN    = 1 << 0
 STATUS_MEAS_READY = (1 << 1, 1 << 2)
 STATUS_MEAS_LOST  = 1 << 3
 STATUS_START_LATE = 1 << 4
+STATUS_REFUSED    = 1 << 5
+STATUS_READ_LATE  = 1 << 6
 
 CONTROL_MEAS_ENABLE = 1 << 2
 CONTROL_MEAS_SOURCE = 1 << 3
@@ -206,7 +208,7 @@ class Program:
         self.write(REQ_COMMIT, commit_value(10 * lane + slot, request.kind, request.target),
                    note=f'commit channel {10 * lane + slot}')
         first_load = self.first_load(slot, lane, request.target)
-        kinds = {1: 'start', 2: 'retune', 3: 'stop'}
+        kinds = {0: 'withdraw', 1: 'start', 2: 'retune', 3: 'stop'}
         first, last = self.landing() if self.streaming else (-1.0, -1.0)
         self.landings.append((10 * lane + slot, kinds[request.kind], request.target, first, last))
         self.commits.append(Commit(lane, slot, request, first_load))

@@ -9,7 +9,9 @@ from codes import CA_LENGTH, E1C_LENGTH, ca_registers, ca_window
 MASK32 = 0xFFFF_FFFF
 MASK64 = 0xFFFF_FFFF_FFFF_FFFF
 
+LANES         = 3
 SLOTS         = 10
+CHANNELS      = SLOTS * LANES
 SLOT_STRIDE   = 24
 WORD_CONTEXT  = 0
 WORD_MEAS     = (10, 14)
@@ -20,6 +22,7 @@ ACCUMULATORS  = 10
 TYPE_CA  = 0
 TYPE_E1C = 1
 
+KIND_WITHDRAW = 0
 KIND_START  = 1
 KIND_RETUNE = 2
 KIND_STOP   = 3
@@ -212,7 +215,7 @@ def staging_words(r):
     return [
         u32(r.carrier_rate) | (u32(r.code_rate) << 32),
         u32(r.code_frac) | (r.code_chip << 32) | (r.ca_g1 << 44) | (r.ca_g2 << 54),
-        (1
+        (int(r.kind != KIND_WITHDRAW)
          | (r.kind << 1)
          | (r.code_type << 3)
          | (r.code_number << 4)
@@ -239,6 +242,11 @@ def request_registers(r):
          | (r.bj_enable << 10)
          | (r.bj_threshold << 11)),
     ]
+
+
+def is_late(target, block):
+    """A target behind the load's block by up to half the 16-bit block count."""
+    return (target - block) & 0x8000 != 0
 
 
 def commit_value(channel, kind, target):
