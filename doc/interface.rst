@@ -123,7 +123,8 @@ a frame is dropped. Words of one frame are at least 32 spi_sck periods apart,
 so the holding register is stable for 1.6 us at 20 MHz.
 
 A read is requested when the last address bit is in, and each following word is
-requested when the previous one starts to shift out. If the data is not ready
+requested when the previous one starts to shift out, so a read frame ends with
+one read that is not returned. spi_miso is 0 outside read data. If the data is not ready
 when it must be loaded (a code or state memory access delayed beyond 14 spi_sck
 periods), the word reads 0xFFFFFFFF and STATUS.read_late is set. At 20 MHz this
 cannot happen within the arbitration bounds of Section 6.
@@ -260,13 +261,14 @@ address name            type content
                              4 start_late, 5 refused, 6 read_late
 0x03    IRQ_ENABLE      RW   same bits as STATUS
 0x04    MEAS_PERIOD     RW   23:0 measurement epoch period in samples, at least 4,096;
-                             written only while meas_enable is 0
+                             a write while meas_enable is 1 is ignored
 0x05    BLOCK           RO   15:0 number of the block in process or last processed,
                              16 busy
 0x06    MEAS_SET0       RO   0 frozen, 1 source, 13:2 sample index, 31:16 block number
 0x07    MEAS_SET1       RO   as MEAS_SET0
 0x08    MEAS_RELEASE    W    0 release set 0, 1 release set 1
-0x09    BIST_RESULT     RO   9:0 fail per macro (sbuf0, sbuf1, code0 to 3, state0 to 3),
+0x09    BIST_RESULT     RO   9:0 fail per macro (sbuf0, sbuf1, code0 to 3, state0 to 2
+                             in bits 6 to 8, bit 9 0),
                              10 done, 11 any fail, 15:12 fail per sample-buffer port
                              (sbuf0 A, sbuf0 B, sbuf1 A, sbuf1 B)
 0x0A    CYCLES          RO   core cycles since the last write to CYCLES or BUSY
@@ -285,7 +287,8 @@ address name            type content
 0x1B    REQ_CODE_CHIP   RW   11:0 code_chip, 21:12 ca_g1, 31:22 ca_g2
 0x1C    REQ_CONFIG      RW   0 type, 5:1 code number, 9:6 half_spacing, 10 bj_enable,
                              15:11 bj_threshold
-0x1D    REQ_COMMIT      W    5:0 channel, 7:6 kind, 23:8 target block
+0x1D    REQ_COMMIT      W    5:0 channel, 7:6 kind, 23:8 target block; a channel
+                             of 10 x LANES or more is ignored
 ======= =============== ==== ==========================================================
 
 A busy cycle is any cycle from the swap into the first pass of a block to the
@@ -352,7 +355,12 @@ half_spacing, bj_enable and bj_threshold, sets freq_state to carrier_rate and
 clears code_state, and keeps every phase, count and accumulator. A stop clears
 enable. A request found at a load whose block number is already past T is
 dropped, STATUS.start_late is set and LATE_CHANNEL gives the channel. A request
-with T ahead of the load stays posted.
+with T ahead of the load stays posted. A commit of kind 0 posts a record with
+valid clear, which withdraws a posted request. The lane clears only the control
+word (word 20) of a request that it applies or drops. The lateness test is
+(T - B) mod 2^16 >= 2^15, with B the block number of the load. When several
+lanes report a late request in one cycle, LATE_CHANNEL keeps the highest
+channel.
 
 8 Measurements
 ==============

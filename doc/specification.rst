@@ -33,7 +33,9 @@ bits cross from the fe domain as logic.
 All lanes work on the same slot at the same time, so each block is streamed ten
 times, once a slot. One word feeds the lanes for two cycles as two quads of four
 samples. A pass is 1,024 quads, one a cycle with no gap, numbered q = 0 to
-1,023. Before a pass the lanes swap their active and shadow register sets, so the
+1,023. The sequencer starts a pass three cycles after every lane is ready, and
+its quad 0 reaches the lanes four cycles after the start, so passes are eight
+cycles apart when no update is pending. Before a pass the lanes swap their active and shadow register sets, so the
 shadow set then holds the outgoing slot, which is written back while the next
 slot is loaded into it. Between two passes the sequencer waits until every lane
 has loaded all updates of its outgoing channel and its shadow set holds the next
@@ -104,7 +106,8 @@ and next, mod 64 words), so a move of one chip either way never waits for a
 fetch. When the current word changes, the word that left the window is fetched
 again for the new side.
 
-Disabled channels run through the pass with no epoch and no update.
+A disabled channel is held still: its phases do not advance and it makes no
+sums, epoch or update, though its measurement record is still written.
 
 1.4 Discriminator
 -----------------
@@ -232,7 +235,7 @@ instances           macro                            size (um)        use
 =================== ================================ ================ ==============================
 u_sbuf_0, u_sbuf_1  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  sample buffers
 u_code_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  E1-C primary codes
-u_state_0 to 3      RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
+u_state_0 to 2      RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
 =================== ================================ ================ ==============================
 
 Clock to output at the slow corner is 6.63 ns for the two-port macro and 6.42
@@ -311,8 +314,9 @@ Macros sit on the core edges with their pins toward the logic, except the
 sample buffers, which stand back to back inboard of the west edge. Macros block
 Metal1 to Metal4, so only Metal5 crosses them. The rows and columns form a
 pinwheel, so every corner keeps a 40 um halo. Lane 0 lies in the north-west
-quadrant, lane 1 north-east, lane 2 south-west and lane 3 south-east, each in
-front of its state memory. fe_capture lies between the west state memories and
+quadrant, lane 1 north-east and lane 2 south-west, each in front of its state
+memory. The south-east state memory place of the pinwheel stays empty with
+three lanes. fe_capture lies between the west state memories and
 the sample buffers, the discriminator, mbist_ctrl and the clock root east of the
 buffers, and host_if near the east edge. Each mbist_collar sits in its macro's
 pin channel.
@@ -364,10 +368,10 @@ figure                         derivation                                value
 ============================== ========================================= ===========
 block length                   4,096 / 32.736 MHz x 118 MHz              14,765 cycles
 streaming per block            10 passes x 1,024 quads                   10,240 cycles
-busy, nominal                  (10,240 + 10 x 4) / 14,765                69.6%
-busy, every pass on epochs     (10,240 + 10 x 45) / 14,765               72.4%
+busy, nominal                  (10,240 + 10 x 8) / 14,765                69.9%
+busy, every pass on epochs     (10,240 + 10 x (36 + 4)) / 14,765         72.1%
 epoch latency                  5 to the grant + 13 to effect             18 cycles
-end-of-pass wait, worst        4 epochs at 9-cycle spacing + 13 + 5      45 cycles
+end-of-pass wait, worst        3 epochs at 9-cycle spacing + 13 + 5      36 cycles
 BIST length                    2 x 10 x 512 + phase changes              about 10,250 cycles
 sample input budget            65% of 30.547 ns taken outside            19.9 ns
 SPI input and output           45% of 50 ns                              22.5 ns
