@@ -86,9 +86,12 @@ def process(context, samples_i, samples_q, chips, first_quad, last_quad, instant
     crate  = context.carrier_rate
     x      = phase + j * rate
 
-    # Crossing
+    # A crossing with borrow set only clears borrow, so every sample of the
+    # range stays in the running sums
     crossing_sample = next_crossing(context, first_quad, last_quad)
-    split = count if crossing_sample is None else crossing_sample - first
+    split = count
+    if crossing_sample is not None and not context.borrow:
+        split = crossing_sample - first
     if count * rate >= limit:
         raise ValueError('code rate too high for one epoch a range')
 

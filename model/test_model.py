@@ -169,6 +169,8 @@ def literal_pass(context, samples_i, samples_q, chips, first_quad, last_quad):
     for quad in range(first_quad, last_quad):
         epoch_at = next((k for k in range(1, 5) if c.code_chip + ((c.code_frac + k * c.code_rate) >> 32)
                          >= length), None)
+        if c.borrow:
+            epoch_at = None
         for k in range(4):
             if epoch_at == k:
                 finished = list(c.acc)
@@ -202,28 +204,34 @@ def literal_pass(context, samples_i, samples_q, chips, first_quad, last_quad):
         c.code_frac = total & mask
         if c.code_chip >= length:
             c.code_chip -= length
-            c.epoch_count += 1
+            if c.borrow:
+                c.borrow = 0
+            else:
+                c.epoch_count += 1
     return c, finished
 
 
-@pytest.mark.parametrize('code_type, chip, carrier_rate, spacing', [
-    (TYPE_CA, 1010, 3_000_000, 8),
-    (TYPE_CA, 1022, -77_777_777, 15),
-    (TYPE_E1C, 4085, 123_456, 4),
-    (TYPE_E1C, 4091, -5_000_000, 10),
+@pytest.mark.parametrize('code_type, chip, carrier_rate, spacing, borrow', [
+    (TYPE_CA, 1010, 3_000_000, 8, 0),
+    (TYPE_CA, 1022, -77_777_777, 15, 0),
+    (TYPE_E1C, 4085, 123_456, 4, 0),
+    (TYPE_E1C, 4091, -5_000_000, 10, 0),
+    (TYPE_E1C, 4091, 2_000_000, 6, 1),
 ])
-def test_lane_matches_literal_reading(code_type, chip, carrier_rate, spacing):
+def test_lane_matches_literal_reading(code_type, chip, carrier_rate, spacing, borrow):
     rng = np.random.default_rng(chip)
     samples_i, samples_q = rng.choice([-3, -1, 1, 3], size=(2, 4096))
     chips = codes.e1c_codes(1)[0] if code_type == TYPE_E1C else codes.ca_code(9)
     context = Context(enable=1, code_type=code_type, code_number=8, code_chip=chip,
                       code_frac=int(rng.integers(0, 1 << 32)), code_rate=(1 << 27) + 4321,
                       carrier_rate=carrier_rate, carrier_phase=int(rng.integers(0, 1 << 32)),
-                      half_spacing=spacing, acc=[int(x) for x in rng.integers(-999, 999, 10)])
+                      half_spacing=spacing, borrow=borrow,
+                      acc=[int(x) for x in rng.integers(-999, 999, 10)])
     expected, finished = literal_pass(context, samples_i, samples_q, chips, 100, 1024)
     crossing, _ = process(context, samples_i, samples_q, chips, 100, 1024)
-    assert crossing is not None and crossing.epoch
-    assert crossing.acc == finished
+    assert crossing is not None and crossing.epoch == (not borrow)
+    if not borrow:
+        assert crossing.acc == finished
     assert context == expected
 
 
