@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# lualaba_flow.sdc  Flow constraints with the mode pins free
+# ----------------------------------------------------------------------------
+
+# Mode
+set mode                   flow
+set core_period            8.474
+set core_setup_uncertainty 0.2543
+set test_mode_value        ""
+set scan_en_value          ""
+
+# Shared files. ORFS reads a copy of this file from its results folder,
+# so there they are found through SDC_FILE.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints_dir lualaba_clocks.sdc]] && [info exists ::env(SDC_FILE)]} {
+  set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]
+}
+
+source [file join $constraints_dir lualaba_clocks.sdc]
+source [file join $constraints_dir lualaba_test.sdc]
+source [file join $constraints_dir lualaba_frontend.sdc]
+source [file join $constraints_dir lualaba_host.sdc]
+source [file join $constraints_dir lualaba_control.sdc]
+source [file join $constraints_dir lualaba_crossings.sdc]

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# lualaba_test.sdc  Mode pins and scan ports
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Mode pins
+# ============================================================================
+
+# Each sign-off mode holds test_mode and scan_en at one value. The flow
+# leaves both free so that one run also repairs the test-mode paths at
+# core_clk, shift hold included.
+
+if {$test_mode_value ne ""} {
+  # test_mode selects the clock muxes and the reset bypass, and is static
+  set_case_analysis $test_mode_value [get_ports test_mode]
+} else {
+  # The strap only changes between test sessions, so its paths are bounded
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
+
+if {$scan_en_value ne ""} {
+  # scan_en selects the scan path of every flop, and is static in a mode
+  set_case_analysis $scan_en_value [get_ports scan_en]
+} else {
+  set_input_delay -clock core_clk -max [expr {0.40 * $core_period}] [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0.0                          [get_ports scan_en]
+}
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# 40% of the core_clk period each way
+if {$mode in {shift flow}} {
+  set scan_budget [expr {0.40 * $core_period}]
+  set_input_delay  -clock core_clk -max $scan_budget [get_ports {scan_in[*]}]
+  set_input_delay  -clock core_clk -min 0.0          [get_ports {scan_in[*]}]
+  set_output_delay -clock core_clk -max $scan_budget [get_ports {scan_out[*]}]
+  set_output_delay -clock core_clk -min 0.0          [get_ports {scan_out[*]}]
+} else {
+  # The chains carry nothing outside shift, so the tester and the board
+  # hold the scan inputs low. The scan_out pads are disabled there and the
+  # timer drops their data arcs, so nothing reaches those ports.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
