@@ -3,53 +3,49 @@
 // ----------------------------------------------------------------------------
 
 module carrier_nco (
+  input  logic            clk,
+  input  logic            rst_n,
   input  logic            advance,
+  input  logic            swap,
+  input  logic            apply,
   input  logic [31:0]     phase,
   input  logic [31:0]     rate,
   input  logic [31:0]     cycles,
+  input  logic [31:0]     swap_phase,
+  input  logic [31:0]     swap_rate,
+  input  logic [31:0]     update_rate,
   input  logic [1:0]      instant_sample,
   output logic [3:0][2:0] phase_index,
   output logic [31:0]     phase_next,
   output logic [31:0]     cycles_next,
-  output logic [31:0]     instant_phase,
   output logic [31:0]     instant_cycles
 );
 
   // ==========================================================================
-  // Sample phases
+  // Sample phases of the quad, held from the cycle before
   // ==========================================================================
 
-  // Sums are exact in 35 bits so that the cycle count can see the sign
-  logic signed [34:0] phase_wide;
-  logic signed [34:0] rate_wide;
-  logic signed [34:0] sum_1;
-  logic signed [34:0] sum_2;
-  logic signed [34:0] sum_3;
-  logic signed [34:0] sum_4;
-
-  assign phase_wide = {3'b000, phase};
-  assign rate_wide  = {{3{rate[31]}}, rate};
-
-  assign sum_1 = phase_wide + rate_wide;
-  assign sum_2 = phase_wide + (rate_wide <<< 1);
-  assign sum_3 = phase_wide + rate_wide + (rate_wide <<< 1);
-  assign sum_4 = phase_wide + (rate_wide <<< 2);
+  // The sums P + kW are exact in 35 bits, so that the cycle count can see
+  // the sign. They are added one cycle ahead and written with the phase.
+  // Samples 1 to 3 keep only the three bits above the phase and its index.
+  logic signed [34:0] quad_sum;
+  logic [3:1][5:0]    sample_top;
 
   assign phase_index[0] = phase[31:29];
-  assign phase_index[1] = sum_1[31:29];
-  assign phase_index[2] = sum_2[31:29];
-  assign phase_index[3] = sum_3[31:29];
+  assign phase_index[1] = sample_top[1][2:0];
+  assign phase_index[2] = sample_top[2][2:0];
+  assign phase_index[3] = sample_top[3][2:0];
 
   // ==========================================================================
   // Cycle count
   // ==========================================================================
 
-  function automatic logic wrap_up(input logic signed [34:0] sum, input logic negative_rate);
-    wrap_up = !negative_rate && !sum[34] && (sum[33] || sum[32]);
+  function automatic logic wrap_up(input logic [2:0] above, input logic negative_rate);
+    wrap_up = !negative_rate && !above[2] && (above[1] || above[0]);
   endfunction
 
-  function automatic logic wrap_down(input logic signed [34:0] sum, input logic negative_rate);
-    wrap_down = negative_rate && sum[34];
+  function automatic logic wrap_down(input logic negative_sum, input logic negative_rate);
+    wrap_down = negative_rate && negative_sum;
   endfunction
 
   logic [31:0] cycles_up;
@@ -62,12 +58,72 @@ module carrier_nco (
     phase_next  = phase;
     cycles_next = cycles;
     if (advance) begin
-      phase_next = sum_4[31:0];
-      if (wrap_up(sum_4, rate[31])) begin
+      phase_next = quad_sum[31:0];
+      if (wrap_up(quad_sum[34:32], rate[31])) begin
         cycles_next = cycles_up;
-      end else if (wrap_down(sum_4, rate[31])) begin
+      end else if (wrap_down(quad_sum[34], rate[31])) begin
         cycles_next = cycles_down;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Sums for the next quad
+  // ==========================================================================
+
+  // One add per sum, from the phase and rate that the active set takes at
+  // this edge. The third multiple goes through a carry-save stage first.
+  logic [31:0]        base;
+  logic [31:0]        step_rate;
+  logic signed [34:0] base_wide;
+  logic signed [34:0] rate_once;
+  logic signed [34:0] rate_twice;
+  logic signed [34:0] rate_four;
+  logic [34:0]        save_sum;
+  logic [33:0]        save_majority;
+  logic [34:0]        save_carry;
+  logic signed [34:0] next_1;
+  logic signed [34:0] next_2;
+  logic signed [34:0] next_3;
+  logic signed [34:0] next_4;
+
+  assign base = swap ? swap_phase : phase_next;
+
+  always_comb begin
+    if (swap) begin
+      step_rate = swap_rate;
+    end else if (apply) begin
+      step_rate = update_rate;
+    end else begin
+      step_rate = rate;
+    end
+  end
+
+  assign base_wide  = {3'b000, base};
+  assign rate_once  = {{3{step_rate[31]}}, step_rate};
+  assign rate_twice = rate_once <<< 1;
+  assign rate_four  = rate_once <<< 2;
+
+  assign save_sum      = base_wide ^ rate_once ^ rate_twice;
+  assign save_majority = (base_wide[33:0] & rate_once[33:0])
+                         | (base_wide[33:0] & rate_twice[33:0])
+                         | (rate_once[33:0] & rate_twice[33:0]);
+  assign save_carry    = {save_majority, 1'b0};
+
+  assign next_1 = base_wide + rate_once;
+  assign next_2 = base_wide + rate_twice;
+  assign next_3 = save_sum + save_carry;
+  assign next_4 = base_wide + rate_four;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_sum   <= '0;
+      sample_top <= '0;
+    end else begin
+      quad_sum      <= next_4;
+      sample_top[1] <= next_1[34:29];
+      sample_top[2] <= next_2[34:29];
+      sample_top[3] <= next_3[34:29];
     end
   end
 
@@ -75,25 +131,23 @@ module carrier_nco (
   // Instant sample
   // ==========================================================================
 
-  logic signed [34:0] instant_sum;
+  logic [2:0] instant_above;
 
   always_comb begin
     unique case (instant_sample)
-      2'd1:    instant_sum = sum_1;
-      2'd2:    instant_sum = sum_2;
-      2'd3:    instant_sum = sum_3;
-      default: instant_sum = phase_wide;
+      2'd1:    instant_above = sample_top[1][5:3];
+      2'd2:    instant_above = sample_top[2][5:3];
+      2'd3:    instant_above = sample_top[3][5:3];
+      default: instant_above = 3'b000;
     endcase
   end
 
   always_comb begin
-    instant_phase  = phase;
     instant_cycles = cycles;
     if (advance) begin
-      instant_phase = instant_sum[31:0];
-      if (wrap_up(instant_sum, rate[31])) begin
+      if (wrap_up(instant_above, rate[31])) begin
         instant_cycles = cycles_up;
-      end else if (wrap_down(instant_sum, rate[31])) begin
+      end else if (wrap_down(instant_above[2], rate[31])) begin
         instant_cycles = cycles_down;
       end
     end

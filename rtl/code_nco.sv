@@ -5,13 +5,20 @@
 module code_nco
   import lualaba_pkg::*;
 (
+  input  logic            clk,
+  input  logic            rst_n,
   input  logic            advance,
+  input  logic            swap,
+  input  logic            apply,
   input  logic            code_type,
   input  logic [31:0]     frac,
   input  logic [31:0]     rate,
   input  logic [11:0]     chip,
   input  logic            borrow,
   input  logic [31:0]     epoch_count,
+  input  logic [31:0]     swap_frac,
+  input  logic [31:0]     swap_rate,
+  input  logic [31:0]     update_rate,
   input  logic            jump_forward,
   input  logic            jump_back,
   input  logic [1:0]      instant_sample,
@@ -26,37 +33,32 @@ module code_nco
   output logic [2:0]      split,
   output logic            word_forward,
   output logic            word_back,
-  output logic [31:0]     instant_frac,
   output logic [11:0]     instant_chip,
   output logic            instant_borrow,
   output logic [31:0]     instant_epoch_count
 );
 
   // ==========================================================================
-  // Sample phases
+  // Sample phases of the quad, held from the cycle before
   // ==========================================================================
 
-  logic [32:0] sum_1;
-  logic [32:0] sum_2;
-  logic [32:0] sum_3;
-  logic [32:0] sum_4;
-  logic [3:0]  carry;
-
-  assign sum_1 = {1'b0, frac} + {1'b0, rate};
-  assign sum_2 = {1'b0, frac} + {rate, 1'b0};
-  assign sum_3 = {1'b0, frac} + {1'b0, rate} + {rate, 1'b0};
-  assign sum_4 = {1'b0, frac} + {rate[30:0], 2'b00};
+  // The sums F + kR are added one cycle ahead and written with the phase, so
+  // every decision of the quad starts from a flop rather than a carry chain.
+  // Samples 1 to 3 keep only their carry and top fraction bits.
+  logic [32:0]     quad_sum;
+  logic [3:1][5:0] sample_top;
+  logic [3:0]      carry;
 
   assign carry[0] = 1'b0;
-  assign carry[1] = advance && sum_1[32];
-  assign carry[2] = advance && sum_2[32];
-  assign carry[3] = advance && sum_3[32];
+  assign carry[1] = advance && sample_top[1][5];
+  assign carry[2] = advance && sample_top[2][5];
+  assign carry[3] = advance && sample_top[3][5];
 
   assign sample_carry       = carry;
   assign sample_frac_top[0] = frac[31:27];
-  assign sample_frac_top[1] = sum_1[31:27];
-  assign sample_frac_top[2] = sum_2[31:27];
-  assign sample_frac_top[3] = sum_3[31:27];
+  assign sample_frac_top[1] = sample_top[1][4:0];
+  assign sample_frac_top[2] = sample_top[2][4:0];
+  assign sample_frac_top[3] = sample_top[3][4:0];
 
   // ==========================================================================
   // Chip candidates modulo the code length
@@ -94,9 +96,9 @@ module code_nco
   logic        advanced_at_last;
   logic        advanced_at_zero;
 
-  assign advance_carry = advance && sum_4[32];
+  assign advance_carry = advance && quad_sum[32];
   assign chip_advance  = advance_carry;
-  assign frac_advanced = advance ? sum_4[31:0] : frac;
+  assign frac_advanced = advance ? quad_sum[31:0] : frac;
 
   // A half-chip jump flips bit 31 and moves the chip on its carry or borrow
   assign forward_step = jump_forward && frac_advanced[31];
@@ -132,9 +134,12 @@ module code_nco
   assign crossing         = advance_crossing || forward_crossing;
 
   // A crossing after a backward jump over the epoch only clears borrow
+  logic [31:0] epoch_count_up;
+
+  assign epoch_count_up   = epoch_count + 32'd1;
   assign epoch            = crossing && !borrow;
   assign borrow_next      = back_crossing || (borrow && !crossing);
-  assign epoch_count_next = epoch ? epoch_count + 32'd1 : epoch_count;
+  assign epoch_count_next = epoch ? epoch_count_up : epoch_count;
 
   always_comb begin
     if (!advance_crossing) begin
@@ -164,25 +169,72 @@ module code_nco
   assign word_back    = select_minus && word_first_chip;
 
   // ==========================================================================
+  // Sums for the next quad
+  // ==========================================================================
+
+  // One add per sum, from the phase and rate that the active set takes at
+  // this edge. The third multiple goes through a carry-save stage first.
+  logic [31:0] base;
+  logic [31:0] step_rate;
+  logic [32:0] rate_once;
+  logic [32:0] rate_twice;
+  logic [32:0] rate_four;
+  logic [32:0] save_sum;
+  logic [31:0] save_majority;
+  logic [32:0] save_carry;
+  logic [32:0] next_1;
+  logic [32:0] next_2;
+  logic [32:0] next_3;
+  logic [32:0] next_4;
+
+  assign base = swap ? swap_frac : frac_next;
+
+  always_comb begin
+    if (swap) begin
+      step_rate = swap_rate;
+    end else if (apply) begin
+      step_rate = update_rate;
+    end else begin
+      step_rate = rate;
+    end
+  end
+
+  assign rate_once  = {1'b0, step_rate};
+  assign rate_twice = {step_rate, 1'b0};
+  assign rate_four  = {step_rate[30:0], 2'b00};
+
+  assign save_sum      = {1'b0, base} ^ rate_once ^ rate_twice;
+  assign save_majority = (base & rate_once[31:0]) | (base & rate_twice[31:0]) | (rate_once[31:0] & rate_twice[31:0]);
+  assign save_carry    = {save_majority, 1'b0};
+
+  assign next_1 = {1'b0, base} + rate_once;
+  assign next_2 = {1'b0, base} + rate_twice;
+  assign next_3 = save_sum + save_carry;
+  assign next_4 = {1'b0, base} + rate_four;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_sum   <= '0;
+      sample_top <= '0;
+    end else begin
+      quad_sum      <= next_4;
+      sample_top[1] <= next_1[32:27];
+      sample_top[2] <= next_2[32:27];
+      sample_top[3] <= next_3[32:27];
+    end
+  end
+
+  // ==========================================================================
   // Instant sample
   // ==========================================================================
 
   logic instant_carry;
   logic instant_crossing;
 
-  always_comb begin
-    unique case (instant_sample)
-      2'd1:    instant_frac = advance ? sum_1[31:0] : frac;
-      2'd2:    instant_frac = advance ? sum_2[31:0] : frac;
-      2'd3:    instant_frac = advance ? sum_3[31:0] : frac;
-      default: instant_frac = frac;
-    endcase
-  end
-
   assign instant_carry       = carry[instant_sample];
   assign instant_crossing    = instant_carry && at_last;
   assign instant_chip        = instant_carry ? chip_plus : chip;
   assign instant_borrow      = borrow && !instant_crossing;
-  assign instant_epoch_count = (instant_crossing && !borrow) ? epoch_count + 32'd1 : epoch_count;
+  assign instant_epoch_count = (instant_crossing && !borrow) ? epoch_count_up : epoch_count;
 
 endmodule

@@ -71,7 +71,6 @@ module lane
   logic [3:0][2:0]  phase_index;
   logic [31:0]      phase_next;
   logic [31:0]      cycles_next;
-  logic [31:0]      instant_phase;
   logic [31:0]      instant_cycles;
 
   // code NCO
@@ -86,7 +85,7 @@ module lane
   logic [2:0]       split;
   logic             word_forward;
   logic             word_back;
-  logic [31:0]      instant_frac;
+  logic [1:0]       instant_offset;
   logic [11:0]      instant_chip;
   logic             instant_borrow;
   logic [31:0]      instant_epoch_count;
@@ -115,7 +114,14 @@ module lane
   logic             meas_pending;
   logic             meas_written;
 
-  assign advance = stream.valid && active.enable;
+  // gated clocks of the active set
+  logic             nco_clock;
+  logic             loop_clock;
+  logic             acc_clock;
+  logic             config_clock;
+
+  assign advance        = stream.valid && active.enable;
+  assign instant_offset = advance ? pass.inst_index[1:0] : 2'd0;
 
   // Jumps are a bump-jump feature of E1-C, and a C/A generator cannot step back
   assign jump_forward = apply && update_held.jump_valid && !update_held.jump_back && active.code_type;
@@ -147,12 +153,13 @@ module lane
     .latency_valid       (latency_valid),
     .latency_cycles      (latency_cycles),
     .latency_alone       (latency_alone),
-    .instant_frac        (instant_frac),
+    .instant_offset      (instant_offset),
     .instant_chip        (instant_chip),
     .instant_borrow      (instant_borrow),
     .instant_epoch_count (instant_epoch_count),
-    .instant_phase       (instant_phase),
     .instant_cycles      (instant_cycles),
+    .code_frac           (active.code_frac),
+    .carrier_phase       (active.carrier_phase),
     .carrier_rate        (active.carrier_rate),
     .code_rate           (active.code_rate),
     .enable              (active.enable),
@@ -168,27 +175,41 @@ module lane
   // Stage A: NCOs
   // ==========================================================================
 
+  // Both NCOs hold the next quad's sums in flops of the phase group
   carrier_nco u_carrier_nco (
+    .clk            (nco_clock),
+    .rst_n          (rst_n),
     .advance        (advance),
+    .swap           (swap),
+    .apply          (apply),
     .phase          (active.carrier_phase),
     .rate           (active.carrier_rate),
     .cycles         (active.carrier_cycles),
+    .swap_phase     (shadow.carrier_phase),
+    .swap_rate      (shadow.carrier_rate),
+    .update_rate    (update_held.carrier_rate),
     .instant_sample (pass.inst_index[1:0]),
     .phase_index    (phase_index),
     .phase_next     (phase_next),
     .cycles_next    (cycles_next),
-    .instant_phase  (instant_phase),
     .instant_cycles (instant_cycles)
   );
 
   code_nco u_code_nco (
+    .clk                 (nco_clock),
+    .rst_n               (rst_n),
     .advance             (advance),
+    .swap                (swap),
+    .apply               (apply),
     .code_type           (active.code_type),
     .frac                (active.code_frac),
     .rate                (active.code_rate),
     .chip                (active.code_chip),
     .borrow              (active.borrow),
     .epoch_count         (active.epoch_count),
+    .swap_frac           (shadow.code_frac),
+    .swap_rate           (shadow.code_rate),
+    .update_rate         (update_held.code_rate),
     .jump_forward        (jump_forward),
     .jump_back           (jump_back),
     .instant_sample      (pass.inst_index[1:0]),
@@ -203,7 +224,6 @@ module lane
     .split               (split),
     .word_forward        (word_forward),
     .word_back           (word_back),
-    .instant_frac        (instant_frac),
     .instant_chip        (instant_chip),
     .instant_borrow      (instant_borrow),
     .instant_epoch_count (instant_epoch_count)
@@ -280,11 +300,6 @@ module lane
   // ==========================================================================
 
   // Four gated groups, each written by the swap and by its own event
-  logic nco_clock;
-  logic loop_clock;
-  logic acc_clock;
-  logic config_clock;
-
   clock_gate u_nco_gate (
     .clk       (clk),
     .enable    (swap || nco_write),

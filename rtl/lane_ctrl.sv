@@ -33,12 +33,13 @@ module lane_ctrl
   output logic            latency_alone,
 
   // instant sample values
-  input  logic [31:0]     instant_frac,
+  input  logic [1:0]      instant_offset,
   input  logic [11:0]     instant_chip,
   input  logic            instant_borrow,
   input  logic [31:0]     instant_epoch_count,
-  input  logic [31:0]     instant_phase,
   input  logic [31:0]     instant_cycles,
+  input  logic [31:0]     code_frac,
+  input  logic [31:0]     carrier_phase,
   input  logic [31:0]     carrier_rate,
   input  logic [31:0]     code_rate,
   input  logic            enable,
@@ -58,6 +59,7 @@ module lane_ctrl
 
   logic last_quad;
   logic epoch_outstanding;
+  logic meas_finish;
 
   assign swap      = pass.start;
   assign last_quad = stream_valid && (stream_quad == 10'(QUADS_PER_PASS - 1));
@@ -74,7 +76,7 @@ module lane_ctrl
       end
 
       ready <= !pass.start && !pass_running && !pipeline_busy && !epoch_outstanding
-               && !meas_pending && shadow_ready && fetch_idle;
+               && !meas_finish && !meas_pending && shadow_ready && fetch_idle;
     end
   end
 
@@ -119,41 +121,68 @@ module lane_ctrl
   // Measurement latch
   // ==========================================================================
 
-  logic capture;
-  logic meas_clock;
+  // The record is captured with the phases at the start of the quad, and the
+  // instant sample's offset is added to them in the cycle after. This keeps
+  // the two adds off the cycle in which the quad's own sums are decoded.
+  function automatic logic [31:0] add_multiple(input logic [31:0] base,
+                                               input logic [31:0] rate,
+                                               input logic [1:0]  multiple);
+    logic [31:0] once;
+    logic [31:0] twice;
+    logic [31:0] save_sum;
+    logic [30:0] save_majority;
+    once          = multiple[0] ? rate : 32'd0;
+    twice         = multiple[1] ? {rate[30:0], 1'b0} : 32'd0;
+    save_sum      = base ^ once ^ twice;
+    save_majority = (base[30:0] & once[30:0]) | (base[30:0] & twice[30:0]) | (once[30:0] & twice[30:0]);
+    add_multiple  = save_sum + {save_majority, 1'b0};
+  endfunction
+
+  logic       capture;
+  logic       meas_clock;
+  logic [1:0] meas_offset;
 
   assign capture = pass_running && stream_valid && pass.inst_valid
                    && (stream_quad == pass.inst_index[11:2]);
 
   clock_gate u_meas_gate (
     .clk       (clk),
-    .enable    (capture),
+    .enable    (capture || meas_finish),
     .scan_en   (scan_en),
     .gated_clk (meas_clock)
   );
 
   always_ff @(posedge meas_clock or negedge rst_n) begin
     if (!rst_n) begin
-      meas_words <= '0;
-      meas_slot  <= '0;
-      meas_set   <= 1'b0;
-    end else begin
-      meas_words[0] <= {17'd0, code_type, enable, instant_borrow, instant_chip, instant_frac};
-      meas_words[1] <= {carrier_rate, instant_phase};
+      meas_words  <= '0;
+      meas_slot   <= '0;
+      meas_set    <= 1'b0;
+      meas_offset <= '0;
+    end else if (capture) begin
+      meas_words[0] <= {17'd0, code_type, enable, instant_borrow, instant_chip, code_frac};
+      meas_words[1] <= {carrier_rate, carrier_phase};
       meas_words[2] <= {instant_cycles, instant_epoch_count};
       meas_words[3] <= {32'd0, code_rate};
       meas_slot     <= pass.slot;
       meas_set      <= pass.inst_set;
+      meas_offset   <= instant_offset;
+    end else begin
+      meas_words[0][31:0] <= add_multiple(meas_words[0][31:0], meas_words[3][31:0], meas_offset);
+      meas_words[1][31:0] <= add_multiple(meas_words[1][31:0], meas_words[1][63:32], meas_offset);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      meas_finish  <= 1'b0;
       meas_pending <= 1'b0;
-    end else if (capture) begin
-      meas_pending <= 1'b1;
-    end else if (meas_written) begin
-      meas_pending <= 1'b0;
+    end else begin
+      meas_finish <= capture;
+      if (meas_finish) begin
+        meas_pending <= 1'b1;
+      end else if (meas_written) begin
+        meas_pending <= 1'b0;
+      end
     end
   end
 
