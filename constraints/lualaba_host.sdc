@@ -8,12 +8,15 @@
 
 if {$test_mode_value ne 1} {
 
-  # The host launches on the falling edge and takes 45% of the period.
-  # spi_cs_n shares the budget. Its fall releases the bit counter and shift
-  # register asynchronously, so the same delay times it as recovery against
-  # the first spi_sck rise.
-  set_input_delay -clock spi_sck -clock_fall -max 22.5 [get_ports {spi_cs_n spi_mosi}]
-  set_input_delay -clock spi_sck -clock_fall -min 0.0  [get_ports {spi_cs_n spi_mosi}]
+  # The host launches mosi on the falling edge and takes 45% of the period
+  set_input_delay -clock spi_sck -clock_fall -max 22.5 [get_ports spi_mosi]
+  set_input_delay -clock spi_sck -clock_fall -min 0.0  [get_ports spi_mosi]
+
+  # The fall of spi_cs_n releases the bit counter and shift register, and
+  # leads the first spi_sck rise by half a period, so it is timed as
+  # recovery from a rise 25 ns (50% of the period) ahead of that one
+  set_input_delay -clock spi_sck -max 25.0 [get_ports spi_cs_n]
+  set_input_delay -clock spi_sck -min 0.0  [get_ports spi_cs_n]
 
   # Launch on the rise, sampled by the host one period later
   set_output_delay -clock spi_sck -max 22.5 [get_ports spi_miso]

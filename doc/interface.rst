@@ -374,9 +374,10 @@ captured after meas_enable is seen. Set meas_enable while capture is stopped
 for a defined first epoch. epoch_stb rises with the fe_clk edge after that
 sample's capture and stays high for two fe_clk periods.
 
-After a chip or core reset each lane clears the enable bit and the staging
-record of its ten slots before it loads slot 0, so a channel runs only after a
-start. The other words of a slot record are not cleared.
+After a chip or core reset each lane clears context word 5 (configuration and
+enable) and staging word 20 (control) of its ten slots before it loads slot 0,
+so a channel runs only after a start. The other words of a slot record are not
+cleared.
 
 When the core starts a block that holds an instant, the instant takes the free
 set of lower number. Each lane writes a record for every slot as its pass

@@ -231,11 +231,11 @@ every BM and BIST_BM pin is tied high, since every write is a whole word. Each
 macro port has CLK and BIST_CLK on one net.
 
 =================== ================================ ================ ==============================
-instances           macro                            size (um)        use
+generate blocks     macro                            size (um)        use
 =================== ================================ ================ ==============================
-u_sbuf_0, u_sbuf_1  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  sample buffers
-u_code_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  E1-C primary codes
-u_state_0 to 2      RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
+g_sbuf[0:1]        RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  sample buffers
+g_code[0:3]        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  E1-C primary codes
+g_lane[0:2]        RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
 =================== ================================ ================ ==============================
 
 Clock to output at the slow corner is 6.63 ns for the two-port macro and 6.42

@@ -51,8 +51,7 @@ module spi_slave (
   logic        request_read;
   logic        request_write;
   logic [15:0] request_address;
-  logic [14:0] upper_plus_one;
-  logic [15:0] address_plus_one;
+  logic        address_step;
 
   // ==========================================================================
   // Acknowledge from the core
@@ -90,11 +89,6 @@ module spi_slave (
   assign request_read    = (address_end && frame_read) || word_load;
   assign request_write   = frame_write && field_end && field == FIELD_DATA;
   assign request_address = address_end ? word_in[15:0] : next_address;
-
-  // The incremented address is formed from registered bits; the live mosi bit
-  // only selects, because its input budget leaves well under a nanosecond
-  assign upper_plus_one   = shift_register[14:0] + 15'd1;
-  assign address_plus_one = spi_mosi ? {upper_plus_one, 1'b0} : {shift_register[14:0], 1'b1};
 
   // ==========================================================================
   // Bit counter and shift register, cleared between frames
@@ -140,6 +134,7 @@ module spi_slave (
       frame_write      <= 1'b0;
       frame_read       <= 1'b0;
       next_address     <= '0;
+      address_step     <= 1'b0;
       request_toggle   <= 1'b0;
       holding_register <= '0;
     end else begin
@@ -148,12 +143,13 @@ module spi_slave (
         frame_read  <= word_in[7:0] == COMMAND_READ;
       end
 
-      if (address_end && frame_read) begin
-        next_address <= address_plus_one;
-      end else if (request_read || request_write) begin
-        next_address <= next_address + 16'd1;
-      end else if (address_end) begin
+      // The live mosi bit goes only into flops, because its input budget
+      // leaves well under a nanosecond; a read's first step follows a bit later
+      address_step <= address_end && frame_read;
+      if (address_end) begin
         next_address <= word_in[15:0];
+      end else if (address_step || request_read || request_write) begin
+        next_address <= next_address + 16'd1;
       end
 
       if (request_read || request_write) begin
