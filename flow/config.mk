@@ -62,8 +62,9 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 export SYNTH_HDL_FRONTEND = slang
 
-# Hierarchical synthesis keeps the per-lane registers apart and leaves
-# each large unit's cells under its instance name for the placement guides.
+# Hierarchical synthesis keeps the per-lane registers apart, since flat
+# synthesis merges equal registers across lanes, and leaves each large
+# unit's cells under its instance name.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 

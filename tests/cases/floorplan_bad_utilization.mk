@@ -62,8 +62,9 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 export SYNTH_HDL_FRONTEND = slang
 
-# Hierarchical synthesis keeps the per-lane registers apart and leaves
-# each large unit's cells under its instance name for the placement guides.
+# Hierarchical synthesis keeps the per-lane registers apart, since flat
+# synthesis merges equal registers across lanes, and leaves each large
+# unit's cells under its instance name.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
@@ -100,6 +101,7 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # ============================================================================

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Reads the placed design from CASE_SOURCE and writes a copy to CASE_RESULTS
-# with one state memory pushed 20 um into its halo and one code memory
-# turned to face its pins away from the logic.
+# with one state memory pushed 20 um east and 100 um north, into the halo
+# of the code memory above it, and one code memory turned to face its pins
+# away from the logic.
 
 file mkdir $::env(CASE_RESULTS)
 file copy -force [file join $::env(CASE_SOURCE) 2_floorplan.odb] $::env(CASE_RESULTS)
@@ -18,8 +19,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
   if {$master_name == "RM_IHPSG13_1P_256x64_c2_bm_bist" && [regexp {0\D*$} [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 20 * $dbu}] $y
+    set box [$inst getBBox]
+    $inst setLocation [expr {[$box xMin] + 20 * $dbu}] [expr {[$box yMin] + 100 * $dbu}]
   }
   if {$master_name == "RM_IHPSG13_1P_512x64_c2_bm_bist" && [regexp {2\D*$} [$inst getName]]} {
     set box    [$inst getBBox]
