@@ -44,3 +44,33 @@ if {$mode in {shift flow}} {
   # timer drops their data arcs, so nothing reaches those ports.
   set_case_analysis 0 [get_ports {scan_in[*]}]
 }
+
+# ============================================================================
+# Flow run only
+# ============================================================================
+
+if {$mode eq "flow"} {
+
+  # The flow times everything at the functional core_clk. The scan ports
+  # and scan_en change only at the 40 ns shift clock, so their paths get
+  # four core periods here; the shift mode times them at their own period.
+  set_multicycle_path -setup 4 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold  3 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -setup 4 -to   [get_ports {scan_out[*]}]
+  set_multicycle_path -hold  3 -to   [get_ports {scan_out[*]}]
+
+  # Where a chain passes from one clock domain to another, the join carries
+  # data only in shift, when every domain runs on core_clk through the clock
+  # muxes. The scan data pins exist once the flops are replaced.
+  set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+  if {[llength $scan_data_pins] > 0} {
+    foreach launch {core_clk fe_clk spi_sck} {
+      foreach capture {core_clk fe_clk spi_sck} {
+        if {$launch ne $capture} {
+          set_false_path -from [get_clocks $launch] -through $scan_data_pins -to [get_clocks $capture]
+        }
+      }
+    }
+  }
+}
+

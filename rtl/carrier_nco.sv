@@ -6,13 +6,10 @@ module carrier_nco (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            advance,
-  input  logic            swap,
   input  logic            apply,
   input  logic [31:0]     phase,
   input  logic [31:0]     rate,
   input  logic [31:0]     cycles,
-  input  logic [31:0]     swap_phase,
-  input  logic [31:0]     swap_rate,
   input  logic [31:0]     update_rate,
   input  logic [1:0]      instant_sample,
   output logic [3:0][2:0] phase_index,
@@ -72,7 +69,9 @@ module carrier_nco (
   // ==========================================================================
 
   // One add per sum, from the phase and rate that the active set takes at
-  // this edge. The third multiple goes through a carry-save stage first.
+  // this edge. After a swap the sums are rebuilt a cycle later from the new
+  // active set, since the pass start arrives from the sequencer with little
+  // of the cycle left. The third multiple goes through a carry-save stage.
   logic [31:0]        base;
   logic [31:0]        step_rate;
   logic signed [34:0] base_wide;
@@ -87,12 +86,10 @@ module carrier_nco (
   logic signed [34:0] next_3;
   logic signed [34:0] next_4;
 
-  assign base = swap ? swap_phase : phase_next;
+  assign base = phase_next;
 
   always_comb begin
-    if (swap) begin
-      step_rate = swap_rate;
-    end else if (apply) begin
+    if (apply) begin
       step_rate = update_rate;
     end else begin
       step_rate = rate;

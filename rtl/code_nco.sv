@@ -8,7 +8,6 @@ module code_nco
   input  logic            clk,
   input  logic            rst_n,
   input  logic            advance,
-  input  logic            swap,
   input  logic            apply,
   input  logic            code_type,
   input  logic [31:0]     frac,
@@ -16,8 +15,6 @@ module code_nco
   input  logic [11:0]     chip,
   input  logic            borrow,
   input  logic [31:0]     epoch_count,
-  input  logic [31:0]     swap_frac,
-  input  logic [31:0]     swap_rate,
   input  logic [31:0]     update_rate,
   input  logic            jump_forward,
   input  logic            jump_back,
@@ -173,7 +170,9 @@ module code_nco
   // ==========================================================================
 
   // One add per sum, from the phase and rate that the active set takes at
-  // this edge. The third multiple goes through a carry-save stage first.
+  // this edge. After a swap the sums are rebuilt a cycle later from the new
+  // active set, since the pass start arrives from the sequencer with little
+  // of the cycle left. The third multiple goes through a carry-save stage.
   logic [31:0] base;
   logic [31:0] step_rate;
   logic [32:0] rate_once;
@@ -187,12 +186,10 @@ module code_nco
   logic [32:0] next_3;
   logic [32:0] next_4;
 
-  assign base = swap ? swap_frac : frac_next;
+  assign base = frac_next;
 
   always_comb begin
-    if (swap) begin
-      step_rate = swap_rate;
-    end else if (apply) begin
+    if (apply) begin
       step_rate = update_rate;
     end else begin
       step_rate = rate;

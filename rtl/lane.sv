@@ -135,11 +135,11 @@ module lane
   lane_ctrl u_lane_ctrl (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .swap                (swap),
     .scan_en             (scan_en),
     .pass                (pass),
     .stream_valid        (stream.valid),
     .stream_quad         (stream.quad),
-    .swap                (swap),
     .pass_running        (pass_running),
     .ready               (ready),
     .epoch_detected      (epoch_detected),
@@ -180,13 +180,10 @@ module lane
     .clk            (nco_clock),
     .rst_n          (rst_n),
     .advance        (advance),
-    .swap           (swap),
     .apply          (apply),
     .phase          (active.carrier_phase),
     .rate           (active.carrier_rate),
     .cycles         (active.carrier_cycles),
-    .swap_phase     (shadow.carrier_phase),
-    .swap_rate      (shadow.carrier_rate),
     .update_rate    (update_held.carrier_rate),
     .instant_sample (pass.inst_index[1:0]),
     .phase_index    (phase_index),
@@ -199,7 +196,6 @@ module lane
     .clk                 (nco_clock),
     .rst_n               (rst_n),
     .advance             (advance),
-    .swap                (swap),
     .apply               (apply),
     .code_type           (active.code_type),
     .frac                (active.code_frac),
@@ -207,8 +203,6 @@ module lane
     .chip                (active.code_chip),
     .borrow              (active.borrow),
     .epoch_count         (active.epoch_count),
-    .swap_frac           (shadow.code_frac),
-    .swap_rate           (shadow.code_rate),
     .update_rate         (update_held.code_rate),
     .jump_forward        (jump_forward),
     .jump_back           (jump_back),
@@ -299,10 +293,21 @@ module lane
   // Active set
   // ==========================================================================
 
+  // The NCO sums are rebuilt in the cycle after the swap
+  logic swap_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_settle <= 1'b0;
+    end else begin
+      swap_settle <= swap;
+    end
+  end
+
   // Four gated groups, each written by the swap and by its own event
   clock_gate u_nco_gate (
     .clk       (clk),
-    .enable    (swap || nco_write),
+    .enable    (swap || swap_settle || nco_write),
     .scan_en   (scan_en),
     .gated_clk (nco_clock)
   );
