@@ -18,30 +18,30 @@ All signal pins are 3.3 V pads. Inputs are sampled by the named clock; pins
 marked asynchronous are synchronized inside and must hold each level for at
 least four core cycles (34 ns).
 
-============ ===== ===== ============================================================
-pin          dir   side  function
-============ ===== ===== ============================================================
-core_clk     in    N     core clock, 118 MHz (8.474 ns)
-rst_n        in    N     chip reset, active low, asynchronous assertion
-time_mark    in    N     time-mark input, rising edge, asynchronous
-bist_start   in    N     memory BIST start, rising edge, asynchronous, test_mode high
-bist_done    out   N     BIST finished, level, asynchronous
-bist_fail    out   N     BIST found a fault, level, valid while bist_done is high
-fe_clk       in    W     sample clock from the front end, 32.736 MHz (30.547 ns)
-fe_i[1:0]    in    W     in-phase sample, bit 1 sign, bit 0 magnitude, on fe_clk rise
-fe_q[1:0]    in    W     quadrature sample, same coding
-fe_en        in    W     front end valid, level, asynchronous
-spi_sck      in    E     SPI clock, 20 MHz at most, mode 0
-spi_cs_n     in    E     SPI chip select, active low
-spi_mosi     in    E     SPI data in, sampled on spi_sck rise
-spi_miso     out   E     SPI data out, launched on spi_sck rise
-irq          out   E     interrupt, level, high while an enabled status bit is set
-epoch_stb    out   E     measurement epoch strobe, two fe_clk periods high
-test_mode    in    S     test mode, static
-scan_en      in    S     scan enable, static in capture, toggles in shift
-scan_in[3:0] in    S     scan chain inputs
-scan_out[3:0] out  S     scan chain outputs, driven only while scan_en is high
-============ ===== ===== ============================================================
+============= ===== ===== ============================================================
+pin           dir   side  function
+============= ===== ===== ============================================================
+core_clk      in    N     core clock, 118 MHz (8.474 ns)
+rst_n         in    N     chip reset, active low, asynchronous assertion
+time_mark     in    N     time-mark input, rising edge, asynchronous
+bist_start    in    N     memory BIST start, rising edge, asynchronous, test_mode high
+bist_done     out   N     BIST finished, level, asynchronous
+bist_fail     out   N     BIST found a fault, level, valid while bist_done is high
+fe_clk        in    W     sample clock from the front end, 32.736 MHz (30.547 ns)
+fe_i[1:0]     in    W     in-phase sample, bit 1 sign, bit 0 magnitude, on fe_clk rise
+fe_q[1:0]     in    W     quadrature sample, same coding
+fe_en         in    W     front end valid, level, asynchronous
+spi_sck       in    E     SPI clock, 20 MHz at most, mode 0
+spi_cs_n      in    E     SPI chip select, active low
+spi_mosi      in    E     SPI data in, sampled on spi_sck rise
+spi_miso      out   E     SPI data out, launched on spi_sck rise
+irq           out   E     interrupt, level, high while an enabled status bit is set
+epoch_stb     out   E     measurement epoch strobe, two fe_clk periods high
+test_mode     in    S     test mode, static
+scan_en       in    S     scan enable, static in capture, toggles in shift
+scan_in[3:0]  in    S     scan chain inputs
+scan_out[3:0] out   S     scan chain outputs, driven only while scan_en is high
+============= ===== ===== ============================================================
 
 The sample value of a sign and magnitude pair (s, m) is (s ? -1 : +1) x (m ? 3 : 1).
 Capture starts with the sample captured on the second fe_clk rise after fe_en

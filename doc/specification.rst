@@ -233,9 +233,9 @@ macro port has CLK and BIST_CLK on one net.
 =================== ================================ ================ ==============================
 generate blocks     macro                            size (um)        use
 =================== ================================ ================ ==============================
-g_sbuf[0:1]        RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  sample buffers
-g_code[0:3]        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  E1-C primary codes
-g_lane[0:2]        RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
+g_sbuf[0:1]         RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  sample buffers
+g_code[0:3]         RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  E1-C primary codes
+g_lane[0:2]         RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  lane contexts and records
 =================== ================================ ================ ==============================
 
 Clock to output at the slow corner is 6.63 ns for the two-port macro and 6.42
@@ -308,18 +308,52 @@ two-stage release of each synchronizer.
 5 Floorplan
 ===========
 
-The core is square at 53% starting utilization (cells and macros over the core)
-and its outline is set from the first synthesis's area plus the hold padding.
+5.1 Outline
+-----------
+
+The core is square at 53% starting utilization, counting cells, the hold
+padding and macros over the core. The flow takes the synthesized cell area
+with every flop at its scan twin's area (1,316,919 um2 for 72,650 cells), adds
+2,000 delay cells of hold padding, and adds the macros (1,181,250 um2 with
+three state memories). At 53% this gives a core of 2,185.44 x 2,188.62 um
+(square within one row and site) in a die of 2,937.12 um, with the pad ring,
+its bond pads and the seal-ring space outside the core.
+
+5.2 Macros
+----------
+
 Macros sit on the core edges with their pins toward the logic, except the
 sample buffers, which stand back to back inboard of the west edge. Macros block
 Metal1 to Metal4, so only Metal5 crosses them. The rows and columns form a
-pinwheel, so every corner keeps a 40 um halo. Lane 0 lies in the north-west
-quadrant, lane 1 north-east and lane 2 south-west, each in front of its state
-memory. The south-east state memory place of the pinwheel stays empty with
-three lanes. fe_capture lies between the west state memories and
-the sample buffers, the discriminator, mbist_ctrl and the clock root east of the
-buffers, and host_if near the east edge. Each mbist_collar sits in its macro's
-pin channel.
+pinwheel, so every corner keeps a 40 um halo. The flow derives the places from
+the core size; the placed database has the following, in um from the core's
+lower-left corner.
+
+==================== ============================ =============== ====== =========
+macro                x                            y               orient pins face
+==================== ============================ =============== ====== =========
+g_code[0], g_code[1] 158.9-943.4, 1,228.3-2,012.8 1,995.8-2,187.2 R0     south
+g_code[2], g_code[3] 172.3-956.8, 1,241.8-2,026.2 0-191.3         MX     north
+g_lane[0].u_state    0-118.8                      1,115.1-1,899.6 R90    east
+g_lane[2].u_state    0-118.8                      287.3-1,071.8   R90    east
+g_lane[1].u_state    2,066.4-2,185.2              1,115.1-1,899.6 R270   west
+g_sbuf[0]            260.2-945.6                  1,096.2-1,316.0 MX     north
+g_sbuf[1]            260.2-945.6                  873.2-1,093.0   R0     south
+==================== ============================ =============== ====== =========
+
+The south-east place of the pinwheel, which a fourth state memory would take,
+stays empty with three lanes.
+
+5.3 Logic
+---------
+
+Lane 0 lies in the north-west quadrant, lane 1 north-east and lane 2
+south-west, each in front of its state memory. fe_capture lies between the west
+state memories and the sample buffers, the discriminator, mbist_ctrl and the
+clock root east of the buffers, and host_if toward the east edge. Each
+mbist_collar sits in its macro's pin channel. These places come from the
+placer's own pull toward the pins; no region guide is used, since one tried on
+host_if stopped the resizer (RSZ-2008).
 
 6 Power
 =======
