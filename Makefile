@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/lualaba.toml
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
-.PHONY: all ci check-design early count clean
+.PHONY: all ci check-design early count picture clean
 
 all: ci
 
@@ -48,3 +48,9 @@ count:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Small layout picture of the placed database
+picture: place
+	env LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_BOXES=$(BUILD)/layout_boxes.txt \
+	    openroad -exit -no_init scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_png.py -rd boxes=$(BUILD)/layout_boxes.txt -rd png=runs/placed.png
