@@ -152,18 +152,53 @@ module code_nco
     end
   end
 
-  // Word changes come from the selects, so no compare follows the adder
+  // ==========================================================================
+  // Word changes of the E1-C window
+  // ==========================================================================
+
+  // Each case is decided from flops, and advance and the jumps only select at
+  // the end, since the stream valid and the update arrive late in the cycle.
   logic word_last_chip;
   logic word_second_last_chip;
   logic word_first_chip;
+  logic advanced_forward;
+  logic advanced_forward_jump;
+  logic advanced_back_jump;
+  logic advanced_back;
+  logic held_forward;
+  logic held_back;
 
-  assign word_last_chip        = (chip[5:0] == 6'd63) || at_last;
-  assign word_second_last_chip = (chip[5:0] == 6'd62) || at_second_last;
-  assign word_first_chip       = chip[5:0] == 6'd0;
+  // E1-C word boundaries
+  assign word_last_chip        = code_type && ((chip[5:0] == 6'd63) || at_last);
+  assign word_second_last_chip = code_type && ((chip[5:0] == 6'd62) || at_second_last);
+  assign word_first_chip       = code_type && (chip[5:0] == 6'd0);
 
-  assign word_forward = (select_plus && word_last_chip)
-                        || (select_plus_two && (word_last_chip || word_second_last_chip));
-  assign word_back    = select_minus && word_first_chip;
+  // advance with no jump, a forward jump or a backward jump
+  assign advanced_forward      = quad_sum[32] && word_last_chip;
+  assign advanced_forward_jump = quad_sum[32] ? word_last_chip || (quad_sum[31] && word_second_last_chip)
+                                              : quad_sum[31] && word_last_chip;
+  assign advanced_back_jump    = quad_sum[32] && quad_sum[31] && word_last_chip;
+  assign advanced_back         = !quad_sum[32] && !quad_sum[31] && word_first_chip;
+
+  // jump alone
+  assign held_forward = frac[31] && word_last_chip;
+  assign held_back    = !frac[31] && word_first_chip;
+
+  always_comb begin
+    if (advance) begin
+      if (jump_forward) begin
+        word_forward = advanced_forward_jump;
+      end else if (jump_back) begin
+        word_forward = advanced_back_jump;
+      end else begin
+        word_forward = advanced_forward;
+      end
+      word_back = jump_back && advanced_back;
+    end else begin
+      word_forward = jump_forward && held_forward;
+      word_back    = jump_back && held_back;
+    end
+  end
 
   // ==========================================================================
   // Sums for the next quad

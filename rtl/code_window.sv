@@ -18,8 +18,6 @@ module code_window
   input  logic           code_type,
   input  logic [4:0]     code_number,
   input  logic [11:0]    chip,
-  input  logic [5:0]     word_next,
-  input  logic           chip_write,
   input  logic           chip_advance,
   input  logic           word_forward,
   input  logic           word_back,
@@ -56,48 +54,101 @@ module code_window
   logic       active_response;
   logic       shadow_response;
   logic [5:0] word_now;
-  logic [5:0] word_after;
   logic [5:0] active_request_word;
-  logic [2:0] active_fill;
+  logic [5:0] request_offset;
+  logic [4:0] request_near;
   logic [2:0] shadow_fill;
 
   assign response_here   = code_response.valid && (code_response.lane == 3'(LANE_INDEX));
   assign active_response = response_here && !code_response.tag[2];
   assign shadow_response = response_here && code_response.tag[2];
 
-  assign word_now   = chip[11:6];
-  assign word_after = chip_write ? word_next : word_now;
+  assign word_now       = chip[11:6];
+  assign request_offset = active_request_word - word_now;
 
-  // An active word lands where it belongs after this cycle's shift, if anywhere
-  assign active_fill[PREVIOUS] = active_response && (active_request_word == word_after - 6'd1);
-  assign active_fill[CURRENT]  = active_response && (active_request_word == word_after);
-  assign active_fill[NEXT]     = active_response && (active_request_word == word_after + 6'd1);
+  // Responded word against the current word -2 to +2
+  for (genvar offset = 0; offset < 5; offset++) begin : g_request_near
+    assign request_near[offset] = active_response && (request_offset == 6'(offset - 2));
+  end
 
   for (genvar position = 0; position < 3; position++) begin : g_shadow_fill
     assign shadow_fill[position] = shadow_response && (code_response.tag[1:0] == 2'(position));
   end
 
   // ==========================================================================
+  // Fills for each window move
+  // ==========================================================================
+
+  // An active word lands where it belongs after this cycle's move, if anywhere.
+  // The move only selects among fills compared from flops, because the stream
+  // valid and the update arrive late. A C/A channel never has an active word in
+  // flight, so the C/A wrap from chip 1,022 to 0 needs no case.
+  logic [2:0] fill_still;
+  logic [2:0] fill_forward;
+  logic [2:0] fill_back;
+
+  assign fill_still   = request_near[3:1];
+  assign fill_forward = request_near[4:2];
+  assign fill_back    = request_near[2:0];
+
+  // ==========================================================================
   // Active and shadow code words
   // ==========================================================================
 
-  logic             shift_forward;
-  logic             shift_back;
   logic [63:0]      active_previous;
   logic [63:0]      active_current;
   logic [63:0]      active_next;
+  logic [63:0]      previous_forward;
+  logic [63:0]      current_forward;
+  logic [63:0]      current_back;
+  logic [63:0]      next_back;
+  logic [63:0]      previous_input;
+  logic [63:0]      current_input;
+  logic [63:0]      next_input;
   logic [2:0][63:0] active_words;
   logic [2:0][63:0] shadow_words;
   logic [2:0]       active_enable;
   logic [2:0]       active_clock;
   logic [2:0]       shadow_clock;
 
-  assign shift_forward = chip_write && code_type && word_forward;
-  assign shift_back    = chip_write && code_type && word_back;
+  // Inputs for each move
+  assign previous_forward = fill_forward[PREVIOUS] ? code_response.data : active_current;
+  assign current_forward  = fill_forward[CURRENT] ? code_response.data : active_next;
+  assign current_back     = fill_back[CURRENT] ? code_response.data : active_previous;
+  assign next_back        = fill_back[NEXT] ? code_response.data : active_current;
 
-  assign active_enable[PREVIOUS] = swap || shift_forward || active_fill[PREVIOUS];
-  assign active_enable[CURRENT]  = swap || shift_forward || shift_back || active_fill[CURRENT];
-  assign active_enable[NEXT]     = swap || shift_back || active_fill[NEXT];
+  // With no move a word is written only by its fill
+  always_comb begin
+    if (swap) begin
+      previous_input = shadow_words[PREVIOUS];
+      current_input  = shadow_words[CURRENT];
+      next_input     = shadow_words[NEXT];
+    end else if (word_forward) begin
+      previous_input = previous_forward;
+      current_input  = current_forward;
+      next_input     = code_response.data;
+    end else if (word_back) begin
+      previous_input = code_response.data;
+      current_input  = current_back;
+      next_input     = next_back;
+    end else begin
+      previous_input = code_response.data;
+      current_input  = code_response.data;
+      next_input     = code_response.data;
+    end
+  end
+
+  always_comb begin
+    if (swap) begin
+      active_enable = 3'b111;
+    end else if (word_forward) begin
+      active_enable = {fill_forward[NEXT], 2'b11};
+    end else if (word_back) begin
+      active_enable = {2'b11, fill_back[PREVIOUS]};
+    end else begin
+      active_enable = fill_still;
+    end
+  end
 
   for (genvar position = 0; position < 3; position++) begin : g_word_gate
     clock_gate u_active_gate (
@@ -126,38 +177,24 @@ module code_window
   always_ff @(posedge active_clock[PREVIOUS] or negedge rst_n) begin
     if (!rst_n) begin
       active_previous <= '0;
-    end else if (swap) begin
-      active_previous <= shadow_words[PREVIOUS];
-    end else if (active_fill[PREVIOUS]) begin
-      active_previous <= code_response.data;
     end else begin
-      active_previous <= active_current;
+      active_previous <= previous_input;
     end
   end
 
   always_ff @(posedge active_clock[CURRENT] or negedge rst_n) begin
     if (!rst_n) begin
       active_current <= '0;
-    end else if (swap) begin
-      active_current <= shadow_words[CURRENT];
-    end else if (active_fill[CURRENT]) begin
-      active_current <= code_response.data;
-    end else if (shift_forward) begin
-      active_current <= active_next;
     end else begin
-      active_current <= active_previous;
+      active_current <= current_input;
     end
   end
 
   always_ff @(posedge active_clock[NEXT] or negedge rst_n) begin
     if (!rst_n) begin
       active_next <= '0;
-    end else if (swap) begin
-      active_next <= shadow_words[NEXT];
-    end else if (active_fill[NEXT]) begin
-      active_next <= code_response.data;
     end else begin
-      active_next <= active_current;
+      active_next <= next_input;
     end
   end
 
@@ -168,15 +205,23 @@ module code_window
   // ==========================================================================
 
   logic [2:0] active_valid;
-  logic [2:0] valid_shifted;
+  logic [2:0] valid_still;
+  logic [2:0] valid_forward;
+  logic [2:0] valid_back;
+  logic [2:0] valid_moved;
   logic [2:0] shadow_received;
 
+  assign valid_still   = active_valid | fill_still;
+  assign valid_forward = {1'b0, active_valid[NEXT], active_valid[CURRENT]} | fill_forward;
+  assign valid_back    = {active_valid[CURRENT], active_valid[PREVIOUS], 1'b0} | fill_back;
+
   always_comb begin
-    valid_shifted = active_valid;
-    if (shift_forward) begin
-      valid_shifted = {1'b0, active_valid[NEXT], active_valid[CURRENT]};
-    end else if (shift_back) begin
-      valid_shifted = {active_valid[CURRENT], active_valid[PREVIOUS], 1'b0};
+    if (word_forward) begin
+      valid_moved = valid_forward;
+    end else if (word_back) begin
+      valid_moved = valid_back;
+    end else begin
+      valid_moved = valid_still;
     end
   end
 
@@ -188,7 +233,7 @@ module code_window
       active_valid    <= {3{shadow_fetched}};
       shadow_received <= '0;
     end else begin
-      active_valid <= valid_shifted | active_fill;
+      active_valid <= valid_moved;
       if (shadow_fetch) begin
         shadow_received <= '0;
       end else begin

@@ -235,8 +235,6 @@ module lane
     .code_type          (active.code_type),
     .code_number        (active.code_number),
     .chip               (active.code_chip),
-    .word_next          (chip_next[11:6]),
-    .chip_write         (nco_write),
     .chip_advance       (chip_advance),
     .word_forward       (word_forward),
     .word_back          (word_back),
