@@ -11,7 +11,7 @@ from dataclasses import replace
 
 import numpy as np
 
-from codes import code_words, e1c_codes
+from codes import E1C_LENGTH, code_words, e1c_codes
 from discriminator import CARRIER_AID, CODE_RATE_NOMINAL, Gains
 from lualaba_model import BLOCK_SAMPLES, Chip, block_busy_percent
 from program import (BLOCK, CARR_K1, CONTROL, CONTROL_MEAS_ENABLE, CONTROL_MEAS_SOURCE, CYCLES,
@@ -214,6 +214,9 @@ def final_status(case, expected, mask):
 CA_PRNS   = (1, 3, 7, 11, 14, 19, 24, 31)
 E1C_CODES = (5, 26)
 
+# Spacings of 6 and 10 carry from the lowest fraction bits into the early and late taps
+SPACINGS  = (6, 8, 10)
+
 
 def workload(seed):
     case = Case('workload', 20, seed)
@@ -253,7 +256,8 @@ def workload(seed):
                 code_error = float(rng.uniform(-0.2, 0.2))
             freq_error = float(rng.uniform(-6, 6))
             request = start_for(satellite, target, code_error, freq_error,
-                                half_spacing=8, bj_enable=int(satellite.code_type == TYPE_E1C),
+                                half_spacing=SPACINGS[channel % 3],
+                                bj_enable=int(satellite.code_type == TYPE_E1C),
                                 bj_threshold=8 if satellite.code_type == TYPE_E1C else 0)
             starts.append(((lane, slot), request))
             case.tracked[channel] = case.satellites.index(satellite)
@@ -327,7 +331,8 @@ def workload(seed):
         f'{E1C_CODES[0]} and {E1C_CODES[1]}, loaded over SPI. Slot 6 of every lane tracks PRN '
         f'{CA_PRNS[0]}, so its {LANES} epochs meet at the discriminator. Measurement epochs every '
         f'{period} samples (meas_source 0) fall in blocks 3, 7, 11, 15 and 19 and alternate '
-        'between the two sets. BUSY and CYCLES are read over blocks 2 to 9.')
+        'between the two sets. BUSY and CYCLES are read over blocks 2 to 9. Half spacings '
+        f'of {", ".join(str(s) for s in SPACINGS)}/32 chip take turns by channel number.')
     return case
 
 
@@ -473,6 +478,9 @@ def jump_lines(case, results):
 # Pass end
 # ============================================================================
 
+SLOW_CROSSING = 2 * BLOCK_SAMPLES + 1700
+
+
 def passend(seed):
     case = Case('passend', 4, seed)
     p = case.program
@@ -496,9 +504,22 @@ def passend(seed):
     ca(2, 7, 20, 4 * 1006 + 2)
 
     # Backward jump over the epoch at the pass end
-    channel_on_peak(case, 2, 8, TYPE_E1C, 2, BJ_AMPLITUDE, 900.0, second + 4091, 0.5, starts,
-                    half_spacing=6, bj_enable=1, bj_threshold=1)
+    wrap_satellite = channel_on_peak(case, 2, 8, TYPE_E1C, 2, BJ_AMPLITUDE, 900.0, second + 4091,
+                                     0.5, starts, half_spacing=6, bj_enable=1, bj_threshold=1)
     expect_jumps(case, {(2, 8): -1})
+
+    # A slow start rate lands the first update's backward jump on chip 0 in mid-pass
+    slow_rate = 1 << 24
+    crossing = SLOW_CROSSING - second
+    phase = E1C_LENGTH * 2 ** 32 - crossing * slow_rate + slow_rate // 2
+    request = start_request(2, TYPE_E1C, 2, phase >> 32, phase & 0xFFFF_FFFF,
+                            carrier_rate_word(900.0), slow_rate, 6, 1, 1)
+    add_channel(case, 2, 3, wrap_satellite, request, starts)
+    case.after_run.append(lambda r: back_at_word_start(case, r, 2, 3))
+
+    # Lane 1 alone in block 1, so that its own latency count reaches LATENCY
+    ca(1, 3, 22, 2000 - BLOCK_SAMPLES)
+    case.after_run.append(lambda r: lane_alone(case, r, 1, 1))
 
     setup(case, meas_source=1)
     load_code(case, 2, e1c_codes(3)[2])
@@ -506,12 +527,15 @@ def passend(seed):
 
     # Mark on the first sample after the pass end
     p.fe_enable(1)
+    p.write(LATENCY, 0, note='clear LATENCY before block 1')
+    p.wait_sample(2 * BLOCK_SAMPLES + 3300)
+    p.check(LATENCY, lambda r: block_latency(r, 1), 0xFFFF, note='LATENCY of block 1')
     p.time_mark(3 * BLOCK_SAMPLES, 0)
     p.wait_sample(case.blocks * BLOCK_SAMPLES - 1)
     p.fe_enable(0)
     p.wait_status(STATUS_MEAS_READY[0], 3)
 
-    channels = [2, 5, 15, 25, 11, 27, 28]
+    channels = [2, 5, 15, 25, 11, 27, 28, 13, 23]
     check_set(case, 0, 3, 1, 0)
     check_records(case, 0, 3, channels)
     check_contexts(case, channels)
@@ -527,10 +551,40 @@ def passend(seed):
         '(update in quad 1023) and channel 27 in quad 1006 (first update past the pass). E1-C '
         'channel 28 starts half a chip late and jumps back over its epoch at the start of '
         'block 3, setting borrow. A time mark on the first sample of block 3 records every '
-        'channel with the late updates in effect.')
+        'channel with the late updates in effect. Channel 13 has the only epoch of block 1, '
+        'and LATENCY, cleared before that block, is read before block 2 starts. E1-C channel '
+        '23 starts in block 2 at a code rate of 1/256 chip a sample, so its first update lands '
+        'in mid-pass with the prompt still on chip 0, and the backward jump moves the code '
+        'window back a word.')
     case.text.append('')
     case.after_run.append(lambda r: case.text.extend(latency_lines(r)))
     return case
+
+
+def back_at_word_start(case, results, lane, slot):
+    """Generation fails unless the channel jumps back from chip 0 within a pass."""
+    for e in results.epochs:
+        if e.lane == lane and e.slot == slot and e.update.jump == -1 and not e.deferred \
+                and e.after.code_chip == E1C_LENGTH - 1:
+            return
+    found = [(e.update.jump, e.deferred, e.after.code_chip) for e in results.epochs
+             if e.lane == lane and e.slot == slot]
+    raise ScheduleError(f'{case.name}: channel {10 * lane + slot} gives {found}, designed a '
+                        'backward jump from chip 0 within a pass')
+
+
+def block_latency(results, block):
+    epochs = [e for e in results.epochs if e.block == block]
+    alone = max((e.latency for e in epochs if e.alone), default=0)
+    return (max((e.latency for e in epochs), default=0) << 8) | alone
+
+
+def lane_alone(case, results, block, lane):
+    """Generation fails unless the block's epochs all come from one lane."""
+    lanes = {e.lane for e in results.epochs if e.block == block}
+    if lanes != {lane}:
+        raise ScheduleError(f'{case.name}: block {block} has epochs in lanes {sorted(lanes)}, '
+                            f'designed lane {lane} alone')
 
 
 def latency_lines(results):

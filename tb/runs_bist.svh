@@ -29,6 +29,19 @@
       fail($sformatf("%s: bist_fail is high with good memories", what));
   endtask
 
+  // In test mode the SPI logic runs on core_clk, so one bit moves per core cycle. Each bit is driven a
+  // quarter period after a rise and miso is read a quarter period before one, so a slave on the wrong
+  // edge reads or answers one bit off.
+  task automatic test_mode_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    real spi_period;
+    spi_period    = spi.period_ns;
+    spi.period_ns = core_period_ns;
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    expect_read(address, expected, '1, what);
+    spi.period_ns = spi_period;
+  endtask
+
   task automatic check_bist_result(input string what);
     expect_read(REG_BIST_RESULT, BIST_PASSED, '1, what);
   endtask
@@ -56,6 +69,8 @@
     if (bist_done !== 1'b0)
       fail("bist_done is high before BIST started");
     run_march("BIST from reset", cycles);
+    test_mode_read(REG_ID, CHIP_ID, "ID read in test mode");
+    test_mode_read(REG_BIST_RESULT, BIST_PASSED, "BIST_RESULT read in test mode");
 
     // Result over SPI once the chip is back in function mode
     test_mode = 1'b0;

@@ -76,6 +76,15 @@
       fail($sformatf("CYCLES is %0d after a write to BUSY, expected it cleared", second));
     expect_read(REG_BUSY, 32'h0, '1, "BUSY with no block");
 
+    // Writes to other registers leave the counters running
+    spi.read(REG_CYCLES, value);
+    spi.write(REG_LATENCY, 32'h0);
+    spi.write(REG_IRQ_ENABLE, 32'h0);
+    spi.read(REG_CYCLES, second);
+    if (second <= value || second - value < 32'd300)
+      fail($sformatf("CYCLES went from %0d to %0d over writes to LATENCY and IRQ_ENABLE, expected it to keep counting",
+                     value, second));
+
     // Frames that write nothing
     spi_frame_rules();
 
