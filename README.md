@@ -27,7 +27,7 @@ figure and the run that gave it.
 | starting utilization | 53% | 53.2% with hold padding | floorplan check |
 | scan chains | 4, within one flop | 4 x 2,994 | floorplan check |
 | coverage, lines and branches | 90% | passes | signoff --only coverage |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | signoff --only mutants (open) |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff --only mutants, runs/mutants.rst |
 | setup and hold, every mode and corner | no negative slack | not run | |
 | IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
