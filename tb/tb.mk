@@ -64,6 +64,7 @@ FAULT_MODELS := tests/faults/fault_pkg.sv $(wildcard tests/faults/RM_IHPSG13_*.s
                 $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v
 FAULT_RUNS   := none u_sbuf_0:A u_sbuf_0:B u_sbuf_1:A u_sbuf_1:B u_code_0 u_code_1 u_code_2 u_code_3 \
                 u_state_0 u_state_1 u_state_2
+SHORT_RUNS   := u_sbuf_0:B u_code_1 u_state_0
 
 $(FAULT_BUILD)/obj/fault_bench: design.json $(FAULT_MODELS) tests/faults/lualaba_fault_tb.sv tb/spi_master.sv $(TB_DESIGN)
 	mkdir -p $(FAULT_BUILD)
@@ -78,6 +79,13 @@ bist-fault: $(FAULT_BUILD)/obj/fault_bench
 	  $(FAULT_BUILD)/obj/fault_bench +fault=$$fault +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -v '^- \|^FIGURE \|^ *$$' $$log | tail -1); \
 	  printf '%-12s %s\n' "$$fault" "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log || failed=1; \
+	done; \
+	for fault in $(SHORT_RUNS); do \
+	  log=$(FAULT_BUILD)/run.short_$$(echo $$fault | tr ':' '_').log; \
+	  $(FAULT_BUILD)/obj/fault_bench +fault=$$fault +fault_short +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- \|^FIGURE \|^ *$$' $$log | tail -1); \
+	  printf '%-12s %s\n' "$$fault short" "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log || failed=1; \
 	done; \
 	exit $$failed

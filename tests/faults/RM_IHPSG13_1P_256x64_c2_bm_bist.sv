@@ -25,6 +25,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   wire  [63:0] array_dout;
   logic [63:0] stuck_mask;
   logic [63:0] stuck_level;
+  logic        shorted;
 
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
@@ -52,16 +53,17 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   initial begin
     stuck_mask  = '0;
     stuck_level = '0;
+    shorted     = fault_pkg::shorted();
     if ($test$plusargs("fault_paths"))
       $display("macro %m");
     if (fault_pkg::selected($sformatf("%m"), "A")) begin
       stuck_mask[fault_pkg::stuck_bit()]  = 1'b1;
       stuck_level[fault_pkg::stuck_bit()] = fault_pkg::stuck_value();
       fault_pkg::injected++;
-      $display("fault: %m A_DOUT[%0d] stuck at %0d", fault_pkg::stuck_bit(), fault_pkg::stuck_value());
+      $display("fault: %m A_DOUT[%0d] %s", fault_pkg::stuck_bit(), fault_pkg::shorted() ? "shorted to its lower neighbour" : $sformatf("stuck at %0d", fault_pkg::stuck_value()));
     end
   end
 
-  assign A_DOUT = (array_dout & ~stuck_mask) | (stuck_level & stuck_mask);
+  assign A_DOUT = (array_dout & ~stuck_mask) | ((shorted ? array_dout << 1 : stuck_level) & stuck_mask);
 
 endmodule

@@ -44,6 +44,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [31:0] stuck_a_mask;
   logic [31:0] stuck_b_mask;
   logic [31:0] stuck_level;
+  logic        shorted;
 
   SRAM_2P_behavioral_bm_bist #(
     .P_DATA_WIDTH (32),
@@ -89,22 +90,23 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     stuck_a_mask = '0;
     stuck_b_mask = '0;
     stuck_level  = '0;
+    shorted      = fault_pkg::shorted();
     stuck_level[fault_pkg::stuck_bit()] = fault_pkg::stuck_value();
     if ($test$plusargs("fault_paths"))
       $display("macro %m");
     if (fault_pkg::selected($sformatf("%m"), "A")) begin
       stuck_a_mask[fault_pkg::stuck_bit()] = 1'b1;
       fault_pkg::injected++;
-      $display("fault: %m A_DOUT[%0d] stuck at %0d", fault_pkg::stuck_bit(), fault_pkg::stuck_value());
+      $display("fault: %m A_DOUT[%0d] %s", fault_pkg::stuck_bit(), fault_pkg::shorted() ? "shorted to its lower neighbour" : $sformatf("stuck at %0d", fault_pkg::stuck_value()));
     end
     if (fault_pkg::selected($sformatf("%m"), "B")) begin
       stuck_b_mask[fault_pkg::stuck_bit()] = 1'b1;
       fault_pkg::injected++;
-      $display("fault: %m B_DOUT[%0d] stuck at %0d", fault_pkg::stuck_bit(), fault_pkg::stuck_value());
+      $display("fault: %m B_DOUT[%0d] %s", fault_pkg::stuck_bit(), fault_pkg::shorted() ? "shorted to its lower neighbour" : $sformatf("stuck at %0d", fault_pkg::stuck_value()));
     end
   end
 
-  assign A_DOUT = (array_a_dout & ~stuck_a_mask) | (stuck_level & stuck_a_mask);
-  assign B_DOUT = (array_b_dout & ~stuck_b_mask) | (stuck_level & stuck_b_mask);
+  assign A_DOUT = (array_a_dout & ~stuck_a_mask) | ((shorted ? array_a_dout << 1 : stuck_level) & stuck_a_mask);
+  assign B_DOUT = (array_b_dout & ~stuck_b_mask) | ((shorted ? array_b_dout << 1 : stuck_level) & stuck_b_mask);
 
 endmodule

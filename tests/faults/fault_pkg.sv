@@ -73,6 +73,11 @@ package fault_pkg;
     return bit_index;
   endfunction
 
+  // +fault_short: the bit reads its lower neighbour, as two shorted bit lines do
+  function automatic bit shorted();
+    return $test$plusargs("fault_short");
+  endfunction
+
   function automatic bit stuck_value();
     int value;
     if (!$value$plusargs("fault_value=%d", value))
