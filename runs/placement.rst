@@ -89,3 +89,36 @@ endpoints, macros and supplies clean::
     [INFO FLW-0960] Placed: 85536 cells, 1437420 um2 of cells, utilization 54.9%
 
 Not run: clock tree, hold, routing, DRC, the sign-off timing run.
+
+place-5: the code window
+========================
+
+The core_clk failures of place-4 all ran from the stream valid, which the lane
+uses as its advance, through the advance decode into the code window's next
+word select. Every window move (none, forward, back) now has its fills, word
+inputs and gate enables built from flops, and advance and the jump only choose
+among them. A SAT check showed the new word signals equal the old ones, and the
+six model cases passed. With the flow SDC read from constraints/, the groups
+now stand as follows.
+
+=============== =============== =====================================================
+group           WNS (ns)        worst endpoint
+=============== =============== =====================================================
+core_clk        +0.22           code_nco quad_sum[32], the next-quad sum's carry
+spi_sck         -1.36           spi_slave shift_register[0], from spi_mosi
+fe_clk          +7.78           fe_capture sample register
+asynchronous    +1.81           discriminator register reset
+path delay      +2.11           bist_done
+=============== =============== =====================================================
+
+The flow's own summary line reads the copy of the SDC that ORFS wrote before the
+chains were stitched, so it still counts the scan joins between clock domains
+that the source SDC releases::
+
+    [INFO FLW-0961] Placed: slow corner setup WNS -2.670 ns, TNS -12.520 ns
+
+The SPI input is the one path left. It is timed against the spi_sck pin, and
+at placement the clocks are ideal, so the 2.5 ns window that the host leaves
+(45% of the period after its falling edge) holds the pad, the wire to the
+shift register and the 1.5 ns setup uncertainty with no insertion delay on the
+capture side. It is judged after the clock tree.

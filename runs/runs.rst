@@ -18,8 +18,10 @@ place-3   NCO sums precomputed, chains       placement  -6.218     -58.53      n
           grouped by clock domain
 place-4   NCO sums rebuilt after the swap,   placement  -0.712      see record not run    not run   not run 1,437,420    85,536   54.9%
           flow scan exceptions               (core_clk)
+place-5   code window's next state selected  placement  +0.22      0 (core)    not run    not run   not run 1,441,793    86,322   54.8%
+          late; SPI input -1.36
 ========= ================================== ========== ========== =========== ========== ========= ======= ============ ======== =======
 
 The records are runs/first_synthesis.rst and runs/placement.rst. The layout
-picture runs/placed.png is drawn from place-4 by scripts/layout_boxes.tcl and
+picture runs/placed.png is drawn from place-5 by scripts/layout_boxes.tcl and
 scripts/layout_png.py (make picture).

@@ -19,7 +19,7 @@ figure and the run that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.474 ns | WNS see runs/runs.rst (placement, ideal clocks) | place, runs/placement.rst |
+| core clock, slow corner, placed | 8.474 ns, WNS within 5% | core_clk WNS +0.22 ns; SPI input -1.36 ns (ideal clocks) | place-5, runs/placement.rst |
 | lane busy, 10 x LANES channels | at most 75% | 70.09% | bench workload, signoff --only bench |
 | epoch loop latency, no other epoch pending | at most 20 cycles | 18 | bench workload |
 | BIST length | at most 12,000 cycles | 10,250 | bench bist |
