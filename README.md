@@ -36,8 +36,26 @@ figure and the run that gave it.
 
 Closed: the specification and interface, the RTL at full size with three
 lanes, the reference model, the self-checking testbench (twelve runs, about
-25 s), the constraints of the three modes, and the flow through placement on
-the designed floorplan. Open items stand in signoff/pending with their figures.
+25 s of simulation), the BIST fault test, the constraints of the three modes,
+and the flow through placement on the designed floorplan, where core_clk meets
+at the slow corner.
+
+Open: the SPI input path (spi_mosi into the shift register) misses by 1.36 ns
+at placement, where the clocks are ideal; its budget counts on the spi_sck
+insertion delay, so it is judged after the clock tree. The scan_out ports
+outside shift stand in signoff/pending as tool rows: the pads are disabled
+there and no budget or bound can be set on them. Clock tree, routing, GDS,
+power, IR drop and the whole sign-off run have not been run, and the RTL is not
+frozen.
+
+The plan sized the chip at about 31,000 cells for four lanes. The first
+synthesis counted 54,995 cells with three lanes and 68,492 with four, so LANES
+is 3 and the chip tracks 30 channels (runs/first_synthesis.rst).
+
+Documents: doc/specification.rst (design, floorplan, clocks, derived figures),
+doc/interface.rst (pins, registers, SPI, memory maps, requests that meet),
+doc/design_review.rst, doc/test_access.rst (BIST and scan access) and
+doc/integration.rst (pads, board timing, start-up).
 
 ## Running it
 
