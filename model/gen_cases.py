@@ -172,7 +172,12 @@ def check_contexts(case, channels, words=range(10)):
 def check_staging(case, lane, slot, posted=None):
     """A request still posted, or the record as the last commit, apply or drop left it."""
     p = case.program
+    committed = any(c.lane == lane and c.slot == slot for c in p.commits)
     for i in range(3):
+        # Words 18 and 19 of a slot that no commit has written hold what the
+        # memory powered up with; a reset clears only word 20
+        if posted is None and not committed and i < 2:
+            continue
         if posted is not None:
             value = staging_words(posted)[i]
         else:

@@ -218,17 +218,27 @@ module lualaba_tb;
   endtask
 
   // epoch_stb is high for exactly two fe_clk periods whenever the fe domain runs on fe_clk.
+  // A pulse that began before the first reset ended comes from the power-up state and is not judged.
   int      strobe_errors;
   realtime strobe_rise;
+  realtime first_release;
 
-  initial strobe_errors = 0;
+  initial begin
+    strobe_errors = 0;
+    first_release = -1.0;
+  end
+
+  always @(posedge rst_n)
+    if (first_release < 0.0)
+      first_release = $realtime;
 
   always @(posedge epoch_stb)
     strobe_rise = $realtime;
 
   always @(negedge epoch_stb) begin
-    if (!test_mode && rst_n && ($realtime - strobe_rise < 2.0 * fe_period_ns - 0.5
-                                || $realtime - strobe_rise > 2.0 * fe_period_ns + 0.5)) begin
+    if (!test_mode && rst_n && first_release >= 0.0 && strobe_rise > first_release
+        && ($realtime - strobe_rise < 2.0 * fe_period_ns - 0.5
+            || $realtime - strobe_rise > 2.0 * fe_period_ns + 0.5)) begin
       strobe_errors++;
       note($sformatf("epoch_stb high for %0.3f ns", $realtime - strobe_rise));
     end
