@@ -25,3 +25,12 @@ place-5   code window's next state selected  placement  +0.22      0 (core)    n
 The records are runs/first_synthesis.rst and runs/placement.rst. The layout
 picture runs/placed.png is drawn from place-5 by scripts/layout_boxes.tcl and
 scripts/layout_png.py (make picture).
+
+Gate-level simulation of the synthesized netlist (signoff --only gatesim, from
+three random start states and from all ones) passes every bench run on the
+netlist of place-5. The first attempt failed two runs on bench faults, not RTL
+faults: the epoch_stb monitor judged a pulse that the power-up state began
+before the first reset, and startphase checked staging words that only a
+commit writes. The final netlist's runs need a routed database and were not
+run.
+
