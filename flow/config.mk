@@ -105,8 +105,25 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the clock nets too. The buffer distance
+# repeats the long wire from the north pad to the tree's centre.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Timing is repaired in POST_CTS_TCL, once the flow SDC is read again with
+# the tree propagated. Global routing repairs with the same hold margin.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
 # Routing
 # ============================================================================
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

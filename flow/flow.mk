@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement targets
+# flow.mk  Flow targets from synthesis to global routing
 # ----------------------------------------------------------------------------
 
 FLOW_MK_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -16,6 +16,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place floorplan-check clean-flow
+.PHONY: cts global-route cts-report global-route-report
 
 synth:
 	$(ORFS) synth
@@ -26,9 +27,36 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+global-route:
+	$(ORFS) grt
+
 floorplan-check: place
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \
 	    openroad -exit -no_init -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# ============================================================================
+# Stage reports
+# ============================================================================
+
+# Each stage is judged with the flow SDC, the functional view and the BIST
+# view, whose core_clk also reaches the sample and SPI registers.
+REPORT_VIEWS = flow func bist
+
+define stage_report
+	$(foreach view,$(REPORT_VIEWS),$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/stage_report.tcl \
+	    REPORT_ODB=$(1).odb REPORT_SDC=$(FLOW_ROOT)/constraints/lualaba_$(view).sdc \
+	    RUN_LOG_NAME_STEM=$(1)_report_$(view)
+	)
+endef
+
+cts-report: cts
+	$(call stage_report,4_cts)
+
+global-route-report: global-route
+	$(call stage_report,5_1_grt)

@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl  Test clock taps and timing repair after the tree
+# ----------------------------------------------------------------------------
+
+# The tree step loads the placed SDC, written with ideal clocks. The flow SDC
+# is read again with the tree marked built, so that repair sees the insertion
+# delay of every clock. SDC_FILE is gone at this stage, hence its own name.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+
+# scan_en is held by case analysis in every sign-off mode, and the tester
+# changes it only between shift and capture. Its hold against a tree of
+# several nanoseconds would otherwise take a delay cell at each of some
+# 12,000 scan enable pins.
+set_false_path -hold -from [get_ports scan_en]
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Test clock taps
+# ============================================================================
+
+# In test_mode the sample and SPI registers take core_clk through their clock
+# muxes. The tree builder hangs each mux input on a leaf of its macro tree,
+# as if it were a register, so those registers land well away from the core
+# registers. Each mux input is moved to the core tree net that brings the
+# mean arrival of its registers closest to that of the core registers.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Core tree nets with room for one more load under the fanout limit of 8
+set tree_nets {}
+set visited   [dict create]
+set pending   [list [[$block findInst u_pad_core_clk] findITerm p2c]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending driver]
+  set net [$driver getNet]
+  if {$net == "NULL" || [dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pending [$inst findITerm X]
+    }
+  }
+  if {[$driver getInst] != [$block findInst u_pad_core_clk] && $loads < 8} {
+    lappend tree_nets [list $net [$driver getInst]]
+  }
+}
+
+# Registers behind each mux, found while both of its clocks propagate
+set muxed [dict create]
+set muxed_pins [dict create]
+foreach clock {fe_clk spi_sck} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    continue
+  }
+  dict set muxed $clock [all_registers -clock $clock -clock_pins]
+  foreach pin [dict get $muxed $clock] {
+    dict set muxed_pins [get_full_name $pin] 1
+  }
+}
+set core_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![dict exists $muxed_pins [get_full_name $pin]]} {
+    lappend core_pins $pin
+  }
+}
+
+# Arrivals as in test_mode, where core_clk alone reaches them
+set_case_analysis 1 [get_ports test_mode]
+set core_mean [mean_arrival $core_pins]
+
+foreach {mux clock} {u_core/u_fe_clock_mux.u_mux fe_clk u_core/u_spi_clock_mux.u_mux spi_sck} {
+  if {![dict exists $muxed $clock]} {
+    continue
+  }
+  set mux_inst [$block findInst $mux]
+  set tap      [$mux_inst findITerm A1]
+  set old_net  [$tap getNet]
+  set tap_time [pin_arrival $mux/A1]
+  set late     [expr {[mean_arrival [dict get $muxed $clock]] - $core_mean}]
+  set target   [expr {$tap_time - $late}]
+  lassign [$mux_inst getLocation] mux_x mux_y
+
+  # Candidates ranked by arrival, with about 1 ps for each um of wire to the
+  # mux, then the eight best tried in place, since the tap's slew moves the
+  # mux delay as well
+  set ranked {}
+  foreach entry $tree_nets {
+    lassign $entry net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
+    set arrival  [expr {[pin_arrival [$driver getName]/X] + 0.001 * $distance}]
+    lappend ranked [list [expr {abs($arrival - $target)}] $net]
+  }
+  set best_net    $old_net
+  set best_offset $late
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+    set net [lindex $candidate 1]
+    $tap disconnect
+    $tap connect $net
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival [dict get $muxed $clock]] - $core_mean}]
+    if {abs($offset) < abs($best_offset)} {
+      set best_offset $offset
+      set best_net    $net
+    }
+  }
+  $tap disconnect
+  $tap connect $best_net
+  estimate_parasitics -placement
+
+  utl::info FLW 971 [format "Test clock: %s/A1 moved from %s to %s, %s registers from %.3f to %.3f ns after the core mean" \
+    $mux [$old_net getName] [$best_net getName] $clock $late \
+    [expr {[mean_arrival [dict get $muxed $clock]] - [mean_arrival $core_pins]}]]
+}
+
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Setup and hold at both corners
+repair_timing_helper
+
+# Legalize repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Repair buffers join the supplies
+global_connect
+
+foreach corner {slow fast} {
+  utl::info FLW 970 [format "Clock tree: %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    $corner \
+    [sta::worst_slack -max -corner $corner] \
+    [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
