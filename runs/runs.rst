@@ -20,9 +20,12 @@ place-4   NCO sums rebuilt after the swap,   placement  -0.712      see record n
           flow scan exceptions               (core_clk)
 place-5   code window's next state selected  placement  +0.22      0 (core)    not run    not run   not run 1,441,793    86,322   54.8%
           late; SPI input -1.36
+cts-1     tree, repair at both corners     CTS        +0.052     0           +0.051     n/a       not run 1,663,328    93,494   59.4%
+grt-1     global route, no repair          global rt. -4.460     -331.8      -1.230     0         not run 1,663,328    93,494   59.4%
 ========= ================================== ========== ========== =========== ========== ========= ======= ============ ======== =======
 
-The records are runs/first_synthesis.rst and runs/placement.rst. The layout
+The records are runs/first_synthesis.rst, runs/placement.rst and
+runs/clock_tree.rst (cts-1 in the flow view, grt-1 in the func view). The layout
 picture runs/placed.png is drawn from place-5 by scripts/layout_boxes.tcl and
 scripts/layout_png.py (make picture).
 
