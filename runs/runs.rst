@@ -8,21 +8,21 @@ parasitics, read with the flow SDC from constraints/ (func view for core_clk).
 Hold, DRC and routing overflow are not measured before the clock tree and
 routing, so those columns say so. Cells and area exclude pads and macros.
 
-========= ================================== ========== ========== =========== ========== ========= ======= ============ ======== =======
-run       change                             stage      WNS (ns)   TNS (ns)    hold       overflow  DRC     area (um2)   cells    util.
-========= ================================== ========== ========== =========== ========== ========= ======= ============ ======== =======
-synth-1   first synthesis, LANES 3 and 4     synthesis  n/a        n/a         n/a        n/a       n/a     1,012,220    54,995   n/a
-place-1   whole RTL, stock buffering         placement  -5.528     -17,254.4   not run    0 (GRT)   not run 1,394,898    82,175   55.0%
-place-2   clustered scan-enable tree         placement  -6.265     -1,954.7    not run    0 (GRT)   not run 1,405,995    81,930   55.2%
-place-3   NCO sums precomputed, chains       placement  -6.218     -58.53      not run    not run   not run 1,451,179    87,078   55.0%
-          grouped by clock domain
-place-4   NCO sums rebuilt after the swap,   placement  -0.712      see record not run    not run   not run 1,437,420    85,536   54.9%
-          flow scan exceptions               (core_clk)
-place-5   code window's next state selected  placement  +0.22      0 (core)    not run    not run   not run 1,441,793    86,322   54.8%
-          late; SPI input -1.36
-cts-1     tree, repair at both corners     CTS        +0.052     0           +0.051     n/a       not run 1,663,328    93,494   59.4%
-grt-1     global route, no repair          global rt. -4.460     -331.8      -1.230     0         not run 1,663,328    93,494   59.4%
-========= ================================== ========== ========== =========== ========== ========= ======= ============ ======== =======
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
+run     change                            stage      WNS (ns) TNS (ns)   hold    overflow DRC     area (um2) cells  util.
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
+synth-1 first synthesis, LANES 3 and 4    synthesis  n/a      n/a        n/a     n/a      n/a     1,012,220  54,995 n/a
+place-1 whole RTL, stock buffering        placement  -5.528   -17,254.4  not run 0 (GRT)  not run 1,394,898  82,175 55.0%
+place-2 clustered scan-enable tree        placement  -6.265   -1,954.7   not run 0 (GRT)  not run 1,405,995  81,930 55.2%
+place-3 NCO sums precomputed, chains      placement  -6.218   -58.53     not run not run  not run 1,451,179  87,078 55.0%
+        grouped by clock domain
+place-4 NCO sums rebuilt after the swap,  placement  -0.712   see record not run not run  not run 1,437,420  85,536 54.9%
+        flow scan exceptions (core_clk)
+place-5 code window's next state selected placement  +0.22    0 (core)   not run not run  not run 1,441,793  86,322 54.8%
+        late; SPI input -1.36
+cts-1   tree, repair at both corners      CTS        +0.052   0          +0.051  n/a      not run 1,663,328  93,494 59.4%
+grt-1   global route, no repair           global rt. -4.460   -331.8     -1.230  0        not run 1,663,328  93,494 59.4%
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
 
 The records are runs/first_synthesis.rst, runs/placement.rst and
 runs/clock_tree.rst (cts-1 in the flow view, grt-1 in the func view). The layout
