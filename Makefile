@@ -22,7 +22,7 @@ include model/model.mk
 # Lock, design, bench and mutants; misses listed in signoff/pending leave
 # the verdict OPEN, anything else fails
 check-design:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff_design
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_design
 
 # Constraints and taps on the placed database
 early: place

@@ -59,18 +59,35 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 4 -to   [get_ports {scan_out[*]}]
   set_multicycle_path -hold  3 -to   [get_ports {scan_out[*]}]
 
-  # Where a chain passes from one clock domain to another, the join carries
-  # data only in shift, when every domain runs on core_clk through the clock
-  # muxes. The scan data pins exist once the flops are replaced.
-  set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-  if {[llength $scan_data_pins] > 0} {
-    foreach launch {core_clk fe_clk spi_sck} {
-      foreach capture {core_clk fe_clk spi_sck} {
-        if {$launch ne $capture} {
-          set_false_path -from [get_clocks $launch] -through $scan_data_pins -to [get_clocks $capture]
-        }
+  # scan_en is held by case analysis in every sign-off mode, and the tester
+  # changes it only between shift and capture, many shift periods apart. Its
+  # hold against a tree several nanoseconds deep would otherwise take a delay
+  # cell at each of some 12,000 scan enable pins.
+  set_false_path -hold -from [get_ports scan_en]
+}
+
+# ============================================================================
+# Scan joins between clock domains
+# ============================================================================
+
+# Where a chain passes from one clock domain to another, the join carries
+# data only in shift, when test_mode hands every domain to core_clk. The
+# scan data pins exist once the flops are replaced.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+set scan_clocks    {}
+foreach clock {core_clk fe_clk spi_sck} {
+  if {[llength [get_clocks -quiet $clock]] > 0} {
+    lappend scan_clocks $clock
+  }
+}
+# Only pairs of clocks that a join really links get the exception.
+if {[llength $scan_data_pins] > 0} {
+  foreach launch $scan_clocks {
+    foreach capture $scan_clocks {
+      if {$launch ne $capture && [llength [find_timing_paths -from [get_clocks $launch] \
+            -through $scan_data_pins -to [get_clocks $capture] -group_path_count 1]] > 0} {
+        set_false_path -from [get_clocks $launch] -through $scan_data_pins -to [get_clocks $capture]
       }
     }
   }
 }
-

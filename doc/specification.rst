@@ -305,6 +305,33 @@ Each reset's effect and minimum length are in the interface, Section 2. The
 minimum lengths cover the longest clock (4 fe_clk periods, 122 ns) and the
 two-stage release of each synchronizer.
 
+4.4 Clock trees
+---------------
+
+The core_clk tree is rooted at the core centre and enters from the north pad.
+The tree builder leaves a pad's own net unbuffered, so each clock pad drives a
+chain of sg13g2_buf_16 from the core edge toward the centre of its loads, one
+stage for every 500 um. The fe and SPI clock muxes are placed at the centroid of
+their domain's clock pins and root those two trees. In test_mode the core_clk
+input of each mux is taken from the core tree net that brings its registers'
+mean arrival nearest the core registers' mean, behind a buffer or delay cell
+where the offset is still over 0.1 ns. Leaf clusters hold at most eight sinks,
+the kit's fanout limit. The CLK and BIST_CLK pins of each macro port are on one
+net.
+
+4.5 Timing views
+----------------
+
+The chip is flat, so the timing of the whole sign-off run is the flat timing
+of the chip. Three modes are timed, each at the slow and fast corners with
+extracted parasitics. The func mode holds test_mode and scan_en at 0, the shift
+mode holds both at 1 with core_clk at 40 ns, and the bist mode holds test_mode
+at 1 and scan_en at 0 with core_clk at 8.474 ns. The flow itself times one view
+with both pins free, so that a single run repairs the functional and the shift
+paths. Where a scan chain passes between clock domains, the join carries data
+only in shift, where every domain runs on core_clk, so paths through scan data
+pins between different clocks are false in every view.
+
 5 Floorplan
 ===========
 
@@ -316,8 +343,9 @@ padding and macros over the core. The flow takes the synthesized cell area
 with every flop at its scan twin's area (1,316,919 um2 for 72,650 cells), adds
 2,000 delay cells of hold padding, and adds the macros (1,181,250 um2 with
 three state memories). At 53% this gives a core of 2,185.44 x 2,188.62 um
-(square within one row and site) in a die of 2,937.12 um, with the pad ring,
-its bond pads and the seal-ring space outside the core.
+(square within one row and site) in a die of 2,937.12 x 2,937.12 um, or
+8,626,674 um2, with the pad ring, its bond pads and the seal-ring space outside
+the core. This outline is fixed at RTL freeze.
 
 5.2 Macros
 ----------

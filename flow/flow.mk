@@ -16,7 +16,8 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place floorplan-check clean-flow
-.PHONY: cts global-route cts-report global-route-report
+.PHONY: cts global-route route finish eco
+.PHONY: cts-report global-route-report route-report eco-report
 
 synth:
 	$(ORFS) synth
@@ -32,6 +33,29 @@ cts:
 
 global-route:
 	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# ============================================================================
+# Timing ECO on the routed database
+# ============================================================================
+
+# The ECO writes the fill stage of its own flow variant, whose final report
+# and stream then run as usual
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_MK_DIR)/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=7_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 floorplan-check: place
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \
@@ -60,3 +84,12 @@ cts-report: cts
 
 global-route-report: global-route
 	$(call stage_report,5_1_grt)
+
+route-report: finish
+	$(call stage_report,6_final)
+
+eco-report: eco
+	$(foreach view,$(REPORT_VIEWS),$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)/stage_report.tcl \
+	    REPORT_ODB=6_final.odb REPORT_SDC=$(FLOW_ROOT)/constraints/lualaba_$(view).sdc \
+	    RUN_LOG_NAME_STEM=6_final_report_$(view)
+	)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# post_cts.tcl  Test clock taps and timing repair after the tree
+# post_cts.tcl  Clock pad buffers, test clock taps and repair
 # ----------------------------------------------------------------------------
 
 # The tree step loads the placed SDC, written with ideal clocks. The flow SDC
@@ -8,11 +8,54 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
-# scan_en is held by case analysis in every sign-off mode, and the tester
-# changes it only between shift and capture. Its hold against a tree of
-# several nanoseconds would otherwise take a delay cell at each of some
-# 12,000 scan enable pins.
-set_false_path -hold -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# ============================================================================
+# Clock pad buffers
+# ============================================================================
+
+# The tree builder skips the net that a pad drives (CTS-0116), and a buffer
+# there before the tree makes it skip the whole tree (CTS-0105). The pad
+# would then drive the wire to the tree root itself, some 0.3 pF. A strong
+# buffer at the core edge in front of each clock pad takes that load, with
+# repeaters every 500 um towards the centre of the loads.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+foreach pad {u_pad_core_clk u_pad_fe_clk u_pad_spi_sck} {
+  set output [[$block findInst $pad] findITerm p2c]
+  set net    [$output getNet]
+  lassign [$output getAvgXY] found x y
+  set start_x [expr {min(max($x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu) / double($dbu)}]
+  set start_y [expr {min(max($y, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu) / double($dbu)}]
+
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] != [$block findInst $pad]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x / double($dbu)}]
+      set sum_y [expr {$sum_y + $y / double($dbu)}]
+      incr loads
+    }
+  }
+  set end_x [expr {$sum_x / $loads}]
+  set end_y [expr {$sum_y / $loads}]
+  set length  [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set stages  [expr {max(1, int(ceil($length / 500.0)))}]
+
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {$start_x + ($end_x - $start_x) * $stage / $stages}]
+    set y [expr {$start_y + ($end_y - $start_y) * $stage / $stages}]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
+      -location [list $x $y] -buffer_name ${pad}_clock_buffer -net_name ${pad}_clock]
+    set net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+  }
+  utl::info FLW 960 [format "Clock pad: %s buffered in %d stages over %.0f um to %d loads" \
+    $pad $stages $length $loads]
+}
 
 estimate_parasitics -placement
 
@@ -25,9 +68,6 @@ estimate_parasitics -placement
 # as if it were a register, so those registers land well away from the core
 # registers. Each mux input is moved to the core tree net that brings the
 # mean arrival of its registers closest to that of the core registers.
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
@@ -134,6 +174,32 @@ foreach {mux clock} {u_core/u_fe_clock_mux.u_mux fe_clk u_core/u_spi_clock_mux.u
   utl::info FLW 971 [format "Test clock: %s/A1 moved from %s to %s, %s registers from %.3f to %.3f ns after the core mean" \
     $mux [$old_net getName] [$best_net getName] $clock $late \
     [expr {[mean_arrival [dict get $muxed $clock]] - [mean_arrival $core_pins]}]]
+
+  # A tap still early by more than 0.1 ns gets a buffer or delay cell in
+  # front of the mux input, which only test_mode selects
+  if {$best_offset < -0.1} {
+    set best_cell ""
+    set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $mux/A1] \
+      -buffer_cell sg13g2_buf_1 -buffer_name tap_delay_buffer -net_name tap_delay]]
+    foreach cell {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+      $delay swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set offset [expr {[mean_arrival [dict get $muxed $clock]] - $core_mean}]
+      if {abs($offset) < abs($best_offset)} {
+        set best_offset $offset
+        set best_cell   $cell
+      }
+    }
+    if {$best_cell ne ""} {
+      $delay swapMaster [[ord::get_db] findMaster $best_cell]
+    } else {
+      remove_buffers [list [$delay getName]]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 972 [format "Test clock: %s/A1 behind %s, %s registers %.3f ns after the core mean" \
+      $mux [expr {$best_cell eq "" ? "no cell" : $best_cell}] $clock \
+      [expr {[mean_arrival [dict get $muxed $clock]] - $core_mean}]]
+  }
 }
 
 unset_case_analysis [get_ports test_mode]

@@ -10,3 +10,52 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# ============================================================================
+# Antenna diodes at the SRAMs
+# ============================================================================
+
+# The SRAM abstracts carry no antenna areas, so the router and check_antennas
+# cannot see a long net that charges a gate inside a macro, or one that a
+# macro output drives with no diffusion counted at its end. A diode goes
+# beside each macro input and beside each gate that a macro output drives.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {block diode net iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set name "sram_diode_$::sram_diode_count"
+  incr ::sram_diode_count
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+set ::sram_diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $block $diode $net $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          add_diode $block $diode $net $sink
+        }
+      }
+    }
+  }
+}
+utl::info FLW 950 "SRAM antenna diodes: $::sram_diode_count"
+
+global_connect
+detailed_placement
+check_placement -verbose

@@ -78,9 +78,8 @@ while {[llength $loads] > $fanout} {
     set column [lsort -integer -index 1 [lrange $entries $first [expr {$first + $per_column - 1}]]]
     for {set start 0} {$start < [llength $column]} {incr start $fanout} {
       set group [lrange $column $start [expr {$start + $fanout - 1}]]
-      set name  scan_enable_tree_${level}_$added
-      set net   [odb::dbNet_create $block $name]
-      set inst  [odb::dbInst_create $block $master $name]
+      set net   [odb::dbNet_create $block scan_enable_${level}_$added]
+      set inst  [odb::dbInst_create $block $master scan_enable_buffer_${level}_$added]
       set sum_x 0
       set sum_y 0
       foreach entry $group {

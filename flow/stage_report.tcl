@@ -12,13 +12,22 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Global routes where the database holds them
-if {[grt::have_routes]} {
+# Extracted wires where the final report wrote them, else global routes
+# where the database holds them
+set spef $::env(RESULTS_DIR)/[file rootname $::env(REPORT_ODB)].spef
+if {[file exists $spef]} {
+  set parasitics extracted
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} elseif {[grt::have_routes]} {
   set parasitics global_routing
 } else {
   set parasitics placement
 }
-estimate_parasitics -$parasitics
+if {$parasitics ne "extracted"} {
+  estimate_parasitics -$parasitics
+}
 
 set view [file rootname [file tail $::env(REPORT_SDC)]]
 utl::info FLW 980 "Report: $::env(REPORT_ODB) with $view, $parasitics parasitics"
