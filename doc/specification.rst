@@ -345,7 +345,8 @@ with every flop at its scan twin's area (1,316,919 um2 for 72,650 cells), adds
 three state memories). At 53% this gives a core of 2,185.44 x 2,188.62 um
 (square within one row and site) in a die of 2,937.12 x 2,937.12 um, or
 8,626,674 um2, with the pad ring, its bond pads and the seal-ring space outside
-the core. This outline is fixed at RTL freeze.
+the core. This outline is fixed at RTL freeze. The clock trees, repair and
+hold buffers add to the cells, and the routed core is held at 70% or less.
 
 5.2 Macros
 ----------

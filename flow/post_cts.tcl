@@ -60,6 +60,56 @@ foreach pad {u_pad_core_clk u_pad_fe_clk u_pad_spi_sck} {
 estimate_parasitics -placement
 
 # ============================================================================
+# Clock fanout
+# ============================================================================
+
+# The tree builder gives the root buffer of a small tree up to 16 loads, over
+# the kit's fanout limit of 8. Such a buffer is cloned, and each clone takes
+# the loads on its own side, so the latency stays as built.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net   [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set clone   [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$group]
+    set clone_net [odb::dbNet_create $block [$net getName]_clone_$group]
+    $clone_net setSigType [$net getSigType]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+  }
+  utl::info FLW 962 [format "Clock fanout: %s with %d loads split over %d buffers" \
+    [$inst getName] [llength $loads] $groups]
+}
+
+estimate_parasitics -placement
+
+# ============================================================================
 # Test clock taps
 # ============================================================================
 

@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# figures.mk  Own figures of the final layout and their self-test
+# ----------------------------------------------------------------------------
+
+# FIGURES_SPEF is the sign-off's folder of CORNER.spef files. Set it to
+# "estimate" for the router's estimate on a database that is not yet
+# extracted; every figure line then says so.
+FIGURES_ODB     ?= build/flow/results/ihp-sg13g2/lualaba/base/6_final.odb
+FIGURES_SPEF    ?= build/signoff/lualaba/parasitics
+FIGURES_IR      ?= build/signoff/lualaba/ir
+FIGURES_BUILD   ?= build/figures
+FIGURES_SDC_DIR ?= constraints
+FIGURES_MODES   ?= func shift bist
+
+PDK_ROOT        ?= /opt/pdk
+FLOW_HOME       ?= /opt/orfs/flow
+FIGURES_SCRIPTS := scripts/figures
+FIGURES_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Bounds of the specification. The starting utilization of 53% grows with
+# the tree and repair cells, and the routed core is held at 70% or less.
+FIGURES_UTILIZATION_LIMIT  ?= 70.0
+FIGURES_INSERTION_LIMIT    ?= 3.5
+
+FIGURES_OPENROAD = openroad -exit -no_init -no_splash -threads 1
+FIGURES_ENV      = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$(FIGURES_ODB) \
+                   FIGURES_SPEF=$(FIGURES_SPEF) FIGURES_SDC_DIR=$(FIGURES_SDC_DIR) \
+                   FIGURES_SHAPES=$(FIGURES_BUILD)/supply_shapes.tsv \
+                   FIGURES_MODES="$(FIGURES_MODES)" \
+                   FIGURES_UTILIZATION_LIMIT=$(FIGURES_UTILIZATION_LIMIT) \
+                   FIGURES_INSERTION_LIMIT=$(FIGURES_INSERTION_LIMIT)
+
+FIGURES_CHECKS = utilization fe_clk_insertion scan_chains supply_em clock_slew
+
+.PHONY: figures figures-selftest $(addprefix figures-,$(FIGURES_CHECKS))
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+# Every check runs, and the target fails after the summary if one missed
+figures:
+	@mkdir -p $(FIGURES_BUILD)
+	@status=0; \
+	for check in $(FIGURES_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) figures-$$check > /dev/null || status=1; \
+	  test -s $(FIGURES_BUILD)/$$check.line || \
+	    printf '%-36s %10s  %-16s %-4s  %s\n' $$check - - FAIL "the check did not run" > $(FIGURES_BUILD)/$$check.line; \
+	done; \
+	cat $(addprefix $(FIGURES_BUILD)/,$(addsuffix .line,$(FIGURES_CHECKS))) > $(FIGURES_BUILD)/figures.txt; \
+	echo; cat $(FIGURES_BUILD)/figures.txt; \
+	exit $$status
+
+# Check name, command. The tool's output goes to the check's log, and the
+# figure lines and any fault it names are shown.
+define figures_run
+	@mkdir -p $(FIGURES_BUILD)
+	@rm -f $(FIGURES_BUILD)/$(1).line
+	@$(FIGURES_ENV) FIGURES_LINE=$(FIGURES_BUILD)/$(1).line $(2) > $(FIGURES_BUILD)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -h '^FAIL  ' $(FIGURES_BUILD)/$(1).log; \
+	cat $(FIGURES_BUILD)/$(1).line 2>/dev/null || tail -5 $(FIGURES_BUILD)/$(1).log; \
+	exit $$status
+endef
+
+figures-utilization:
+	$(call figures_run,utilization,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/utilization.tcl)
+
+figures-fe_clk_insertion:
+	$(call figures_run,fe_clk_insertion,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/fe_clk_insertion.tcl)
+
+figures-scan_chains:
+	$(call figures_run,scan_chains,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/scan_chains.tcl)
+
+# The supply shapes come from the database that the sign-off's ir check read
+figures-supply_em:
+	$(call figures_run,supply_em,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/supply_shapes.tcl \
+	  && python3 $(FIGURES_SCRIPTS)/supply_em.py --ir $(FIGURES_IR) --shapes $(FIGURES_BUILD)/supply_shapes.tsv \
+	       --lef $(FIGURES_TECH_LEF) --line $(FIGURES_BUILD)/supply_em.line)
+
+figures-clock_slew:
+	$(call figures_run,clock_slew,tclsh $(FIGURES_SCRIPTS)/clock_slew.tcl)
+
+# ============================================================================
+# Self-test: each check on a bad input must fail on its own figure
+# ============================================================================
+
+FIGURES_SELFTEST = $(FIGURES_BUILD)/selftest
+
+# Case name, figure that must read FAIL, command with its bad input
+define figures_expect_fail
+	@rm -f $(FIGURES_SELFTEST)/$(1).line
+	@if $(FIGURES_ENV) FIGURES_LINE=$(FIGURES_SELFTEST)/$(1).line $(3) > $(FIGURES_SELFTEST)/$(1).log 2>&1; then \
+	  echo "FAIL  $(1): the check passed on its bad input"; exit 1; \
+	elif ! grep -q '^$(2) .* FAIL ' $(FIGURES_SELFTEST)/$(1).line 2>/dev/null; then \
+	  echo "FAIL  $(1): the check stopped without judging $(2)"; tail -5 $(FIGURES_SELFTEST)/$(1).log; exit 1; \
+	else \
+	  echo "ok    $(1) fails: $$(grep -m1 '^$(2) .* FAIL ' $(FIGURES_SELFTEST)/$(1).line)"; \
+	fi
+endef
+
+figures-selftest:
+	@mkdir -p $(FIGURES_SELFTEST)
+
+	@# Utilization against a limit of 10%
+	$(call figures_expect_fail,utilization_limit,utilization_pct, \
+	  env FIGURES_UTILIZATION_LIMIT=10 $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/utilization.tcl)
+
+	@# Insertion delay against a limit of 0.5 ns
+	$(call figures_expect_fail,insertion_limit,fe_clk_insertion_ns, \
+	  env FIGURES_INSERTION_LIMIT=0.5 $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/fe_clk_insertion.tcl)
+
+	@# Two chain links swapped, and a chain ending on a synchronizer
+	@for fault in swap sync_end; do \
+	  $(FIGURES_ENV) FIGURES_FAULT=$$fault FIGURES_DOCTORED=$(FIGURES_SELFTEST)/chains_$$fault.odb \
+	    $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/selftest_chains.tcl > $(FIGURES_SELFTEST)/chains_$$fault.plant.log 2>&1 \
+	    || { tail -5 $(FIGURES_SELFTEST)/chains_$$fault.plant.log; exit 1; }; \
+	done
+	$(call figures_expect_fail,chains_swap,scan_chain_spread_flops, \
+	  env FIGURES_ODB=$(FIGURES_SELFTEST)/chains_swap.odb $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/scan_chains.tcl)
+	$(call figures_expect_fail,chains_sync_end,scan_chain_spread_flops, \
+	  env FIGURES_ODB=$(FIGURES_SELFTEST)/chains_sync_end.odb $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/scan_chains.tcl)
+
+	@# The largest current of each file raised a hundredfold
+	@rm -rf $(FIGURES_SELFTEST)/ir && mkdir -p $(FIGURES_SELFTEST)/ir
+	@for file in $(FIGURES_IR)/*.current.csv; do \
+	  awk -F, -v OFS=, 'NR == FNR { current = $$7 < 0 ? -$$7 : $$7; if (FNR > 1 && current > largest) { largest = current; row = FNR }; next } \
+	                    FNR == row { $$7 = $$7 * 100 } { print }' $$file $$file > $(FIGURES_SELFTEST)/ir/$$(basename $$file); \
+	done
+	@test -s $(FIGURES_BUILD)/supply_shapes.tsv || $(FIGURES_ENV) $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/supply_shapes.tcl
+	$(call figures_expect_fail,em_current,supply_em_ratio_[A-Za-z0-9]*, \
+	  python3 $(FIGURES_SCRIPTS)/supply_em.py --ir $(FIGURES_SELFTEST)/ir --shapes $(FIGURES_BUILD)/supply_shapes.tsv \
+	    --lef $(FIGURES_TECH_LEF) --line $(FIGURES_SELFTEST)/em_current.line)
+
+	@# A clock-path limit of 50 ps added to the clock constraints
+	@rm -rf $(FIGURES_SELFTEST)/constraints && cp -r $(FIGURES_SDC_DIR) $(FIGURES_SELFTEST)/constraints
+	@printf '\n# Clock-path slew\nset_max_transition 0.05 -clock_path [all_clocks]\n' \
+	  >> $(FIGURES_SELFTEST)/constraints/lualaba_clocks.sdc
+	$(call figures_expect_fail,clock_path_limit,clock_path_slew_[a-z]*_[a-z]*_[a-z_]*, \
+	  env FIGURES_SDC_DIR=$(FIGURES_SELFTEST)/constraints tclsh $(FIGURES_SCRIPTS)/clock_slew.tcl)
+
+	@echo "figures-selftest: every check fails on its bad input"
