@@ -7,13 +7,23 @@ BUILD   := build
 CONFIG  := signoff/lualaba.toml
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
-.PHONY: all ci check-design early count picture clean
+.PHONY: all ci check-design early signoff own-checks count picture clean
 
 all: ci
 
+# The final layout is the ECO variant of the flow
+FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/eco
+GATE_NETLIST  := $(FINAL_RESULTS)/6_final.v
+FIGURES_ODB   := $(FINAL_RESULTS)/6_final.odb
+GDS_IN        := $(abspath $(FINAL_RESULTS)/6_final.gds)
+GDS_OUT       := $(abspath $(FINAL_RESULTS)/lualaba.gds)
+
 include flow/flow.mk
+include flow/gds.mk
 include tb/tb.mk
+include tb/gate.mk
 include model/model.mk
+include scripts/figures.mk
 
 # ============================================================================
 # Checks run by CI
@@ -36,6 +46,32 @@ ci:
 	$(MAKE) --no-print-directory model-test place early floorplan-check || status=1; \
 	wait $$design || status=1; \
 	cat $(BUILD)/ci_design.log; \
+	exit $$status
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Everything from a clean checkout: the flow to the routed database, the
+# ECO, the sealed and filled GDS, the whole sign-off run and the project's
+# own checks on the final layout. Every part runs; the target fails at the
+# end if one of them failed.
+signoff:
+	@mkdir -p $(BUILD); \
+	status=0; \
+	$(MAKE) --no-print-directory eco final-gds || exit 1; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Own checks on the final layout, each one run whatever the others give
+OWN_CHECKS = scan-flush xcheck bist-netlist figures
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # ============================================================================

@@ -6,10 +6,12 @@ include  = "signoff/lualaba.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The final layout is the ECO variant, and its GDS carries the seal ring
+# and fill
 [files]
 synth = "build/flow/results/ihp-sg13g2/lualaba/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/lualaba/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/lualaba/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/lualaba/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/lualaba/eco/lualaba.gds"
 
 # ============================================================================
 # Modes
