@@ -297,7 +297,9 @@ BIST controls to port A        core            fe           static in func mode
 rst_n asserts every domain at once. The core and fe domains each release
 through a reset synchronizer, which in test_mode is bypassed by rst_n so that
 scan controls it. CONTROL.core_reset and CONTROL.fe_reset join rst_n ahead of
-their synchronizers. The block toggle, the bank bit, the SPI request toggle and
+their synchronizers outside test_mode. In test_mode they are blocked, because
+their register bits are scan flops and would clear the synchronizers' own scan
+flops while the chains shift. The block toggle, the bank bit, the SPI request toggle and
 holding register, the register file and the BIST results are reset by rst_n
 alone. spi_cs_n high clears the SPI bit counter and shift register
 asynchronously; its fall is timed as recovery against the first spi_sck rise.

@@ -69,9 +69,11 @@ module lualaba_core
     .rst_out_n  (chip_rst_n)
   );
 
-  // Soft resets join the pin ahead of their synchronizers
-  assign core_reset_source_n = rst_n & ~core_reset;
-  assign fe_reset_source_n   = rst_n & ~fe_reset;
+  // Soft resets join the pin ahead of their synchronizers. They come from
+  // scan flops, so test_mode blocks them to keep the synchronizer flops out
+  // of reset while the chains shift.
+  assign core_reset_source_n = rst_n & ~(core_reset & ~test_mode);
+  assign fe_reset_source_n   = rst_n & ~(fe_reset & ~test_mode);
 
   reset_sync u_core_reset_sync (
     .clk        (core_clk),
