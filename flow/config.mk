@@ -131,6 +131,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 
 # Antenna repair after detailed routing reruns the router each round
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -5,7 +5,9 @@
 # The stock repair after global routing fixes one hold endpoint a pass and
 # routes the changed nets again each time, which did not finish in an hour
 # here. The same steps run in this hook with up to 100 repairs a pass, so
-# SKIP_INCREMENTAL_REPAIR is set for the stock step.
+# SKIP_INCREMENTAL_REPAIR is set for the stock step. Its antenna repair is
+# skipped too and runs at the end here, because diodes inserted ahead of
+# repair_design stop it (EST-0104).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
