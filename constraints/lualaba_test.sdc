@@ -71,23 +71,19 @@ if {$mode eq "flow"} {
 # ============================================================================
 
 # Where a chain passes from one clock domain to another, the join carries
-# data only in shift, when test_mode hands every domain to core_clk. The
-# scan data pins exist once the flops are replaced.
+# data only in shift, when test_mode hands every domain to core_clk. Joins
+# to and from core_clk fall under the crossing bounds. No functional path
+# links fe_clk and spi_sck, so a join between those two gets the same bound
+# here, only where the chains really join them. The scan data pins exist
+# once the flops are replaced.
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-set scan_clocks    {}
-foreach clock {core_clk fe_clk spi_sck} {
-  if {[llength [get_clocks -quiet $clock]] > 0} {
-    lappend scan_clocks $clock
-  }
-}
-# Only pairs of clocks that a join really links get the exception.
-if {[llength $scan_data_pins] > 0} {
-  foreach launch $scan_clocks {
-    foreach capture $scan_clocks {
-      if {$launch ne $capture && [llength [find_timing_paths -from [get_clocks $launch] \
-            -through $scan_data_pins -to [get_clocks $capture] -group_path_count 1]] > 0} {
-        set_false_path -from [get_clocks $launch] -through $scan_data_pins -to [get_clocks $capture]
-      }
+if {[llength $scan_data_pins] > 0 && [llength [get_clocks -quiet {fe_clk spi_sck}]] == 2} {
+  foreach {launch capture} {fe_clk spi_sck spi_sck fe_clk} {
+    if {[llength [find_timing_paths -from [get_clocks $launch] -through $scan_data_pins \
+          -to [get_clocks $capture] -group_path_count 1]] > 0} {
+      set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] \
+        -through $scan_data_pins -to [get_clocks $capture]
+      set_false_path -hold -from [get_clocks $launch] -through $scan_data_pins -to [get_clocks $capture]
     }
   }
 }
