@@ -11,11 +11,6 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# The incremental routes have no overflow iterations, and with the reserves
-# of pre_global_route.tcl the first one stopped (GRT-0232). They run with the
-# uniform reserve of fastroute.tcl.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
-
 proc legalize_and_route {report} {
   global_route -start_incremental
   detailed_placement

@@ -22,10 +22,25 @@ place-5 code window's next state selected placement  +0.22    0 (core)   not run
         late; SPI input -1.36
 cts-1   tree, repair at both corners      CTS        +0.052   0          +0.051  n/a      not run 1,663,328  93,494 59.4%
 grt-1   global route, no repair           global rt. -4.460   -331.8     -1.230  0        not run 1,663,328  93,494 59.4%
+cts-2   pad buffers, muxes at centroid,   CTS        +0.016   0          +0.110  n/a      not run n/a        n/a    n/a
+        200 um tree buffers (old RTL)
+grt-2   stock repair after global route   global rt. stopped  n/a        -1.364  0        not run n/a        n/a    n/a
+        (hold, 25 min)
+grt-3   no repair, then the repair hook   global rt. -0.138   -0.342     -0.459  0        not run n/a        n/a    n/a
+        on a loaded copy
+route-1 cts-1 tree, no repair after       routed     -10.165  see rec.   -1.184  0        0       1,663,328  93,494 59.4%
+        global route, trial GDS
+cts-3   frozen RTL, fanout clones         CTS        +0.088   0          +0.130  n/a      not run n/a        n/a    n/a
+grt-4   repair hook in the flow           global rt. stopped  n/a        n/a     0        not run n/a        n/a    n/a
+        (GRT-0232)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
 
-The records are runs/first_synthesis.rst, runs/placement.rst and
-runs/clock_tree.rst (cts-1 in the flow view, grt-1 in the func view). The layout
+The records are runs/first_synthesis.rst, runs/placement.rst,
+runs/clock_tree.rst (cts-1 in the flow view, grt-1 in the func view) and
+runs/route.rst (cts-2 to grt-4 in the flow view; route-1 from the sign-off
+run, func view, with its cells and area from cts-1, since no repair ran after
+the tree). route-1's router violations are after detailed routing; the DRC
+deck's count is in runs/signoff_route1.txt. The layout
 picture runs/placed.png is drawn from place-5 by scripts/layout_boxes.tcl and
 scripts/layout_png.py (make picture).
 
