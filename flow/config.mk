@@ -129,7 +129,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
+# Repair runs on the written global route, in flow/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 

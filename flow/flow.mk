@@ -31,13 +31,31 @@ place:
 cts:
 	$(ORFS) cts
 
-global-route:
-	$(ORFS) grt
+# ============================================================================
+# Global routing and its repair
+# ============================================================================
 
-route:
+# The stock step only routes; its result is kept as 5_1_grt_unrepaired and
+# the repair stage writes 5_1_grt.odb, which detailed routing reads.
+GRT_UNREPAIRED = $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
+
+$(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(FLOW_MK_DIR)/pre_global_route.tcl \
+                   $(FLOW_MK_DIR)/fastroute.tcl
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) grt
+	mv $(FLOW_RESULTS)/5_1_grt.odb $@
+	mv $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_unrepaired.sdc
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(GRT_UNREPAIRED) $(FLOW_MK_DIR)/grt_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+
+global-route: cts
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.odb
+
+route: global-route
 	$(ORFS) route
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # ============================================================================

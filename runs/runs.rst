@@ -33,6 +33,8 @@ route-1 cts-1 tree, no repair after       routed     -10.165  see rec.   -1.184 
 cts-3   frozen RTL, fanout clones         CTS        +0.088   0          +0.130  n/a      not run n/a        n/a    n/a
 grt-4   repair hook in the flow           global rt. stopped  n/a        n/a     0        not run n/a        n/a    n/a
         (GRT-0232)
+grt-5   repair as a stage on the written  global rt. -0.066   -0.175     -0.057  0        not run n/a        n/a    n/a
+        global route (fast hold -0.389)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
 
 The records are runs/first_synthesis.rst, runs/placement.rst,

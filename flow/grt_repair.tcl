@@ -1,13 +1,23 @@
 # ----------------------------------------------------------------------------
-# post_global_route.tcl  Repair on global-route parasitics
+# grt_repair.tcl  Repair on global-route parasitics, as a stage of its own
 # ----------------------------------------------------------------------------
 
 # The stock repair after global routing fixes one hold endpoint a pass and
 # routes the changed nets again each time, which did not finish in an hour
-# here. The same steps run in this hook with up to 100 repairs a pass, so
-# SKIP_INCREMENTAL_REPAIR is set for the stock step. Its antenna repair is
-# skipped too and runs at the end here, because diodes inserted ahead of
-# repair_design stop it (EST-0104).
+# here. This stage runs the same steps with up to 100 repairs a pass on the
+# written global route (5_1_grt_unrepaired.odb) and writes 5_1_grt.odb for
+# detailed routing. Run as a hook inside the global-route step, its first
+# repair stopped twice with GRT-0232 in the resizer's own incremental
+# routing, while the same steps on the loaded database finished; so the
+# stock step now only routes, with SKIP_INCREMENTAL_REPAIR and
+# SKIP_ANTENNA_REPAIR set. Antenna repair runs at the end here, because
+# diodes inserted ahead of repair_design stop it (EST-0104).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_unrepaired.odb 5_1_grt_unrepaired.sdc
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -60,3 +70,5 @@ repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
