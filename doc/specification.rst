@@ -321,6 +321,13 @@ where the offset is still over 0.1 ns. Leaf clusters hold at most eight sinks,
 the kit's fanout limit. The CLK and BIST_CLK pins of each macro port are on one
 net.
 
+The tree builder places the branch buffers of a domain whose registers lie on
+both sides of the sample buffers on one side of them, and the branch to the far
+side then detours round the macro stack with no buffer. After global routing,
+every clock net with a load pin over 0.3 ns of slew at the slow corner gets a
+chain of sg13g2_buf_16 repeaters, one every 250 um along a path beside the
+macro, driving its loads that lie over 150 um from its driver.
+
 4.5 Timing views
 ----------------
 
@@ -331,8 +338,10 @@ mode holds both at 1 with core_clk at 40 ns, and the bist mode holds test_mode
 at 1 and scan_en at 0 with core_clk at 8.474 ns. The flow itself times one view
 with both pins free, so that a single run repairs the functional and the shift
 paths. Where a scan chain passes between clock domains, the join carries data
-only in shift, where every domain runs on core_clk, so paths through scan data
-pins between different clocks are false in every view.
+only in shift, where every domain runs on core_clk. In the func and bist views
+a join to or from core_clk falls under the crossing bounds of the interface,
+and a join between fe_clk and spi_sck gets the same bound, with its hold
+false.
 
 5 Floorplan
 ===========
@@ -355,7 +364,9 @@ hold buffers add to the cells, and the routed core is held at 70% or less.
 
 Macros sit on the core edges with their pins toward the logic, except the
 sample buffers, which stand back to back inboard of the west edge. Macros block
-Metal1 to Metal4, so only Metal5 crosses them. The rows and columns form a
+Metal1 to Metal4, so only Metal5 crosses them. No cell is placed in the first
+site column beside a macro, because a cell's NWell there would lie 1.7 um from
+the west state memories' NWell, under the kit's 1.8 um (NW.b1). The rows and columns form a
 pinwheel, so every corner keeps a 40 um halo. The flow derives the places from
 the core size; the placed database has the following, in um from the core's
 lower-left corner.
@@ -392,7 +403,8 @@ host_if stopped the resizer (RSZ-2008).
 A core ring and a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal)
 stripes are fed from the seven core pad pairs. Metal1 carries the cell rails.
 The SRAM supply pins on Metal4 are joined from the mesh by Metal5 stripes and
-via stacks. Static IR drop is at most 3% per rail at the workload's power.
+via stacks. Where a macro stripe crosses a row rail under a TopMetal1 stripe,
+the rail's own TopVia1 is left out, since it would overlap the stripe's. Static IR drop is at most 3% per rail at the workload's power.
 
 7 Test
 ======

@@ -83,7 +83,20 @@ foreach net [dict values $changed] {
 utl::info FLW 991 "ECO: [dict size $changed] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rules again
+set antenna_rounds 1
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
 # ============================================================================
 # Fill and write

@@ -35,8 +35,9 @@ cts:
 # Global routing and its repair
 # ============================================================================
 
-# The stock step only routes; its result is kept as 5_1_grt_unrepaired and
-# the repair stage writes 5_1_grt.odb, which detailed routing reads.
+# The stock step only routes; its result is kept as 5_1_grt_unrepaired, the
+# layout fixes write 5_1_grt_fixed, and the repair stage writes 5_1_grt.odb,
+# which detailed routing reads.
 GRT_UNREPAIRED = $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
 
 $(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(FLOW_MK_DIR)/pre_global_route.tcl \
@@ -46,7 +47,10 @@ $(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(FLOW_MK_DIR)/pre_global_route.tcl
 	mv $(FLOW_RESULTS)/5_1_grt.odb $@
 	mv $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_unrepaired.sdc
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(GRT_UNREPAIRED) $(FLOW_MK_DIR)/grt_repair.tcl
+$(FLOW_RESULTS)/5_1_grt_fixed.odb: $(GRT_UNREPAIRED) $(FLOW_MK_DIR)/grt_fixes.tcl $(FLOW_MK_DIR)/clock_repeaters.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_fixes.tcl RUN_LOG_NAME_STEM=5_1_grt_fixes
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_fixed.odb $(FLOW_MK_DIR)/grt_repair.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
 global-route: cts

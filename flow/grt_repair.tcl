@@ -5,15 +5,17 @@
 # The stock repair after global routing fixes one hold endpoint a pass and
 # routes the changed nets again each time, which did not finish in an hour
 # here. This stage runs the same steps with up to 100 repairs a pass on the
-# written global route (5_1_grt_unrepaired.odb) and writes 5_1_grt.odb for
+# written global route with its layout fixes (5_1_grt_fixed.odb, from
+# grt_fixes.tcl) and writes 5_1_grt.odb for
 # detailed routing. Run as a hook inside the global-route step, its first
 # repair stopped twice with GRT-0232 in the resizer's own incremental
 # routing, while the same steps on the loaded database finished; so the
 # stock step now only routes, with SKIP_INCREMENTAL_REPAIR and
 # SKIP_ANTENNA_REPAIR set. Antenna repair runs at the end here, because
-# diodes inserted ahead of repair_design stop it (EST-0104).
+# diodes inserted ahead of repair_design stop it (EST-0104), as do cells
+# made in the same session.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt_unrepaired.odb 5_1_grt_unrepaired.sdc
+load_design 5_1_grt_fixed.odb 5_1_grt_fixed.sdc
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -35,6 +35,8 @@ grt-4   repair hook in the flow           global rt. stopped  n/a        n/a    
         (GRT-0232)
 grt-5   repair as a stage on the written  global rt. -0.066   -0.175     -0.057  0        not run n/a        n/a    n/a
         global route (fast hold -0.389)
+grt-6   well strip, clock repeaters,      global rt. 0.000    0          +0.051  0        not run n/a        n/a    n/a
+        TopVia1 fix (fast hold -0.228)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
 
 The records are runs/first_synthesis.rst, runs/placement.rst,

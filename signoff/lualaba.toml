@@ -13,6 +13,12 @@ synth = "build/flow/results/ihp-sg13g2/lualaba/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/lualaba/eco/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/lualaba/eco/lualaba.gds"
 
+# The kit's extra rules are left out, as a release leaves them out above
+# 10,000 cells. On the first routed layout two of their six slices ran
+# 2.6 hours and over 2.7 hours, which a whole run cannot carry.
+[decks]
+extra_rules = false
+
 # ============================================================================
 # Modes
 # ============================================================================
