@@ -24,6 +24,7 @@ include tb/tb.mk
 include tb/gate.mk
 include model/model.mk
 include scripts/figures.mk
+include scripts/congestion.mk
 
 # ============================================================================
 # Checks run by CI

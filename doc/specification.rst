@@ -220,8 +220,9 @@ LANES   cells        flops              cell area (um2)
 4       68,492       14,201             1,270,040
 ======= ============ ================== ====================
 
-The counts include 56 pads and 10 macros and leave out the macros' area. Both
-come from the run recorded under runs/ as the first synthesis.
+The counts include 56 pads and the macros (nine with three lanes, ten with
+four) and leave out the macros' area. Both come from the run recorded under
+runs/ as the first synthesis.
 
 3 Memories
 ==========

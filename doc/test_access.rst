@@ -9,7 +9,7 @@ drives every flop's reset directly, bypassing the reset synchronizers.
 1 Memory BIST
 =============
 
-BIST runs March C- with a checkerboard background on every port of all ten
+BIST runs March C- with a checkerboard background on every port of all nine
 macros at once, in two phases (port A of the sample buffers and the
 single-port memories, then port B of the sample buffers). The sequence is as
 follows.

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] layer_reserves.tcl]
 
 # The flow SDC with the built tree, and the extracted wires of the final
 # report at both corners

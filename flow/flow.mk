@@ -36,8 +36,8 @@ cts:
 # ============================================================================
 
 # The stock step only routes; its result is kept as 5_1_grt_unrepaired, the
-# layout fixes write 5_1_grt_fixed, and the repair stage writes 5_1_grt.odb,
-# which detailed routing reads.
+# layout fixes write 5_1_grt_fixed, the repair stage 5_1_grt_repaired, and
+# the final repair 5_1_grt.odb, which detailed routing reads.
 GRT_UNREPAIRED = $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
 
 $(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(FLOW_MK_DIR)/pre_global_route.tcl \
@@ -47,11 +47,16 @@ $(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(FLOW_MK_DIR)/pre_global_route.tcl
 	mv $(FLOW_RESULTS)/5_1_grt.odb $@
 	mv $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_unrepaired.sdc
 
-$(FLOW_RESULTS)/5_1_grt_fixed.odb: $(GRT_UNREPAIRED) $(FLOW_MK_DIR)/grt_fixes.tcl $(FLOW_MK_DIR)/clock_repeaters.tcl
+$(FLOW_RESULTS)/5_1_grt_fixed.odb: $(GRT_UNREPAIRED) $(FLOW_MK_DIR)/grt_fixes.tcl $(FLOW_MK_DIR)/clock_repeaters.tcl \
+                                   $(FLOW_MK_DIR)/layer_reserves.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_fixes.tcl RUN_LOG_NAME_STEM=5_1_grt_fixes
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_fixed.odb $(FLOW_MK_DIR)/grt_repair.tcl
+$(FLOW_RESULTS)/5_1_grt_repaired.odb: $(FLOW_RESULTS)/5_1_grt_fixed.odb $(FLOW_MK_DIR)/grt_repair.tcl \
+                                      $(FLOW_MK_DIR)/layer_reserves.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_MK_DIR)/grt_final.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 
 global-route: cts
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.odb
@@ -70,7 +75,7 @@ finish: route
 # and stream then run as usual
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_MK_DIR)/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/layer_reserves.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=7_eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -8,6 +8,7 @@
 # EST-0104 after cells are made in the same session.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_unrepaired.odb 5_1_grt_unrepaired.sdc
+source [file join [file dirname [info script]] layer_reserves.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

@@ -6,8 +6,8 @@
 # routes the changed nets again each time, which did not finish in an hour
 # here. This stage runs the same steps with up to 100 repairs a pass on the
 # written global route with its layout fixes (5_1_grt_fixed.odb, from
-# grt_fixes.tcl) and writes 5_1_grt.odb for
-# detailed routing. Run as a hook inside the global-route step, its first
+# grt_fixes.tcl) and writes 5_1_grt_repaired.odb, which grt_final.tcl
+# repairs once more on the final global route. Run as a hook inside the global-route step, its first
 # repair stopped twice with GRT-0232 in the resizer's own incremental
 # routing, while the same steps on the loaded database finished; so the
 # stock step now only routes, with SKIP_INCREMENTAL_REPAIR and
@@ -16,6 +16,7 @@
 # made in the same session.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_fixed.odb 5_1_grt_fixed.sdc
+source [file join [file dirname [info script]] layer_reserves.tcl]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -68,9 +69,17 @@ report_slack "after hold repair"
 # Antennas and guides
 # ============================================================================
 
+# The incremental routes of the repair follow the loaded guides, so the
+# whole design is routed again once, with the stock step's congestion
+# iterations, before the antenna repair.
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_slack "after the final global route"
+
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repaired.sdc

@@ -3,7 +3,7 @@
 Lualaba-TRK is a GPS L1 C/A and Galileo E1-C tracking baseband in IHP SG13G2:
 30 channels in three lanes of ten, 2-bit I and Q samples at 32.736 Msps on a
 forwarded clock, a 118 MHz core, bump-jumping BOC(1,1) ambiguity resolution, an
-SPI host port, memory BIST on all ten SRAM macros and four scan chains, flat in
+SPI host port, memory BIST on all nine SRAM macros and four scan chains, flat in
 a 56-pad ring. The design is described in doc/specification.rst and its pins and
 registers in doc/interface.rst.
 
