@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/lualaba.toml
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
-.PHONY: all ci check-design early signoff own-checks count picture clean
+.PHONY: all ci check-design early signoff own-checks count picture routed-picture clean
 
 all: ci
 
@@ -91,3 +91,9 @@ picture: place
 	env LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_BOXES=$(BUILD)/layout_boxes.txt \
 	    openroad -exit -no_init scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_png.py -rd boxes=$(BUILD)/layout_boxes.txt -rd png=runs/placed.png
+
+# Small layout picture of the final database
+routed-picture:
+	env LAYOUT_ODB=$(FIGURES_ODB) LAYOUT_BOXES=$(BUILD)/layout_boxes_routed.txt \
+	    openroad -exit -no_init scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_png.py -rd boxes=$(BUILD)/layout_boxes_routed.txt -rd png=runs/routed.png

@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
