@@ -150,9 +150,6 @@ run as Section 7 of the README states.
 7 Next
 ======
 
-Find why the hook's first incremental route overflows in the flow and not on a
-loaded copy (or run the repair as a stage of its own on the written database),
-then route the frozen RTL's tree globally, then detailed routing, the ECO, final-gds and the whole
-sign-off from make signoff. Give the clock gates shorter macro-tree leaves, or
-their own place in the register tree, so that placement and routed latencies
-agree.
+The repair after global routing became stages of their own, and the frozen
+RTL's layout was routed, repaired by ECO and signed off as runs/route_frozen.rst
+records.

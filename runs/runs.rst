@@ -37,7 +37,20 @@ grt-5   repair as a stage on the written  global rt. -0.066   -0.175     -0.057 
         global route (fast hold -0.389)
 grt-6   well strip, clock repeaters,      global rt. 0.000    0          +0.051  0        not run n/a        n/a    n/a
         TopVia1 fix (fast hold -0.228)
+grt-7   layers set again, whole route     global rt. -1.871   -33.827    -0.113  0        not run n/a        n/a    n/a
+        after repair (fast hold -0.381)
+grt-8   final repair on grt-7's route     global rt. +0.012   0          +0.008  0        not run n/a        n/a    n/a
+        (fast hold -0.260)
+route-2 detailed route of grt-8           routed     -3.685   -52.482    -0.537  0        0       n/a        n/a    n/a
+eco-1   ECO: 24 buffers, 1,918 hold       routed     -1.593   -52.07     -0.091  0        1       1,759,280  102,164 61.4%
+        buffers, 4,175 nets rerouted
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
+
+From grt-5 on, the runs are the frozen RTL's and their record is
+runs/route_frozen.rst: route-2's slack is the ECO's reading of its extracted
+wires (hold at the fast corner), and eco-1's row comes from the whole
+sign-off run (setup func slow, hold func fast, DRC markers counted) and make
+figures (area, cells, utilization).
 
 The records are runs/first_synthesis.rst, runs/placement.rst,
 runs/clock_tree.rst (cts-1 in the flow view, grt-1 in the func view) and

@@ -7,14 +7,19 @@ SPI host port, memory BIST on all nine SRAM macros and four scan chains, flat in
 a 56-pad ring. The design is described in doc/specification.rst and its pins and
 registers in doc/interface.rst.
 
-![Routed trial layout](runs/routed.png)
+![Routed layout after the ECO](runs/routed.png)
 
-The design is not signed off. The trial netlist has been taken through the
-clock tree, routing and the GDS with seal ring and fill, and the sign-off
-command's layout, logic and timing checks have run on that trial layout
-(route-1, runs/route.rst). The flow with every repair stopped in global
-routing on the frozen RTL, so the final database, the ECO stage and a whole
-`make signoff` from a clean checkout have not run yet.
+The design is not signed off. The frozen RTL has been taken through the clock
+tree, global routing with its repair stages, detailed routing, the ECO stage
+and the final GDS with the kit's seal ring and an own fill, and the whole
+sign-off run has run on that layout in the func, shift and bist modes at
+every corner (runs/route_frozen.rst). It gives SIGNOFF FAIL: setup misses by
+1.593 ns on the host read paths, slew and capacitance are over on long nets
+and at the state memories' BIST pins, one clock pin and one DRC marker
+remain, and the routing check counts the signal bond pads on TopMetal2.
+Every miss stands in signoff/pending with its figure and cause. The stages
+ran one after another with make in one build folder; `make signoff` has not
+run from a clean checkout.
 
 ## RTL freeze
 
@@ -27,62 +32,72 @@ a review or a failing test.
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. route-1 is a trial layout built before the
-repair after global routing and from the RTL before the freeze, so its timing
-and electrical figures show that state, not the chip's.
+figure and the run that gave it. eco-1 is the ECO database of commit 9130304's
+flow on the frozen RTL; its sign-off report is runs/signoff_final.txt and its
+own figures runs/figures_final.txt.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, after the tree | 8.474 ns, no negative slack | +0.088 ns setup, +0.130 ns hold (flow view, placement parasitics) | cts-2, runs/route.rst |
-| setup and hold, every mode and corner | no negative slack | setup -10.165 ns, hold -1.184 ns (func, slow) | route-1 sign-off, runs/signoff_route1.txt |
-| slew, capacitance, fanout | Liberty and SDC limits | 658 slew and 248 capacitance pins over (func, slow) | route-1 sign-off |
-| fe_clk insertion delay | at most 3.5 ns | see runs/figures_route1.txt | route-1, make figures |
-| routing overflow, DRC after routing | none | 0 overflow, 0 router violations | route-1 |
-| antennas | none | 0 (router and sign-off antenna check) | route-1 |
-| DRC, LVS, density, IR drop | clean, 3% per rail | see runs/signoff_route1.txt | route-1 sign-off |
-| scan chains | 4, within one flop, flushed | 2,995/2,995/2,995/2,994; all four flush on the frozen RTL's placed netlist, chain 2 fails on route-1 | make scan-flush |
-| four-state reset check | no control output unknown | passes | route-1, make xcheck |
-| BIST on the netlist | all ports within 12,000 cycles, faulty macro flagged | 10,250 cycles, 15 runs pass | route-1, make bist-netlist |
+| setup, every mode, slow corner | no negative slack | -1.593 ns (func and bist), 275 endpoints | eco-1 sign-off |
+| hold, every mode, fast corner | no negative slack | -0.091 ns, 2 endpoints (func, shift, bist) | eco-1 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | 173 slew and 138 capacitance pins over (func, slow); fanout met | eco-1 sign-off |
+| clock slew at the registers | 150 ps, typical corner | 303.5 ps at one pin of 11,979 | eco-1 sign-off |
+| fe_clk insertion delay | at most 3.5 ns, slow corner | 4.387 ns | eco-1, make figures |
+| routing overflow, router DRC | none | 0 overflow (grt-7), 0 router violations | route-2, eco-1 |
+| signal layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; 28 signal ports on their TopMetal2 bond pads | eco-1 sign-off |
+| DRC (kit main rules), density | clean | 1 marker (NW.b1), density clean; extra rules not run | eco-1 sign-off |
+| LVS, antennas | clean | clean | eco-1 sign-off |
+| static IR drop | at most 3% per rail | passes | eco-1 sign-off |
+| DC electromigration of the grid | within the LEF limits | worst ratio 0.209 (Metal1) | eco-1, make figures |
+| utilization over the core | 70% or less routed | 61.4% | eco-1, make figures |
+| scan chains | 4, within one flop, flushed | 2,995/2,995/2,995/2,994, all four flush | eco-1, make scan-flush |
+| four-state reset check | no control output unknown | passes | eco-1, make xcheck |
+| BIST on the netlist | all ports within 12,000 cycles, faulty macro flagged | 10,250 cycles, 15 runs pass | eco-1, make bist-netlist |
 | lane busy, 10 x LANES channels | at most 75% | 70.09% | bench workload |
 | epoch loop latency | at most 20 cycles | 18 | bench workload |
 | BIST length | at most 12,000 cycles | 10,250 | bench bist |
 | cells (ceiling of the specification) | 62,000 | 54,995 (first synthesis) | runs/first_synthesis.rst |
 | starting utilization | 53% | 53.2% with hold padding | floorplan check |
-| coverage, lines and branches | 90% | 98.7% and 98.0% | signoff --only coverage |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | runs/mutants.rst |
-
-The figures come from commit b3102e5 and later for the bench, the tree and the
-scan flush, and from the trial layout route-1 (commit 6ad635a's scripts, Section
-4 of runs/route.rst) for the layout rows.
+| coverage, lines and branches | 90% | passes | eco-1 sign-off |
+| mutants caught | per the limits | passes | eco-1 sign-off |
+| power | | 82.3 mW at the workload | eco-1 sign-off |
 
 ## Status
 
 Closed: the specification and interface, the RTL at full size with three
-lanes and the soft-reset fix for scan, the reference model, the testbench, the
-BIST fault test, the constraints of the three modes (scan joins between clock
-domains are false only where a real path links the clocks), the flow through
-the clock tree on the designed floorplan, the final-GDS stage (kit seal ring,
-own fill in tiles), and the project's own checks: scan flush, four-state reset,
-BIST on the netlist, and the figures (utilization, fe_clk insertion, chain
-balance, DC EM of the grid, clock-path slew), each seen to fail on a bad input
-in make gate-selftest and make figures-selftest. Coverage runs in CI.
+lanes, the reference model, the testbench, the BIST fault test, the
+constraints of the three modes, the flow from synthesis to the ECO and the
+final GDS (kit seal ring, own fill in tiles that passes the kit's density
+rules), and the project's own checks (scan flush, four-state reset, BIST on
+the netlist, and the figures: utilization, fe_clk insertion, chain balance,
+DC EM of the grid, clock-path slew), each seen to fail on a bad input in make
+gate-selftest and make figures-selftest. Coverage runs in CI. Of the whole
+sign-off run, 23 checks pass, among them equiv, rtl, gatesim, crossings,
+lvs, ir, power, antenna and the function checks.
 
-Open:
+Open, each in signoff/pending:
 
-* Global routing with repair stops in the flow (GRT-0232 at the repair hook's
-  first incremental route, twice, the cause not found). The same hook on a
-  loaded copy of the database took setup to -0.138 ns and hold to -0.459 ns
-  (slow) and -0.839 ns (fast).
-* The signal pads reach their bond pads on TopMetal2, which the routing check
-  counts as 28 nets above Metal5.
-* Detailed routing, the ECO stage and the sign-off run of the frozen RTL's
-  layout have not run. `make signoff` exists but has not been run from a clean
-  checkout.
-* The clock gates sit on the tree builder's macro tree with long leaf wires,
-  so their registers' clocks move by up to 1.6 ns between placement and
-  global-route parasitics. That drives the hold repair at global route.
-* The scan_out ports outside shift stand in signoff/pending as tool rows.
-* Every miss of route-1's sign-off stands in signoff/pending with its figure.
+* Setup on the host read paths from the code memories and the register file
+  (-1.593 ns) and slew and capacitance on long nets. The ECO repaired on
+  route-2's extraction, with no parasitics for its own new nets. A second ECO
+  round on its own extraction is the next step.
+* Slew at the state memories' BIST pins at the typical and fast corners,
+  which the flow does not repair at the typical corner.
+* Hold at two endpoints (-0.091 ns) and removal at one (-0.046 ns), fast
+  corner.
+* One register clock pin at 303.5 ps, hung by the tree builder far from its
+  buffer, and fe_clk insertion at 4.387 ns; the fe_clk tree spans both sides
+  of the sample buffers and needs its own tree.
+* One NW.b1 marker at a memory corner, beyond the well strip's rows.
+* The routing check counts the 28 signal bond pads on TopMetal2; the limit
+  misstates the requirement for a padded chip.
+* The scan_out pads outside shift and their 0.24 pF over the tri-state pad's
+  table (tool rows).
+* runs/signoff.csv, the record check's figures.
+
+Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
+release above 10,000 cells), and a whole `make signoff` from a clean
+checkout.
 
 The plan sized the chip at about 31,000 cells for four lanes. The first
 synthesis counted 54,995 cells with three lanes and 68,492 with four, so LANES
@@ -103,15 +118,18 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the model's own tests, the flow to a placed database, the sign-off
 command's early check on that database, and the floorplan and scan check.
 
-`make signoff` is meant to rebuild everything from a clean checkout: the flow
-(synth, floorplan, place, cts, global-route, route, finish), the ECO stage on
-the routed database (make eco, a flow variant whose fill stage the ECO writes),
-the final GDS with seal ring and fill (make final-gds), `signoff run
-signoff/lualaba.toml`, and the own checks (make own-checks: scan-flush, xcheck,
-bist-netlist, figures). It has not yet run to the end, because global routing
-with repair stops (runs/route.rst). The own checks have self-tests, `make
-gate-selftest` and `make figures-selftest`. Other targets: `make bench`, `make
-bist-fault`, `make cases`, `make count`, `make picture`, and the stage reports
+`make signoff` rebuilds everything from a clean checkout: the flow (synth,
+floorplan, place, cts, global-route with its layout fixes and repair stages,
+route, finish), the ECO stage on the routed database (make eco, a flow
+variant whose fill stage the ECO writes), the final GDS with seal ring and
+fill (make final-gds), `signoff run signoff/lualaba.toml`, and the own checks
+(make own-checks: scan-flush, xcheck, bist-netlist, figures). Its parts have
+run one after another in one build folder (runs/route_frozen.rst), not yet
+as one run from a clean checkout. It needs the `signoff` command, the
+project's sign-off. The own checks have self-tests, `make gate-selftest` and
+`make figures-selftest`. Other targets: `make bench`, `make bist-fault`,
+`make cases`, `make count`, `make picture`, `make routed-picture`, `make
+congestion-picture`, and the stage reports
 `make cts-report`, `make global-route-report`, `make route-report`, `make
 eco-report`.
 
