@@ -46,6 +46,9 @@ eco-1   ECO: 24 buffers, 1,918 hold       routed     -1.593   -52.07     -0.091 
         buffers, 4,175 nets rerouted
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
 
+runs/signoff.csv holds the sign-off figures that the record check compares,
+written by signoff run --record on eco-1.
+
 From grt-5 on, the runs are the frozen RTL's and their record is
 runs/route_frozen.rst: route-2's slack is the ECO's reading of its extracted
 wires (hold at the fast corner), and eco-1's row comes from the whole

@@ -93,7 +93,8 @@ Open, each in signoff/pending:
   misstates the requirement for a padded chip.
 * The scan_out pads outside shift and their 0.24 pF over the tri-state pad's
   table (tool rows).
-* runs/signoff.csv, the record check's figures.
+* The record check: runs/signoff.csv was missing in the whole run and has
+  since been written by `signoff run --record` on the same database.
 
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
 release above 10,000 cells), and a whole `make signoff` from a clean
