@@ -16,7 +16,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place floorplan-check clean-flow
-.PHONY: cts global-route route finish eco
+.PHONY: cts global-route route finish eco eco2
 .PHONY: cts-report global-route-report route-report eco-report
 
 synth:
@@ -83,6 +83,41 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# The second round's layout fixes run in the first one's variant, so that
+# they load that variant's final database; its repair runs in its own
+# variant and writes the fill stage there
+ECO2_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco2
+
+ECO2_SCRIPTS = $(FLOW_MK_DIR)/eco_cells.tcl $(FLOW_MK_DIR)/layer_reserves.tcl
+ECO_EXTRACT  = RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl
+
+# Each extraction runs in a session of its own
+$(ECO2_RESULTS)/eco2_layout_before.spef: $(ECO_RESULTS)/6_final.gds $(FLOW_MK_DIR)/eco_extract.tcl $(ECO2_SCRIPTS)
+	$(ORFS) FLOW_VARIANT=eco run $(ECO_EXTRACT) ECO_ODB=6_final.odb ECO_SDC=6_1_fill.sdc ECO_SPEF=$@ \
+	    RUN_LOG_NAME_STEM=7_eco2_extract_layout
+
+$(ECO2_RESULTS)/6_1_layout.odb: $(ECO2_RESULTS)/eco2_layout_before.spef $(FLOW_MK_DIR)/eco2_layout.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)/eco2_layout.tcl ECO_RESULTS=$(ECO2_RESULTS) \
+	    RUN_LOG_NAME_STEM=7_eco2_layout
+
+$(ECO2_RESULTS)/eco2_before.spef: $(ECO2_RESULTS)/6_1_layout.odb $(FLOW_MK_DIR)/eco_extract.tcl
+	$(ORFS) FLOW_VARIANT=eco2 run $(ECO_EXTRACT) ECO_ODB=6_1_layout.odb ECO_SDC=6_1_layout.sdc ECO_SPEF=$@ \
+	    RUN_LOG_NAME_STEM=7_eco2_extract_repair
+
+$(ECO2_RESULTS)/6_1_repaired.odb: $(ECO2_RESULTS)/eco2_before.spef $(FLOW_MK_DIR)/eco2.tcl $(ECO2_SCRIPTS)
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco2.tcl ECO_RESULTS=$(ECO2_RESULTS) \
+	    RUN_LOG_NAME_STEM=7_eco2_repair
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_1_repaired.odb $(FLOW_MK_DIR)/eco2_route.tcl $(ECO2_SCRIPTS)
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco2_route.tcl ECO_RESULTS=$(ECO2_RESULTS) \
+	    RUN_LOG_NAME_STEM=7_eco2_route
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+eco2: eco
+	$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_final.gds
 
 floorplan-check: place
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# eco2_route.tcl  Routing of the second ECO round's changed nets
+# ----------------------------------------------------------------------------
+
+# Loads the repaired database of eco2.tcl and reroutes the nets that it
+# named, then antennas and fill; writes 6_1_fill.odb of the variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_repaired.odb 6_1_repaired.sdc
+source [file join [file dirname [info script]] layer_reserves.tcl]
+source [file join [file dirname [info script]] eco_cells.tcl]
+
+set channel [open $::env(ECO_RESULTS)/eco2_changed_nets.txt]
+set changed [split [string trim [read $channel]] "\n"]
+close $channel
+
+eco_route $changed eco2
+
+write_db  $::env(ECO_RESULTS)/6_1_fill.odb
+write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -1,0 +1,455 @@
+# ----------------------------------------------------------------------------
+# eco_cells.tcl  Cells and clock repeater chains made in an ECO session
+# ----------------------------------------------------------------------------
+
+# Procedures of eco2_layout.tcl and eco2.tcl: parasitics extracted in the
+# session, cells and clock repeater chains made in the database (since
+# insert_buffer stops on a database whose rows the detailed placer has not
+# read, SIGFPE), and the legalisation and routing of what changed.
+
+proc eco_buffer {master_name name net_type driven location} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set db_net [[lindex $driven 0] getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block "${name}_net"]
+  $out_net setSigType $net_type
+  foreach iterm $driven {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input $iterm
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    }
+  }
+  $output connect $out_net
+  $input connect $db_net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $inst
+}
+
+proc eco_location {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+}
+
+# Macro outlines in um
+proc eco_macro_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  return $boxes
+}
+
+# Path from one point to another with one vertical leg beside the macro
+# that the straight route would cross, on the side nearer to both ends
+proc eco_detour_path {from to macro_boxes clearance} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set path [list $from]
+  foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {max($x0, $x1) < $mx0 || min($x0, $x1) > $mx1 || max($y0, $y1) < $my0 || min($y0, $y1) > $my1} {
+      continue
+    }
+    set left   [expr {$mx0 - $clearance}]
+    set right  [expr {$mx1 + $clearance}]
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set side   [expr {abs($middle - $left) <= abs($middle - $right) ? $left : $right}]
+    lappend path [list $side $y0] [list $side $y1]
+    break
+  }
+  lappend path $to
+  return $path
+}
+
+# Points every step um along a path, the first one step from its start
+proc eco_points_along {path step} {
+  set points {}
+  set carried 0.0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    lassign [lindex $path $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= 0.0} {
+      continue
+    }
+    set position [expr {$step - $carried}]
+    while {$position < $length} {
+      set fraction [expr {$position / $length}]
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+      set position [expr {$position + $step}]
+    }
+    set carried [expr {$length - ($position - $step)}]
+  }
+  return $points
+}
+
+# Splits a clock net: its loads are grouped by place (a load joins the
+# first group whose centre lies within cluster_radius um), and each group
+# that holds a slow load and lies over near_distance um from the driver
+# gets a chain of sg13g2_buf_16 repeaters, one every 250 um along a path
+# round the macros, the last at the group's centre, driving the group; a
+# near group with a slow load and a driver weaker than sg13g2_buf_16 gets
+# one repeater beside the driver.
+# Returns the new nets; counter_name counts the repeaters.
+proc clock_chain_split {net driver loads slow_loads counter_name} {
+  upvar 1 $counter_name counter
+  set block [ord::get_db_block]
+  set cluster_radius 120.0
+  set near_distance  150.0
+  set step           250.0
+  set clearance      15.0
+  set start [eco_location [list $driver]]
+
+  # Groups: centre x, centre y, loads
+  set groups {}
+  foreach iterm $loads {
+    lassign [eco_location [list $iterm]] x y
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] cx cy members
+      if {abs($x - $cx) + abs($y - $cy) <= $cluster_radius} {
+        lappend members $iterm
+        set n [llength $members]
+        set cx [expr {$cx + ($x - $cx) / $n}]
+        set cy [expr {$cy + ($y - $cy) / $n}]
+        lset groups $i [list $cx $cy $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+
+  set macro_boxes [eco_macro_boxes]
+  set new_nets {}
+  foreach group $groups {
+    lassign $group cx cy members
+    set slow 0
+    foreach iterm $members {
+      if {$iterm in $slow_loads} {
+        set slow 1
+      }
+    }
+    if {!$slow} {
+      continue
+    }
+    set distance [expr {abs($cx - [lindex $start 0]) + abs($cy - [lindex $start 1])}]
+    if {$distance <= $near_distance} {
+      # Near loads of a weak driver (a clock mux or gate) get one repeater
+      # beside the driver
+      set driver_master [[[$driver getInst] getMaster] getName]
+      if {$driver_master ne "sg13g2_buf_16"} {
+        set name "eco2_clock_repeater_$counter"
+        eco_buffer sg13g2_buf_16 $name CLOCK $members $start
+        lappend new_nets [$block findNet "${name}_net"]
+        incr counter
+        utl::info FLW 986 [format "ECO 2: a clock repeater beside %s (%s) drives %d near loads of %s" \
+          [[$driver getInst] getName] $driver_master [llength $members] [$net getName]]
+        continue
+      }
+      utl::warn FLW 984 [format "ECO 2: slow clock loads on %s lie %.0f um from the driver; left as they are" \
+        [$net getName] $distance]
+      continue
+    }
+    set points [eco_points_along [eco_detour_path $start [list $cx $cy] $macro_boxes $clearance] $step]
+    # The last repeater stands at the group's centre
+    if {[llength $points] > 0} {
+      lassign [lindex $points end] lx ly
+      if {abs($lx - $cx) + abs($ly - $cy) > 30.0} {
+        lappend points [list $cx $cy]
+      }
+    } else {
+      set points [list [list $cx $cy]]
+    }
+    set driven $members
+    foreach point [lreverse $points] {
+      set name "eco2_clock_repeater_$counter"
+      set inst [eco_buffer sg13g2_buf_16 $name CLOCK $driven $point]
+      lappend new_nets [$block findNet "${name}_net"]
+      set driven [list [$inst findITerm A]]
+      incr counter
+    }
+    utl::info FLW 985 [format "ECO 2: %d clock repeaters on %s to %d loads at (%.0f, %.0f) um" \
+      [llength $points] [$net getName] [llength $members] $cx $cy]
+  }
+  return $new_nets
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Capacitance scales of the corners, as in the sign-off's corner
+# parasitics (the extraction rules are nominal; resistance is kept)
+set ::eco_cap_scale [dict create slow 1.12 fast 0.88]
+
+# Cut resistances of the technology LEF: the platform's set_layer_rc
+# gives the router's estimate its own values, which extraction must not
+# take
+proc eco_cut_resistances {} {
+  set lef "$::env(PLATFORM_DIR)/lef/sg13g2_tech.lef"
+  set layer ""
+  set type ""
+  set channel [open $lef]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL"} {
+        $tech_layer setResistance $ohms
+      }
+      set type ""
+    }
+  }
+  close $channel
+}
+
+# Extraction runs in a session of its own (eco_extract.tcl): a detailed
+# route after extract_parasitics in the same session stopped with DRT-1010
+# (non-orthogonal wires at macro pins). The session that repairs reads the
+# written extraction, its capacitance scaled to each corner.
+proc eco_extract {spef} {
+  eco_cut_resistances
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc eco_read_spef {raw} {
+  dict for {corner scale} $::eco_cap_scale {
+    set spef "[file rootname $raw]_${corner}.spef"
+    set in  [open $raw]
+    set out [open $spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      utl::error FLW 980 "ECO: no *C_UNIT 1 PF line in $raw"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 970 [format "ECO %s: %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+      $label $corner \
+      [sta::worst_slack -max -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# The router's state first, so that the repair's new and changed nets get
+
+# ============================================================================
+# Legalise, route the changed nets, fill
+# ============================================================================
+
+# before: instance name -> signature (eco_signature), or "moved" for a
+# cell that must move. Unchanged cells are locked around the legalisation, so only
+# new, resized and moved cells move; the nets of each of those are routed
+# again. tag names the router's reports.
+proc eco_finish {before tag} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 977 "ECO $tag: [dict size $changed] nets to route again"
+
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/7_${tag}_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted nets can break the antenna rules again
+  set antenna_rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/7_${tag}_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# A cell's master, place and the nets on its signal pins: a pin swap or a
+# removed buffer changes only the nets
+proc eco_signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      lappend nets "[[$iterm getMTerm] getName]=[$net getName]"
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Fillers out, and every cell's signature kept
+proc eco_snapshot {} {
+  remove_fillers
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [eco_signature $inst]
+  }
+  return $before
+}
+
+# The repair session legalises and names the changed nets; the routing
+# session (eco2_route.tcl) reroutes them. repair_timing stopped with
+# GRT-0703 on a routed database when the router's incremental mode was on
+# during the repair.
+proc eco_legalise {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+proc eco_route {names tag} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set missing 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr missing
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {$missing > 0} {
+    utl::error FLW 978 "ECO $tag: $missing changed nets not found"
+  }
+  utl::info FLW 977 "ECO $tag: [llength $names] nets to route again"
+
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/7_${tag}_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted nets can break the antenna rules again
+  set antenna_rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/7_${tag}_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
