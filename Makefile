@@ -11,8 +11,8 @@ RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
 all: ci
 
-# The final layout is the second ECO round's variant of the flow
-FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/eco2
+# The final layout is the third ECO round's variant of the flow
+FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/eco3
 GATE_NETLIST  := $(FINAL_RESULTS)/6_final.v
 FIGURES_ODB   := $(FINAL_RESULTS)/6_final.odb
 GDS_IN        := $(abspath $(FINAL_RESULTS)/6_final.gds)
@@ -60,7 +60,7 @@ ci:
 signoff:
 	@mkdir -p $(BUILD); \
 	status=0; \
-	$(MAKE) --no-print-directory eco2 final-gds || exit 1; \
+	$(MAKE) --no-print-directory eco3 final-gds || exit 1; \
 	signoff run $(CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -417,21 +417,44 @@ proc eco_route {names tag} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set missing 0
+  set nets {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       incr missing
       continue
     }
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    lappend nets $net
   }
   if {$missing > 0} {
     utl::error FLW 978 "ECO $tag: $missing changed nets not found"
   }
-  utl::info FLW 977 "ECO $tag: [llength $names] nets to route again"
+  # Every net of two or more pins that has no wire is routed too: the
+  # second round's routing session left 125 new nets of its repair without
+  # wires, since a net that had no wire never became the router's work
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] != "NULL" ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getName] in $names} {
+      continue
+    }
+    lappend nets $net
+    incr unrouted
+  }
+  # Destroying the wire, and moving one pin off the net and back, makes
+  # each net the incremental router's work
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  utl::info FLW 977 "ECO $tag: [llength $names] changed nets and $unrouted nets without wires to route"
 
   global_route -end_incremental
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_${tag}_drc.rpt -verbose 1]
@@ -452,4 +475,146 @@ proc eco_route {names tag} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+# As eco_legalise, but a cell whose master and place stayed and whose
+# connections changed gives only the nets on its changed pins: a tie cell
+# moved beside a memory pin then reroutes that pin's net, not every net of
+# the memory
+proc eco_legalise_nets {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set new [eco_signature $inst]
+    if {[dict exists $before $name]} {
+      set old [dict get $before $name]
+      if {$old eq $new} {
+        continue
+      }
+      if {[lrange $old 0 1] eq [lrange $new 0 1]} {
+        set old_pins [lindex $old 2]
+        set new_pins [lindex $new 2]
+        foreach pin [concat $old_pins $new_pins] {
+          if {$pin in $old_pins && $pin in $new_pins} {
+            continue
+          }
+          set net [$block findNet [lindex [split $pin =] 1]]
+          if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+          }
+        }
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Tie cells beside their loads: a tie cell that the placer put far from a
+# memory pin drives a long constant net whose edge the sign-off still
+# judges (1.8 ns at a state memory's A_BIST_BM pin, 0.66 pF from 600 um
+# away). Each group of loads (within 20 um) over 15 um from its tie cell
+# gets a tie cell of its own beside it; a tie cell left with no load goes.
+proc eco_tie_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set made 0
+  set removed 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      lappend ties $inst
+    }
+  }
+  foreach tie $ties {
+    set master [[$tie getMaster] getName]
+    set output ""
+    foreach iterm [$tie getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] != "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set net [$output getNet]
+    lassign [eco_location [list $output]] tx ty
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [eco_location [list $iterm]] x y
+      set joined 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] cx cy members
+        if {abs($x - $cx) + abs($y - $cy) <= 20.0} {
+          lappend members $iterm
+          lset groups $i [list $cx $cy $members]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      lassign $group cx cy members
+      if {abs($cx - $tx) + abs($cy - $ty) <= 15.0} {
+        continue
+      }
+      set name "eco3_tie_$made"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block "${name}_net"]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          $iterm connect $new_net
+        }
+      }
+      [$inst findITerm VDD] connect [$block findNet VDD]
+      [$inst findITerm VSS] connect [$block findNet VSS]
+      incr made
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  utl::info FLW 969 "ECO: $made tie cells beside their loads, $removed tie cells removed"
 }

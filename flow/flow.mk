@@ -16,7 +16,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place floorplan-check clean-flow
-.PHONY: cts global-route route finish eco eco2
+.PHONY: cts global-route route finish eco eco2 eco3
 .PHONY: cts-report global-route-report route-report eco-report
 
 synth:
@@ -118,6 +118,28 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
 
 eco2: eco
 	$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_final.gds
+
+# The third round repairs the misses of the second round's sign-off run on
+# its own extraction and moves tie cells beside their loads
+ECO3_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco3
+
+$(ECO3_RESULTS)/eco3_before.spef: $(ECO2_RESULTS)/6_final.gds $(FLOW_MK_DIR)/eco_extract.tcl $(ECO2_SCRIPTS)
+	$(ORFS) FLOW_VARIANT=eco2 run $(ECO_EXTRACT) ECO_ODB=6_final.odb ECO_SDC=6_1_fill.sdc ECO_SPEF=$@ \
+	    RUN_LOG_NAME_STEM=7_eco3_extract
+
+$(ECO3_RESULTS)/6_1_repaired.odb: $(ECO3_RESULTS)/eco3_before.spef $(FLOW_MK_DIR)/eco3.tcl $(ECO2_SCRIPTS)
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco3.tcl ECO_RESULTS=$(ECO3_RESULTS) \
+	    RUN_LOG_NAME_STEM=7_eco3_repair
+
+$(ECO3_RESULTS)/6_1_fill.odb: $(ECO3_RESULTS)/6_1_repaired.odb $(FLOW_MK_DIR)/eco_route.tcl $(ECO2_SCRIPTS)
+	$(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl ECO_RESULTS=$(ECO3_RESULTS) ECO_TAG=eco3 \
+	    RUN_LOG_NAME_STEM=7_eco3_route
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+
+eco3: eco2
+	$(MAKE) --no-print-directory $(ECO3_RESULTS)/6_final.gds
 
 floorplan-check: place
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \
