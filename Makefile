@@ -11,8 +11,10 @@ RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
 all: ci
 
-# The final layout is the third ECO round's variant of the flow
-FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/eco3
+# The final layout is the first ECO round's variant of the flow. The second
+# and third rounds (make eco2, eco3) left nets without wires and are not
+# taken (runs/eco_rounds.rst)
+FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/eco
 GATE_NETLIST  := $(FINAL_RESULTS)/6_final.v
 FIGURES_ODB   := $(FINAL_RESULTS)/6_final.odb
 GDS_IN        := $(abspath $(FINAL_RESULTS)/6_final.gds)
@@ -60,7 +62,7 @@ ci:
 signoff:
 	@mkdir -p $(BUILD); \
 	status=0; \
-	$(MAKE) --no-print-directory eco3 final-gds || exit 1; \
+	$(MAKE) --no-print-directory eco final-gds || exit 1; \
 	signoff run $(CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

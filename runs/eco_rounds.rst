@@ -6,8 +6,10 @@ The first ECO (eco-1, runs/route_frozen.rst) left setup at -1.593 ns, 173
 slew and 138 capacitance pins, one clock pin at 303.5 ps, one NW.b1 marker
 and fe_clk insertion at 4.387 ns. Two further rounds ran on the routed
 database as scripted stages of make (make eco2, make eco3), each on its
-own extraction, at eight threads from the committed flow. The clean-checkout
-run of Section 5 ran beside them.
+own extraction, at eight threads from the committed flow. Both improved the
+timing and left nets without wires (Section 4), so neither is taken: the
+final layout, make signoff and the sign-off files stay on eco-1. The
+clean-checkout run (runs/release_run.txt) ran beside them.
 
 1 Why eco-1 missed
 ==================
@@ -119,3 +121,47 @@ extraction and the estimates of the changed nets: slow setup -1.281 ns to
 +0.055 ns, hold -0.030 ns to +0.136 ns (slow) and -0.029 ns to +0.080 ns
 (fast), 202 hold buffers. The routing session (flow/eco_route.tcl) took
 1,180 changed nets and the 122 nets that eco-2 had left without wires.
+
+The whole sign-off run on eco-3 (signoff run -j 8 --record, stopped after
+its timing, electrical and parasitics checks) read:
+
+================================ ==================== ====================
+figure (func)                    eco-2                eco-3
+================================ ==================== ====================
+setup, slow                      -1.281 ns, 35 ends   -1.290 ns, 12 ends
+setup TNS, slow                  -7.18 ns             -3.05 ns
+hold, fast                       -0.029 ns            -0.017 ns (SRAM A_DIN)
+hold, slow                       -0.030 ns            -0.047 ns (same pins)
+slew, slow / typ / fast          80 / 41 / 35 pins    55 / 22 / 18 pins
+capacitance, slow / typ / fast   16 / 12 / 7 pins     14 / 10 / 6 pins
+parasitics                       125 nets with none   1,011 nets with none
+================================ ==================== ====================
+
+The A_BIST_BM pins left the slew lists; the worst typical slew is now at a
+sample buffer's B_BIST_ADDR[0] (1.443 ns). The register file's nand4_1 net
+still reads 5.93 ns at sign-off, where the repair session's estimate had
+setup at +0.055 ns; the difference was not analysed.
+
+4 Nets without wires
+====================
+
+Both rounds' routing sessions left nets with no wire: 125 in eco-2, and in
+eco-3 1,011, among them every new tie cell's net (eco3_tie_1_net: tiehi to
+a state memory's A_BIST_BM[0] and its antenna diode, in the list of changed
+nets, no wire). The nets that the repair session made never had a wire; the
+routing session loads them with no global route, and neither destroying
+their (absent) wire nor moving a pin off them and back made them the
+incremental router's work. The router reported no violation and no
+antenna, since it never saw them; the sign-off's parasitics check found
+them. The next step is a full global route (guides for every net) ahead of
+the detailed route in the routing session, or the repair and routing in
+one session once GRT-0703 is understood.
+
+5 What is taken
+===============
+
+eco-1 stays the final layout, with its whole sign-off run
+(runs/signoff_final.txt) and the misses in signoff/pending. The ECO rounds
+show where its misses come from: long nets sized without parasitics, clock
+repeaters that drive groups of loads far apart, tie cells far from memory
+pins, and the SRAM inputs' hold at the slow corner.

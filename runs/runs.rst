@@ -8,46 +8,59 @@ parasitics, read with the flow SDC from constraints/ (func view for core_clk).
 Hold, DRC and routing overflow are not measured before the clock tree and
 routing, so those columns say so. Cells and area exclude pads and macros.
 
-======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
-run     change                            stage      WNS (ns) TNS (ns)   hold    overflow DRC     area (um2) cells  util.
-======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
-synth-1 first synthesis, LANES 3 and 4    synthesis  n/a      n/a        n/a     n/a      n/a     1,012,220  54,995 n/a
-place-1 whole RTL, stock buffering        placement  -5.528   -17,254.4  not run 0 (GRT)  not run 1,394,898  82,175 55.0%
-place-2 clustered scan-enable tree        placement  -6.265   -1,954.7   not run 0 (GRT)  not run 1,405,995  81,930 55.2%
-place-3 NCO sums precomputed, chains      placement  -6.218   -58.53     not run not run  not run 1,451,179  87,078 55.0%
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
+run     change                            stage      WNS (ns) TNS (ns)   hold    overflow DRC     area (um2) cells   util.
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
+synth-1 first synthesis, LANES 3 and 4    synthesis  n/a      n/a        n/a     n/a      n/a     1,012,220  54,995  n/a
+place-1 whole RTL, stock buffering        placement  -5.528   -17,254.4  not run 0 (GRT)  not run 1,394,898  82,175  55.0%
+place-2 clustered scan-enable tree        placement  -6.265   -1,954.7   not run 0 (GRT)  not run 1,405,995  81,930  55.2%
+place-3 NCO sums precomputed, chains      placement  -6.218   -58.53     not run not run  not run 1,451,179  87,078  55.0%
         grouped by clock domain
-place-4 NCO sums rebuilt after the swap,  placement  -0.712   see record not run not run  not run 1,437,420  85,536 54.9%
+place-4 NCO sums rebuilt after the swap,  placement  -0.712   see record not run not run  not run 1,437,420  85,536  54.9%
         flow scan exceptions (core_clk)
-place-5 code window's next state selected placement  +0.22    0 (core)   not run not run  not run 1,441,793  86,322 54.8%
+place-5 code window's next state selected placement  +0.22    0 (core)   not run not run  not run 1,441,793  86,322  54.8%
         late; SPI input -1.36
-cts-1   tree, repair at both corners      CTS        +0.052   0          +0.051  n/a      not run 1,663,328  93,494 59.4%
-grt-1   global route, no repair           global rt. -4.460   -331.8     -1.230  0        not run 1,663,328  93,494 59.4%
-cts-2   pad buffers, muxes at centroid,   CTS        +0.016   0          +0.110  n/a      not run n/a        n/a    n/a
+cts-1   tree, repair at both corners      CTS        +0.052   0          +0.051  n/a      not run 1,663,328  93,494  59.4%
+grt-1   global route, no repair           global rt. -4.460   -331.8     -1.230  0        not run 1,663,328  93,494  59.4%
+cts-2   pad buffers, muxes at centroid,   CTS        +0.016   0          +0.110  n/a      not run n/a        n/a     n/a
         200 um tree buffers (old RTL)
-grt-2   stock repair after global route   global rt. stopped  n/a        -1.364  0        not run n/a        n/a    n/a
+grt-2   stock repair after global route   global rt. stopped  n/a        -1.364  0        not run n/a        n/a     n/a
         (hold, 25 min)
-grt-3   no repair, then the repair hook   global rt. -0.138   -0.342     -0.459  0        not run n/a        n/a    n/a
+grt-3   no repair, then the repair hook   global rt. -0.138   -0.342     -0.459  0        not run n/a        n/a     n/a
         on a loaded copy
-route-1 cts-1 tree, no repair after       routed     -10.165  see rec.   -1.184  0        0       1,663,328  93,494 59.4%
+route-1 cts-1 tree, no repair after       routed     -10.165  see rec.   -1.184  0        0       1,663,328  93,494  59.4%
         global route, trial GDS
-cts-3   frozen RTL, fanout clones         CTS        +0.088   0          +0.130  n/a      not run n/a        n/a    n/a
-grt-4   repair hook in the flow           global rt. stopped  n/a        n/a     0        not run n/a        n/a    n/a
+cts-3   frozen RTL, fanout clones         CTS        +0.088   0          +0.130  n/a      not run n/a        n/a     n/a
+grt-4   repair hook in the flow           global rt. stopped  n/a        n/a     0        not run n/a        n/a     n/a
         (GRT-0232)
-grt-5   repair as a stage on the written  global rt. -0.066   -0.175     -0.057  0        not run n/a        n/a    n/a
+grt-5   repair as a stage on the written  global rt. -0.066   -0.175     -0.057  0        not run n/a        n/a     n/a
         global route (fast hold -0.389)
-grt-6   well strip, clock repeaters,      global rt. 0.000    0          +0.051  0        not run n/a        n/a    n/a
+grt-6   well strip, clock repeaters,      global rt. 0.000    0          +0.051  0        not run n/a        n/a     n/a
         TopVia1 fix (fast hold -0.228)
-grt-7   layers set again, whole route     global rt. -1.871   -33.827    -0.113  0        not run n/a        n/a    n/a
+grt-7   layers set again, whole route     global rt. -1.871   -33.827    -0.113  0        not run n/a        n/a     n/a
         after repair (fast hold -0.381)
-grt-8   final repair on grt-7's route     global rt. +0.012   0          +0.008  0        not run n/a        n/a    n/a
+grt-8   final repair on grt-7's route     global rt. +0.012   0          +0.008  0        not run n/a        n/a     n/a
         (fast hold -0.260)
-route-2 detailed route of grt-8           routed     -3.685   -52.482    -0.537  0        0       n/a        n/a    n/a
+route-2 detailed route of grt-8           routed     -3.685   -52.482    -0.537  0        0       n/a        n/a     n/a
 eco-1   ECO: 24 buffers, 1,918 hold       routed     -1.593   -52.07     -0.091  0        1       1,759,280  102,164 61.4%
         buffers, 4,175 nets rerouted
-======= ================================= ========== ======== ========== ======= ======== ======= ========== ====== =====
+release clean-checkout make signoff       routed     -2.859   see rec.   -0.318  0        1       1,756,720  102,044 61.4%
+        of 2a9dc11 (eco-1 flow)
+eco-2   second round, own extraction,     routed     -1.281   -7.18      -0.030  0        n/a     n/a        n/a     n/a
+        clock chains; 125 nets unrouted
+eco-3   third round, tie cells beside     routed     -1.290   -3.05      -0.047  0        n/a     n/a        n/a     n/a
+        loads; 1,011 nets unrouted
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 
 runs/signoff.csv holds the sign-off figures that the record check compares,
 written by signoff run --record on eco-1.
+
+The release row is the clean-checkout run of make signoff
+(runs/release_run.txt: setup func slow, hold shift fast, DRC markers, and
+its figures' area and cells). eco-2 and eco-3 are the later ECO rounds
+(runs/eco_rounds.rst), read by sign-off runs stopped after their timing
+checks (setup func slow, hold func slow); their layouts have nets without
+wires and are not taken.
 
 From grt-5 on, the runs are the frozen RTL's and their record is
 runs/route_frozen.rst: route-2's slack is the ECO's reading of its extracted

@@ -10,8 +10,8 @@ patience = 4
 # and fill
 [files]
 synth = "build/flow/results/ihp-sg13g2/lualaba/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/lualaba/eco3/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/lualaba/eco3/lualaba.gds"
+odb   = "build/flow/results/ihp-sg13g2/lualaba/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/lualaba/eco/lualaba.gds"
 
 # The kit's extra rules are left out, as a release leaves them out above
 # 10,000 cells. On the first routed layout two of their six slices ran

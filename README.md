@@ -12,14 +12,24 @@ registers in doc/interface.rst.
 The design is not signed off. The frozen RTL has been taken through the clock
 tree, global routing with its repair stages, detailed routing, the ECO stage
 and the final GDS with the kit's seal ring and an own fill, and the whole
-sign-off run has run on that layout in the func, shift and bist modes at
-every corner (runs/route_frozen.rst). It gives SIGNOFF FAIL: setup misses by
-1.593 ns on the host read paths, slew and capacitance are over on long nets
-and at the state memories' BIST pins, one clock pin and one DRC marker
+sign-off run has run on that layout (eco-1) in the func, shift and bist modes
+at every corner (runs/route_frozen.rst). It gives SIGNOFF FAIL: setup misses
+by 1.593 ns on the host read paths, slew and capacitance are over on long
+nets and at the state memories' BIST pins, one clock pin and one DRC marker
 remain, and the routing check counts the signal bond pads on TopMetal2.
-Every miss stands in signoff/pending with its figure and cause. The stages
-ran one after another with make in one build folder; `make signoff` has not
-run from a clean checkout.
+Every miss stands in signoff/pending with its figure and cause.
+
+`make signoff` has run from a clean checkout (commit 2a9dc11, 242 minutes,
+runs/release_run.txt): GDS with seal ring and fill, the whole sign-off run
+(SIGNOFF FAIL, 23 checks passing) and the own checks. That run did not repeat
+the stage-by-stage build: its hold repair after the clock tree ended
+differently, and its layout and misses differ from eco-1's.
+
+Two further ECO rounds on their own extraction (make eco2, make eco3,
+runs/eco_rounds.rst) took setup from -1.593 ns to -1.290 ns with 12 failing
+endpoints instead of 275, slow-corner slew from 173 to 55 pins and
+capacitance from 138 to 14, and cleared the clock pin and the removal miss,
+but their routing sessions left nets without wires, so they are not taken.
 
 ## RTL freeze
 
@@ -79,8 +89,8 @@ Open, each in signoff/pending:
 
 * Setup on the host read paths from the code memories and the register file
   (-1.593 ns) and slew and capacitance on long nets. The ECO repaired on
-  route-2's extraction, with no parasitics for its own new nets. A second ECO
-  round on its own extraction is the next step.
+  route-2's extraction, with no parasitics for its own new nets; the later
+  rounds on their own extraction reach -1.290 ns and are not taken.
 * Slew at the state memories' BIST pins at the typical and fast corners,
   which the flow does not repair at the typical corner.
 * Hold at two endpoints (-0.091 ns) and removal at one (-0.046 ns), fast
@@ -91,14 +101,20 @@ Open, each in signoff/pending:
 * One NW.b1 marker at a memory corner, beyond the well strip's rows.
 * The routing check counts the 28 signal bond pads on TopMetal2; the limit
   misstates the requirement for a padded chip.
-* The scan_out pads outside shift and their 0.24 pF over the tri-state pad's
-  table (tool rows).
+* The scan_out pads outside shift (tool rows), and their 10.24 pF: the
+  requirement's 10 pF board load and the bond pad's 0.24 pF exceed the 10 pF
+  range of every tri-state output pad of the kit.
 * The record check: runs/signoff.csv was missing in the whole run and has
   since been written by `signoff run --record` on the same database.
 
+* The clean-checkout run's own misses (runs/release_run.txt): setup
+  -2.859 ns, shift hold -0.318 ns from scan_in[1], removal -0.059 ns, two
+  clock pins; the flow does not repeat its hold repair after the clock tree
+  from run to run.
+* The second and third ECO rounds' nets without wires (runs/eco_rounds.rst).
+
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
-release above 10,000 cells), and a whole `make signoff` from a clean
-checkout.
+release above 10,000 cells).
 
 The plan sized the chip at about 31,000 cells for four lanes. The first
 synthesis counted 54,995 cells with three lanes and 68,492 with four, so LANES
@@ -123,16 +139,15 @@ command's early check on that database, and the floorplan and scan check.
 floorplan, place, cts, global-route with its layout fixes and repair stages,
 route, finish), the ECO stage on the routed database (make eco, a flow
 variant whose fill stage the ECO writes), the final GDS with seal ring and
-fill (make final-gds), `signoff run signoff/lualaba.toml`, and the own checks
-(make own-checks: scan-flush, xcheck, bist-netlist, figures). Its parts have
-run one after another in one build folder (runs/route_frozen.rst), not yet
-as one run from a clean checkout. It needs the `signoff` command, the
-project's sign-off. The own checks have self-tests, `make gate-selftest` and
+fill (make final-gds), `signoff run signoff/lualaba.toml`, and the own
+checks (make own-checks: scan-flush, xcheck, bist-netlist, figures). It
+needs the `signoff` command, the project's sign-off. `make eco2` and `make
+eco3` run the later ECO rounds (runs/eco_rounds.rst), which make signoff
+does not take. The own checks have self-tests, `make gate-selftest` and
 `make figures-selftest`. Other targets: `make bench`, `make bist-fault`,
 `make cases`, `make count`, `make picture`, `make routed-picture`, `make
-congestion-picture`, and the stage reports
-`make cts-report`, `make global-route-report`, `make route-report`, `make
-eco-report`.
+congestion-picture`, and the stage reports `make cts-report`, `make
+global-route-report`, `make route-report`, `make eco-report`.
 
 ## Tools
 
