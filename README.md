@@ -107,6 +107,8 @@ Open, each in signoff/pending:
 * The record check: runs/signoff.csv was missing in the whole run and has
   since been written by `signoff run --record` on the same database.
 
+Open, and not in signoff/pending, which describes eco-1:
+
 * The clean-checkout run's own misses (runs/release_run.txt): setup
   -2.859 ns, shift hold -0.318 ns from scan_in[1], removal -0.059 ns, two
   clock pins; the flow does not repeat its hold repair after the clock tree
