@@ -415,7 +415,6 @@ proc eco_legalise {before} {
 
 proc eco_route {names tag} {
   set block [ord::get_db_block]
-  global_route -start_incremental
   set missing 0
   set nets {}
   foreach name $names {
@@ -429,34 +428,21 @@ proc eco_route {names tag} {
   if {$missing > 0} {
     utl::error FLW 978 "ECO $tag: $missing changed nets not found"
   }
-  # Every net of two or more pins that has no wire is routed too: the
-  # second round's routing session left 125 new nets of its repair without
-  # wires, since a net that had no wire never became the router's work
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] != "NULL" ||
-        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getName] in $names} {
-      continue
-    }
-    lappend nets $net
-    incr unrouted
-  }
-  # Destroying the wire, and moving one pin off the net and back, makes
-  # each net the incremental router's work
+  # A net that the repair session made has no wire, and the incremental
+  # router of a new session never took such a net as its work: the second
+  # and third rounds left 125 and 1,011 of them open. The changed nets lose
+  # their wires, and a whole global route gives every net a guide; the
+  # detailed route keeps the standing wires and routes the rest.
+  set unrouted [llength [eco_nets_without_wires]]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
   }
-  utl::info FLW 977 "ECO $tag: [llength $names] changed nets and $unrouted nets without wires to route"
+  utl::info FLW 977 "ECO $tag: [llength $names] changed nets, $unrouted nets without wires before"
 
-  global_route -end_incremental
+  global_route
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_${tag}_drc.rpt -verbose 1]
   detailed_route {*}$route_args
 
@@ -472,10 +458,29 @@ proc eco_route {names tag} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/7_${tag}_antennas.log
 
+  set open [eco_nets_without_wires]
+  if {[llength $open] > 0} {
+    utl::error FLW 968 "ECO $tag: [llength $open] nets have no wire after the detailed route, first [lindex $open 0]"
+  }
+
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
 }
+
+# Signal and clock nets of two or more pins that have no wire
+proc eco_nets_without_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] != "NULL" ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
 
 # As eco_legalise, but a cell whose master and place stayed and whose
 # connections changed gives only the nets on its changed pins: a tie cell

@@ -153,9 +153,15 @@ routing session loads them with no global route, and neither destroying
 their (absent) wire nor moving a pin off them and back made them the
 incremental router's work. The router reported no violation and no
 antenna, since it never saw them; the sign-off's parasitics check found
-them. The next step is a full global route (guides for every net) ahead of
-the detailed route in the routing session, or the repair and routing in
-one session once GRT-0703 is understood.
+them.
+
+A session on eco-3's routed database with a whole global_route (layer
+reserves of flow/layer_reserves.tcl) and then detailed_route left no net
+without a wire and no router violation (1,011 nets before, 0 after; one
+antenna net). The routing session of flow/eco_cells.tcl (eco_route) now
+does the same: the changed nets lose their wires, a whole global route
+gives every net a guide, the detailed route keeps the standing wires, and
+the session stops with an error if any net is still without a wire.
 
 5 What is taken
 ===============
