@@ -6,9 +6,11 @@ The first ECO (eco-1, runs/route_frozen.rst) left setup at -1.593 ns, 173
 slew and 138 capacitance pins, one clock pin at 303.5 ps, one NW.b1 marker
 and fe_clk insertion at 4.387 ns. Two further rounds ran on the routed
 database as scripted stages of make (make eco2, make eco3), each on its
-own extraction, at eight threads from the committed flow. Both improved the
-timing and left nets without wires (Section 4), so neither is taken: the
-final layout, make signoff and the sign-off files stay on eco-1. The
+own extraction, at eight threads from the committed flow. Both first left
+nets without wires (Section 4); eco-3, routed again, reads setup -0.015 ns
+with hold, removal and the clock checks met in a sign-off run of its timing
+checks (Section 5). No whole sign-off run has read it yet, so the final
+layout, make signoff and the sign-off files stay on eco-1. The
 clean-checkout run (runs/release_run.txt) ran beside them.
 
 1 Why eco-1 missed
@@ -163,11 +165,44 @@ does the same: the changed nets lose their wires, a whole global route
 gives every net a guide, the detailed route keeps the standing wires, and
 the session stops with an error if any net is still without a wire.
 
-5 What is taken
+5 eco-3 routed again
+====================
+
+make eco3 then ran again from its repaired database with the new routing
+session (1,180 changed nets, 1,011 nets without wires, router and antenna
+loop to no violation), its final report and stream, and make final-gds. A
+sign-off run of its parasitics, slack, electrical, clocks and routing
+checks (signoff run --only, its own output folder; not a whole run) read:
+
+================================ ==================== ====================
+figure                           eco-1 (whole run)    eco-3 routed again
+================================ ==================== ====================
+parasitics                       passes               passes
+setup, func and bist, slow       -1.593 ns, 275 ends  -0.015 ns, 1 end
+hold, every mode and corner      -0.091 ns, 2 ends    met
+removal                          -0.046 ns            met
+clocks (slew, skew, tree)        303.5 ps at one pin  passes (15 of 15)
+slew, slow / typ / fast (func)   173 / 50 / 38 pins   49 / 18 / 17 pins
+capacitance, slow / typ / fast   138 / 68 / 29 pins   14 / 8 / 5 pins
+================================ ==================== ====================
+
+The setup miss is one NCO sum (lane 0 code_nco quad_sum[31] from
+lane_ctrl apply, -0.015 ns). The slew that remains is the register file's
+read multiplexer (4.057 ns at _4227_/B against 2.507 ns) and a sample
+buffer's BIST address and data pins (B_BIST_ADDR[0] 1.445 ns at the
+typical corner against 0.476 ns); the capacitance list is the four
+scan_out pads and long nets. The routing check passes but for top_layer
+(the 28 signal bond pads, as on eco-1): no open, no short, no router
+violation. The excerpt is runs/signoff_eco3.txt.
+
+6 What is taken
 ===============
 
-eco-1 stays the final layout, with its whole sign-off run
-(runs/signoff_final.txt) and the misses in signoff/pending. The ECO rounds
-show where its misses come from: long nets sized without parasitics, clock
-repeaters that drive groups of loads far apart, tie cells far from memory
-pins, and the SRAM inputs' hold at the slow corner.
+eco-1 stays the final layout until a whole sign-off run has read eco-3:
+its whole run (runs/signoff_final.txt) and the misses in signoff/pending
+stand. eco-3 is the next candidate.
+
+The ECO rounds show where eco-1's misses came from: long nets sized
+without parasitics, clock repeaters that drive groups of loads far apart,
+tie cells far from memory pins, and the SRAM inputs' hold at the slow
+corner.

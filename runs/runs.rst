@@ -50,6 +50,8 @@ eco-2   second round, own extraction,     routed     -1.281   -7.18      -0.030 
         clock chains; 125 nets unrouted
 eco-3   third round, tie cells beside     routed     -1.290   -3.05      -0.047  0        n/a     n/a        n/a     n/a
         loads; 1,011 nets unrouted
+eco-3b  eco-3 routed again: whole global  routed     -0.015   -0.015     met     0        n/a     n/a        n/a     n/a
+        route, no net without a wire
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 
 runs/signoff.csv holds the sign-off figures that the record check compares,
@@ -60,7 +62,10 @@ The release row is the clean-checkout run of make signoff
 its figures' area and cells). eco-2 and eco-3 are the later ECO rounds
 (runs/eco_rounds.rst), read by sign-off runs stopped after their timing
 checks (setup func slow, hold func slow); their layouts have nets without
-wires and are not taken.
+wires and are not taken. eco-3b is eco-3's repaired database routed again
+by the new routing session, read by signoff run --only parasitics, slack,
+electrical, clocks, routing (runs/signoff_eco3.txt); no whole run has read
+it.
 
 From grt-5 on, the runs are the frozen RTL's and their record is
 runs/route_frozen.rst: route-2's slack is the ECO's reading of its extracted

@@ -26,10 +26,11 @@ the stage-by-stage build: its hold repair after the clock tree ended
 differently, and its layout and misses differ from eco-1's.
 
 Two further ECO rounds on their own extraction (make eco2, make eco3,
-runs/eco_rounds.rst) took setup from -1.593 ns to -1.290 ns with 12 failing
-endpoints instead of 275, slow-corner slew from 173 to 55 pins and
-capacitance from 138 to 14, and cleared the clock pin and the removal miss,
-but their routing sessions left nets without wires, so they are not taken.
+runs/eco_rounds.rst) first left nets without wires. With the routing session
+fixed, eco-3 reads setup -0.015 ns at one endpoint, hold, removal and every
+clock check met, and slew over on 49 pins at the slow corner, in a sign-off
+run of those checks only (runs/signoff_eco3.txt). No whole run has read it,
+so the final layout stays eco-1.
 
 ## RTL freeze
 
@@ -89,8 +90,8 @@ Open, each in signoff/pending:
 
 * Setup on the host read paths from the code memories and the register file
   (-1.593 ns) and slew and capacitance on long nets. The ECO repaired on
-  route-2's extraction, with no parasitics for its own new nets; the later
-  rounds on their own extraction reach -1.290 ns and are not taken.
+  route-2's extraction, with no parasitics for its own new nets; eco-3, on
+  its own extraction, reads -0.015 ns and has no whole run yet.
 * Slew at the state memories' BIST pins at the typical and fast corners,
   which the flow does not repair at the typical corner.
 * Hold at two endpoints (-0.091 ns) and removal at one (-0.046 ns), fast
@@ -113,7 +114,9 @@ Open, and not in signoff/pending, which describes eco-1:
   -2.859 ns, shift hold -0.318 ns from scan_in[1], removal -0.059 ns, two
   clock pins; the flow does not repeat its hold repair after the clock tree
   from run to run.
-* The second and third ECO rounds' nets without wires (runs/eco_rounds.rst).
+* eco-3: no whole sign-off run yet; its partial run leaves setup -0.015 ns
+  at one endpoint and slew on the register file's read multiplexer and a
+  sample buffer's BIST pins (runs/signoff_eco3.txt).
 
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
 release above 10,000 cells).
