@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; this is twice that as a ceiling
+# Twice the planned 31,000 cells, as a ceiling; the size check allows 1.5
+# times this figure
 cells = 62000
 
 [limits]
@@ -66,6 +67,14 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 against    = "pin"
 
+# Outside shift the scan outputs carry nothing; their budget stays that of
+# the shift period
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "bist"]
+output_ns = [0.0, 16.0]
+against   = "pin"
+
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
@@ -84,3 +93,10 @@ max    = 20
 [[goal]]
 figure = "bench_max_bist_cycles"
 max    = 12000
+
+# Outline fixed at RTL freeze: a square core at 53% starting utilization,
+# 2,937.12 x 2,937.12 um of die
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8626674
