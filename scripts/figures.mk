@@ -30,7 +30,7 @@ FIGURES_ENV      = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$
                    FIGURES_UTILIZATION_LIMIT=$(FIGURES_UTILIZATION_LIMIT) \
                    FIGURES_INSERTION_LIMIT=$(FIGURES_INSERTION_LIMIT)
 
-FIGURES_CHECKS = utilization fe_clk_insertion scan_chains supply_em clock_slew
+FIGURES_CHECKS = utilization fe_clk_insertion scan_chains supply_em clock_slew signal_layers
 
 .PHONY: figures figures-selftest $(addprefix figures-,$(FIGURES_CHECKS))
 
@@ -80,6 +80,9 @@ figures-supply_em:
 
 figures-clock_slew:
 	$(call figures_run,clock_slew,tclsh $(FIGURES_SCRIPTS)/clock_slew.tcl)
+
+figures-signal_layers:
+	$(call figures_run,signal_layers,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/signal_layers.tcl)
 
 # ============================================================================
 # Self-test: each check on a bad input must fail on its own figure
@@ -138,5 +141,18 @@ figures-selftest:
 	  >> $(FIGURES_SELFTEST)/constraints/lualaba_clocks.sdc
 	$(call figures_expect_fail,clock_path_limit,clock_path_slew_[a-z]*_[a-z]*_[a-z_]*, \
 	  env FIGURES_SDC_DIR=$(FIGURES_SELFTEST)/constraints tclsh $(FIGURES_SCRIPTS)/clock_slew.tcl)
+
+	@# TopMetal1 on a signal net as a segment, a via and a special wire
+	@for fault in segment via special; do \
+	  $(FIGURES_ENV) FIGURES_FAULT=$$fault FIGURES_DOCTORED=$(FIGURES_SELFTEST)/layers_$$fault.odb \
+	    $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/selftest_layers.tcl > $(FIGURES_SELFTEST)/layers_$$fault.plant.log 2>&1 \
+	    || { tail -5 $(FIGURES_SELFTEST)/layers_$$fault.plant.log; exit 1; }; \
+	done
+	$(call figures_expect_fail,layers_segment,signal_shapes_above_metal5, \
+	  env FIGURES_ODB=$(FIGURES_SELFTEST)/layers_segment.odb $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/signal_layers.tcl)
+	$(call figures_expect_fail,layers_via,signal_shapes_above_metal5, \
+	  env FIGURES_ODB=$(FIGURES_SELFTEST)/layers_via.odb $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/signal_layers.tcl)
+	$(call figures_expect_fail,layers_special,signal_shapes_above_metal5, \
+	  env FIGURES_ODB=$(FIGURES_SELFTEST)/layers_special.odb $(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/signal_layers.tcl)
 
 	@echo "figures-selftest: every check fails on its bad input"
