@@ -100,6 +100,38 @@ The following rules apply.
 - core_reset and fe_reset are register bits and stay asserted until written to 0.
   Writing 1 and then 0 in two frames gives at least 1.6 us.
 
+2.1 Resets during transfers
+---------------------------
+
+A reset of minimum length can begin or end in any cycle of a transfer between
+clocks. Where the cycle matters, the table names the event that decides the
+outcome. The outcomes are as follows.
+
+========================================= =================================================
+case                                      outcome
+========================================= =================================================
+spi_sck pulses while spi_cs_n is high     ignored, nothing is written or requested
+frame while rst_n is low                  ignored; spi_miso stays 0
+frame starting as rst_n rises             served, from its first spi_sck rise
+rst_n during a host access                the access is dropped; the next frame is served
+spi_cs_n raised after a read request      the read completes in the core and is not
+                                          returned; the next frame is served and
+                                          STATUS.read_late stays clear
+rst_n while CONTROL.meas_enable is        CONTROL reads 0; when meas_enable is set again
+written                                   with capture stopped, the first epoch falls as
+                                          in Section 8
+rst_n at a block event                    no block is processed until 4,096 samples have
+                                          been captured after the reset
+fe reset at a block event                 the block is sent whole if the block toggle has
+                                          flipped before the reset begins, and otherwise
+                                          not at all
+core reset ending at a block event        the block is processed if the core sees its
+                                          toggle after the reset ends, and otherwise
+                                          dropped
+first frame after a core reset ends       served; a code or state memory access in it is
+                                          not refused
+========================================= =================================================
+
 3 SPI frame
 ===========
 

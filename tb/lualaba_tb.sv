@@ -153,7 +153,7 @@ module lualaba_tb;
       "spi":       watchdog_us = 3000.0;
       "bist":      watchdog_us = 500.0;
       "bist_live": watchdog_us = 3000.0;
-      "resets":    watchdog_us = 6000.0;
+      "resets":    watchdog_us = 12000.0;
       "capture":   watchdog_us = 6000.0;
       "overrun":   watchdog_us = 4000.0;
       default:     watchdog_us = 30000.0;
@@ -243,6 +243,67 @@ module lualaba_tb;
       note($sformatf("epoch_stb high for %0.3f ns", $realtime - strobe_rise));
     end
   end
+
+  // epoch_stb and fe_en edges as fe_clk rise numbers of the tracker
+  int unsigned strobe_rises [$];
+  int unsigned strobe_falls [$];
+  int unsigned enable_rise;
+  int unsigned disable_rise;
+
+  function automatic int unsigned fe_edge();
+    return fe.rise_time == $realtime ? fe.rise : fe.rise + 1;
+  endfunction
+
+  always @(posedge epoch_stb)
+    strobe_rises.push_back(fe_edge());
+
+  always @(negedge epoch_stb)
+    strobe_falls.push_back(fe_edge());
+
+  always @(posedge fe_en)
+    enable_rise = fe.rise;
+
+  always @(negedge fe_en)
+    disable_rise = fe.rise;
+
+  // Capture that began with meas_enable set: strobe i rises on rise start + 2 + i x period and falls two
+  // rises later. Strobes that rise after start and up to last are judged.
+  task automatic check_strobes(input int unsigned start, input int unsigned last, input int unsigned period,
+                               input string what);
+    int unsigned expected [$];
+    int unsigned seen [$];
+    int unsigned fall;
+    for (int unsigned rise = start + 2 + period; period > 0 && rise <= last; rise += period)
+      expected.push_back(rise);
+    foreach (strobe_rises[i])
+      if (strobe_rises[i] > start && strobe_rises[i] <= last)
+        seen.push_back(strobe_rises[i]);
+    if (expected.size() == 0)
+      fail($sformatf("%s: no epoch falls within the capture (MEAS_PERIOD %0d)", what, period));
+    if (seen != expected)
+      fail($sformatf("%s: epoch_stb rose on fe_clk rises %p after capture started on rise %0d, expected %p",
+                     what, seen, start + 2, expected));
+    foreach (seen[i]) begin
+      fall = 0;
+      foreach (strobe_falls[j])
+        if (fall == 0 && strobe_falls[j] > seen[i])
+          fall = strobe_falls[j];
+      if (fall != seen[i] + 2)
+        fail($sformatf("%s: epoch_stb rose on rise %0d and fell on rise %0d, expected two periods high",
+                       what, seen[i], fall));
+    end
+    note($sformatf("%s: %0d epoch strobes, %0d samples apart, each two fe_clk periods high", what, seen.size(), period));
+  endtask
+
+  task automatic check_workload_strobes();
+    logic [31:0] control;
+    logic [31:0] period;
+    spi.read(REG_CONTROL, control);
+    spi.read(REG_MEAS_PERIOD, period);
+    if (control[3:2] !== 2'b01)
+      fail($sformatf("workload: CONTROL is 0x%08h at the end, expected measurement epochs enabled", control));
+    check_strobes(enable_rise, disable_rise + 2, period[23:0], "workload");
+  endtask
 
   // ==========================================================================
   // Host access
@@ -672,10 +733,13 @@ module lualaba_tb;
     #(3.0 * fe_period_ns);
     chip_reset(100.0);
     runner.run(name);
+    if (name == "workload")
+      check_workload_strobes();
   endtask
 
   `include "runs_host.svh"
   `include "runs_reset.svh"
+  `include "runs_reset_sweeps.svh"
   `include "runs_blocks.svh"
   `include "runs_bist.svh"
 

@@ -25,27 +25,41 @@
   endtask
 
   task automatic run_resets();
+    int unsigned capture_start;
+
     // Random start: the design runs from its random initial state under random pin activity.
     rst_n = 1'b1;
     reset_random_start();
 
-    // SPI crossings
+    // SPI crossings, and the first frames after rst_n and after deselected clocks
     reset_spi_frames();
     reset_write_crossing();
     reset_read_crossing();
+    reset_first_frames();
+    reset_deselected_clocks();
+    park_request();
+    reset_state_read_crossing();
 
-    // Traffic, then the core and fe resets alone and together
+    // meas_enable crossing, then epochs from a defined start
+    reset_meas_crossing();
+
+    // Traffic, then the core and fe resets alone, together and around the block event crossing
     fe.set_enable(1);
+    capture_start = fe.rise;
     start_watch(20, 3, 18, 17, "resets");
+    check_first_epochs(capture_start);
+    cut_reads_in_traffic();
     reset_core_long();
     reset_core_minimum();
     reset_fe_minimum();
     reset_together_minimum();
+    reset_fe_block_sweep();
+    reset_core_block_sweep();
 
-    // Chip reset in mid-traffic and in each cycle of the block event crossing
+    // Chip reset in mid-traffic, over the soft resets and around the block event crossing
     reset_chip_traffic();
-    for (int offset = 0; offset < 4; offset++)
-      reset_chip_block_event(offset);
+    reset_chip_over_soft();
+    reset_chip_block_sweep();
   endtask
 
   task automatic reset_random_start();
@@ -267,17 +281,6 @@
     expect_quiet(fill_done() - 3000.0, "after rst_n in mid-traffic");
     next_completion(k);
     follow(k, "first block after rst_n");
-  endtask
-
-  task automatic reset_chip_block_event(input int offset);
-    int k;
-    completions_seen = fe.block_done.size();
-    next_completion(k);
-    #(offset * core_period_ns + 0.25);
-    chip_pulse(0.0);
-    expect_quiet(fill_done() - 3000.0, $sformatf("after rst_n %0d cycles after a block completed", offset));
-    next_completion(k);
-    follow(k, "first block after rst_n at a block event");
   endtask
 
   // rst_n for 100 ns; the tracker restarts two fe_clk periods after it, as the fe domain does.

@@ -212,4 +212,18 @@ module spi_master (
     release_bus();
   endtask
 
+  // Bits clocked with spi_cs_n high, as for another device on a shared bus
+  task automatic deselected(input logic [63:0] value, input int bits);
+    acquire();
+    for (int i = 0; i < bits; i++) begin
+      spi_mosi = value[63-i];
+      #(period_ns / 2.0);
+      spi_sck = 1'b1;
+      #(period_ns / 2.0);
+      spi_sck = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    release_bus();
+  endtask
+
 endmodule
