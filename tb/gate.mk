@@ -104,11 +104,11 @@ GATE_BIST_LIMIT    ?= $(shell python3 -c 'import tomllib; print([goal["max"] for
 GATE_FAULT_RUNS    ?= none u_sbuf_0:A u_sbuf_0:B u_sbuf_1:A u_sbuf_1:B u_code_0 u_code_1 u_code_2 u_code_3 \
                       u_state_0 u_state_1 u_state_2
 GATE_SHORT_RUNS    ?= u_sbuf_0:B u_code_1 u_state_0
-GATE_BIST_SOURCES   = tests/faults/fault_pkg.sv $(wildcard tests/faults/RM_IHPSG13_*.sv) \
+GATE_BIST_SOURCES   = tb/faults/fault_pkg.sv $(wildcard tb/faults/RM_IHPSG13_*.sv) \
                       $(wildcard $(GATE_KIT)/sg13g2_sram/verilog/*_core_behavioral_bm_bist*.v) \
                       $(GATE_BUILD)/verilator/cells.v tb/gate/sg13g2_slgcp_1.sv \
                       $(GATE_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-                      $(GATE_BUILD)/verilator/netlist.v tb/spi_master.sv tests/faults/lualaba_fault_tb.sv
+                      $(GATE_BUILD)/verilator/netlist.v tb/spi_master.sv tb/faults/lualaba_fault_tb.sv
 GATE_VERILATOR      = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                       -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-ASSIGNIN -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                       -DFUNCTIONAL --x-initial unique --x-assign unique -j $(GATE_JOBS) \

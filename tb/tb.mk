@@ -57,7 +57,7 @@ bench: $(TB_BUILD)/obj/bench
 # ============================================================================
 
 FAULT_BUILD  := $(TB_BUILD)/faults
-FAULT_MODELS := tests/faults/fault_pkg.sv $(wildcard tests/faults/RM_IHPSG13_*.sv) \
+FAULT_MODELS := tb/faults/fault_pkg.sv $(wildcard tb/faults/RM_IHPSG13_*.sv) \
                 $(wildcard $(KIT_VERILOG)/sg13g2_sram/verilog/*_core_behavioral_bm_bist*.v) \
                 $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -66,10 +66,10 @@ FAULT_RUNS   := none u_sbuf_0:A u_sbuf_0:B u_sbuf_1:A u_sbuf_1:B u_code_0 u_code
                 u_state_0 u_state_1 u_state_2
 SHORT_RUNS   := u_sbuf_0:B u_code_1 u_state_0
 
-$(FAULT_BUILD)/obj/fault_bench: design.json $(FAULT_MODELS) tests/faults/lualaba_fault_tb.sv tb/spi_master.sv $(TB_DESIGN)
+$(FAULT_BUILD)/obj/fault_bench: design.json $(FAULT_MODELS) tb/faults/lualaba_fault_tb.sv tb/spi_master.sv $(TB_DESIGN)
 	mkdir -p $(FAULT_BUILD)
 	$(TB_VERILATOR) --top-module lualaba_fault_tb --Mdir $(FAULT_BUILD)/obj -o fault_bench \
-	  $(TB_DESIGN) $(FAULT_MODELS) tb/spi_master.sv tests/faults/lualaba_fault_tb.sv \
+	  $(TB_DESIGN) $(FAULT_MODELS) tb/spi_master.sv tb/faults/lualaba_fault_tb.sv \
 	  > $(FAULT_BUILD)/build.log 2>&1 || { grep -m5 '%Error' $(FAULT_BUILD)/build.log; exit 1; }
 
 bist-fault: $(FAULT_BUILD)/obj/fault_bench

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# equiv.mk  Proofs of mutants that no bench can catch
+# ----------------------------------------------------------------------------
+
+EQUIV_BUILD ?= build/equiv
+EQUIV_DIR   := $(abspath $(EQUIV_BUILD))
+
+.PHONY: equiv equiv-selftest
+
+# ============================================================================
+# carrier_nco: quad_sum without its reset
+# ============================================================================
+
+# sby reads its files relative to the folder it runs in
+equiv:
+	mkdir -p $(EQUIV_DIR)
+	cd scripts/equiv && sby -f --prefix $(EQUIV_DIR)/carrier_nco carrier_nco.sby quad_sum advance
+
+# Each task here is expected to fail, so the target passes only if both fail
+equiv-selftest:
+	mkdir -p $(EQUIV_DIR)
+	cd scripts/equiv && sby -f --prefix $(EQUIV_DIR)/carrier_nco carrier_nco.sby sample_top enable_reset

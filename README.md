@@ -169,7 +169,7 @@ with numpy and pytest. .ci/run installs what a registry serves.
 | tb/ | top-level testbench, gate-level benches and their make targets |
 | model/ | reference model and the case generator |
 | tests/cases/ | generated cases and the floorplan check's bad inputs |
-| tests/faults/ | BIST fault test |
+| tb/faults/ | BIST fault bench and faulty SRAM models |
 | constraints/ | SDC by mode, clock and interface |
 | flow/ | ORFS settings and hooks from floorplan to ECO, final-GDS stage |
 | signoff/ | sign-off configuration, locked limits, open items |
