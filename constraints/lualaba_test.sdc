@@ -40,9 +40,14 @@ if {$mode in {shift flow}} {
   set_output_delay -clock core_clk -min 0.0          [get_ports {scan_out[*]}]
 } else {
   # The chains carry nothing outside shift, so the tester and the board
-  # hold the scan inputs low. The scan_out pads are disabled there and the
-  # timer drops their data arcs, so nothing reaches those ports.
+  # hold the scan inputs low.
   set_case_analysis 0 [get_ports {scan_in[*]}]
+
+  # With scan_en at 0 the gate ahead of each scan_out pad holds it low, so
+  # no path reaches these ports. They keep the shift budget (40% of the
+  # 40 ns shift period) so that every output stays constrained.
+  set_output_delay -clock core_clk -max 16.0 [get_ports {scan_out[*]}]
+  set_output_delay -clock core_clk -min 0.0  [get_ports {scan_out[*]}]
 }
 
 # ============================================================================
@@ -64,6 +69,13 @@ if {$mode eq "flow"} {
   # hold against a tree several nanoseconds deep would otherwise take a delay
   # cell at each of some 12,000 scan enable pins.
   set_false_path -hold -from [get_ports scan_en]
+
+  # scan_in carries data only in shift, when test_mode hands every
+  # register core_clk. Its paths to fe_clk and spi_sck registers exist in
+  # this view only, where the crossing bound would leave the first flops'
+  # hold delay no setup room (scan_in[1] to a fe_capture flop, -0.32 ns at
+  # the fast corner in shift).
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {fe_clk spi_sck}]
 }
 
 # ============================================================================

@@ -23,8 +23,9 @@ north  core_clk, rst_n, time_mark, bist_start, bist_done,        2 VDD/VSS pairs
 south  test_mode, scan_en, scan_in[3:0], scan_out[3:0]           1 VDD/VSS pair, 1 IOVDD/IOVSS pair
 ====== ========================================================= =========================================
 
-Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, and scan_out
-sg13g2_IOPadTriOut16mA. Every output is timed into a 10 pF board load.
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, scan_out included.
+Every output is timed into a 10 pF board load. Each scan_out pad is fed
+through an AND gate with scan_en, so it is driven low outside shift.
 
 2 Board timing
 ==============

@@ -40,7 +40,7 @@ epoch_stb     out   E     measurement epoch strobe, two fe_clk periods high
 test_mode     in    S     test mode, static
 scan_en       in    S     scan enable, static in capture, toggles in shift
 scan_in[3:0]  in    S     scan chain inputs
-scan_out[3:0] out   S     scan chain outputs, driven only while scan_en is high
+scan_out[3:0] out   S     scan chain outputs, driven low while scan_en is low
 ============= ===== ===== ============================================================
 
 The sample value of a sign and magnitude pair (s, m) is (s ? -1 : +1) x (m ? 3 : 1).

@@ -40,8 +40,8 @@ pin           use
 test_mode     high for the whole test
 scan_en       high to shift, low for a capture cycle
 scan_in[3:0]  chain inputs, 40% of the 40 ns shift period after the core_clk rise
-scan_out[3:0] chain outputs, valid within 40% of the shift period; driven only
-              while scan_en is high
+scan_out[3:0] chain outputs, valid within 40% of the shift period; driven low
+              while scan_en is low
 core_clk      shift clock, 25 MHz
 rst_n         held high while shifting; it reaches every flop's reset directly
 ============= =================================================================

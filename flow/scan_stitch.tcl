@@ -176,8 +176,32 @@ for {set c 0} {$c < $chain_count} {incr c} {
     }
   }
 
+  # The chain ends on the A input of the AND gate ahead of the pad
+  set gate_net [[pad_core_net $block scan_out\[$c\] c2p] getNet]
+  set scan_out NULL
+  while {$gate_net != "NULL" && $scan_out == "NULL"} {
+    set driver NULL
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set gate_net NULL
+    if {$driver == "NULL"} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match sg13g2_and2_* $master_name]} {
+      set scan_out [$driver findITerm A]
+    } elseif {[string match sg13g2_buf_* $master_name]} {
+      set gate_net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$scan_out == "NULL"} {
+    utl::error FLW 946 "Scan: scan_out\[$c\] pad has no AND gate ahead of it"
+  }
+
   set scan_in  [pad_core_net $block scan_in\[$c\] p2c]
-  set scan_out [pad_core_net $block scan_out\[$c\] c2p]
   set previous [$scan_in getNet]
   if {$previous == "NULL"} {
     set previous [odb::dbNet_create $block scan_in_${c}_core]

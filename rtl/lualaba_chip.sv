@@ -54,6 +54,10 @@ module lualaba_chip (
   wire scan_out_1_core;
   wire scan_out_2_core;
   wire scan_out_3_core;
+  wire scan_out_0_pad;
+  wire scan_out_1_pad;
+  wire scan_out_2_pad;
+  wire scan_out_3_pad;
 
   // Input pads
   sg13g2_IOPadIn u_pad_core_clk (.pad (core_clk), .p2c (core_clk_core));
@@ -83,11 +87,19 @@ module lualaba_chip (
   sg13g2_IOPadOut16mA u_pad_irq (.pad (irq), .c2p (irq_core));
   sg13g2_IOPadOut16mA u_pad_epoch_stb (.pad (epoch_stb), .c2p (epoch_stb_core));
 
-  // Scan outputs float outside shift
-  sg13g2_IOPadTriOut16mA u_pad_scan_out_0 (.pad (scan_out[0]), .c2p (scan_out_0_core), .c2p_en (scan_en_core));
-  sg13g2_IOPadTriOut16mA u_pad_scan_out_1 (.pad (scan_out[1]), .c2p (scan_out_1_core), .c2p_en (scan_en_core));
-  sg13g2_IOPadTriOut16mA u_pad_scan_out_2 (.pad (scan_out[2]), .c2p (scan_out_2_core), .c2p_en (scan_en_core));
-  sg13g2_IOPadTriOut16mA u_pad_scan_out_3 (.pad (scan_out[3]), .c2p (scan_out_3_core), .c2p_en (scan_en_core));
+  // Scan outputs, gated low outside shift
+  // The gates are kit cells, so synthesis keeps them while the core still
+  // ties scan_out low. A tri-state pad was avoided because its delay tables
+  // stop at 10 pF, below the board load and the bond pad.
+  (* keep *) sg13g2_and2_2 u_scan_out_gate_0 (.A (scan_out_0_core), .B (scan_en_core), .X (scan_out_0_pad));
+  (* keep *) sg13g2_and2_2 u_scan_out_gate_1 (.A (scan_out_1_core), .B (scan_en_core), .X (scan_out_1_pad));
+  (* keep *) sg13g2_and2_2 u_scan_out_gate_2 (.A (scan_out_2_core), .B (scan_en_core), .X (scan_out_2_pad));
+  (* keep *) sg13g2_and2_2 u_scan_out_gate_3 (.A (scan_out_3_core), .B (scan_en_core), .X (scan_out_3_pad));
+
+  sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad (scan_out[0]), .c2p (scan_out_0_pad));
+  sg13g2_IOPadOut16mA u_pad_scan_out_1 (.pad (scan_out[1]), .c2p (scan_out_1_pad));
+  sg13g2_IOPadOut16mA u_pad_scan_out_2 (.pad (scan_out[2]), .c2p (scan_out_2_pad));
+  sg13g2_IOPadOut16mA u_pad_scan_out_3 (.pad (scan_out[3]), .c2p (scan_out_3_pad));
 
   // Supply pads, a core pair on every side
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_west_0 ();

@@ -336,6 +336,36 @@ proc pad_pin {block port pin} {
   }
   return [$pad findITerm $pin]
 }
+
+# Chain end, the A input of the AND gate that drives a scan_out pad
+proc chain_end {block port} {
+  set c2p [pad_pin $block $port c2p]
+  if {$c2p == "NULL"} {
+    return NULL
+  }
+  set net [$c2p getNet]
+  while {$net != "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL"} {
+      return NULL
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match sg13g2_and2_* $master_name]} {
+      return [$driver findITerm A]
+    }
+    if {![string match sg13g2_buf_* $master_name]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 proc next_scan_flop {net scan_out_iterm} {
   foreach iterm [$net getITerms] {
     if {$iterm == $scan_out_iterm} {
@@ -382,7 +412,14 @@ set lengths  {}
 set chain_failures 0
 for {set c 0} {$c < $chain_count} {incr c} {
   set scan_in  [pad_pin $block scan_in\[$c\] p2c]
-  set scan_out [pad_pin $block scan_out\[$c\] c2p]
+  set scan_out [chain_end $block scan_out\[$c\]]
+  if {$scan_out == "NULL"} {
+    fail "scan_out\[$c\] has no AND gate ahead of its pad"
+    incr chain_failures
+  } elseif {[source_net [[[$scan_out getInst] findITerm B] getNet]] != $scan_enable} {
+    fail "the gate ahead of scan_out\[$c\] is not enabled by scan_en"
+    incr chain_failures
+  }
   set length   0
   set last     NULL
   set next     NULL

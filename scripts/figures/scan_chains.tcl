@@ -37,6 +37,34 @@ proc pad_iterm {block port pin} {
   return NULL
 }
 
+# Chain end, the A input of the AND gate that drives a scan_out pad
+proc chain_end {block port} {
+  set c2p [pad_iterm $block $port c2p]
+  if {$c2p eq "NULL"} {
+    return NULL
+  }
+  set net [$c2p getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match sg13g2_and2_* [[$driver getMaster] getName]]} {
+      return [$driver findITerm A]
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Scan successors of a net, through link cells, with END at the scan output pad
 proc successors {net scan_out} {
   set found {}
@@ -104,9 +132,9 @@ set chained [dict create]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in  [pad_iterm $block "scan_in\[$chain\]" p2c]
-  set scan_out [pad_iterm $block "scan_out\[$chain\]" c2p]
+  set scan_out [chain_end $block "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    fail "chain $chain has no scan_in or scan_out pad"
+    fail "chain $chain has no scan_in pad, or no AND gate ahead of its scan_out pad"
     lappend lengths 0
     continue
   }

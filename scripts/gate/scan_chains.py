@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 from netlist import Netlist, pass_through, is_scan_flop
@@ -30,7 +31,22 @@ def port_net(port):
     return pad.pins.get("p2c")
 
 
-# Scan flops and scan-out pads reached from a net through buffers and inverters
+# scan_out pad behind the AND gate that ends a chain, through buffers
+def gated_pad(gate):
+    if not re.match(r"sg13g2_and2_\d+$", gate.cell):
+        return None
+    pending = [gate.pins.get("X")]
+    while pending:
+        for instance, pin in netlist.loads.get(pending.pop(), []):
+            passing = pass_through(instance)
+            if passing is not None and pin == "A" and not passing[2]:
+                pending.append(passing[1])
+            elif pin == "c2p" and instance.pins.get("pad", "").startswith("scan_out["):
+                return instance
+    return None
+
+
+# Scan flops and scan_out gates reached from a net through buffers and inverters
 def scan_loads(net):
     found = []
     pending = [(net, False)]
@@ -46,7 +62,7 @@ def scan_loads(net):
                 pending.append((passing[1], inverted ^ passing[2]))
             elif pin == "SCD" and is_scan_flop(instance):
                 found.append((instance, inverted))
-            elif pin == "c2p" and instance.pins.get("pad", "").startswith("scan_out["):
+            elif pin == "A" and gated_pad(instance) is not None:
                 found.append((instance, inverted))
     return found
 
@@ -85,9 +101,12 @@ for index in range(arguments.chains):
             break
         instance, inverted = loads[0]
         parity ^= inverted
-        if "pad" in instance.pins:
-            if instance.pins["pad"] != f"scan_out[{index}]":
-                ending = f"reaches {instance.pins['pad']}"
+        pad = gated_pad(instance)
+        if pad is not None:
+            if pad.pins["pad"] != f"scan_out[{index}]":
+                ending = f"reaches {pad.pins['pad']}"
+            elif source(instance.pins.get("B")) != (("sg13g2_IOPadIn", "scan_en"), False):
+                ending = f"ends on {instance.name}, whose B is not scan_en"
             else:
                 ending = "complete"
             break

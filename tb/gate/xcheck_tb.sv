@@ -91,12 +91,12 @@ module xcheck_tb;
   end
 
   // Control outputs and the levels that they hold after a chip reset in function mode.
-  // spi_miso has a plain output pad and reads 0 outside read data, and the scan-out
-  // pads are disabled while scan_en is low.
+  // spi_miso reads 0 outside read data, and each scan_out pad is held at 0 by its
+  // gate while scan_en is low.
 
   string names    [OUTPUTS] = '{"bist_done", "bist_fail", "irq", "epoch_stb", "spi_miso",
                                 "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"};
-  logic  expected [OUTPUTS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'bz, 1'bz, 1'bz, 1'bz};
+  logic  expected [OUTPUTS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
   int    unknown  [OUTPUTS];
   int    wrong    [OUTPUTS];
   real   first_at [OUTPUTS];
