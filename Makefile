@@ -11,9 +11,7 @@ RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
 all: ci
 
-# The final layout is the first ECO round's variant of the flow. The second
-# and third rounds (make eco2, eco3) left nets without wires and are not
-# taken (runs/eco_rounds.rst)
+# The final layout is the ECO variant of the flow
 FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/eco
 GATE_NETLIST  := $(FINAL_RESULTS)/6_final.v
 FIGURES_ODB   := $(FINAL_RESULTS)/6_final.odb
@@ -27,6 +25,8 @@ include tb/gate.mk
 include model/model.mk
 include scripts/figures.mk
 include scripts/congestion.mk
+include flow/views.mk
+include scripts/equiv/equiv.mk
 
 # ============================================================================
 # Checks run by CI
@@ -46,7 +46,7 @@ ci:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory check-design > $(BUILD)/ci_design.log 2>&1 & design=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory model-test place early floorplan-check || status=1; \
+	$(MAKE) --no-print-directory model-test equiv equiv-selftest place early floorplan-check || status=1; \
 	wait $$design || status=1; \
 	cat $(BUILD)/ci_design.log; \
 	exit $$status
@@ -56,15 +56,28 @@ ci:
 # ============================================================================
 
 # Everything from a clean checkout: the flow to the routed database, the
-# ECO, the sealed and filled GDS, the whole sign-off run and the project's
-# own checks on the final layout. Every part runs; the target fails at the
-# end if one of them failed.
+# ECO rounds, the sealed and filled GDS, the whole sign-off run with its
+# record of figures, the project's own checks on the final layout, and the
+# hand-off views.
+# The checks that read only the netlist run beside the sign-off; the
+# figures read its extraction and IR results, so they come after it. Every
+# part runs; the target fails at the end if one of them failed.
+NETLIST_CHECKS = scan-flush xcheck bist-netlist
+
 signoff:
 	@mkdir -p $(BUILD); \
 	status=0; \
 	$(MAKE) --no-print-directory eco final-gds || exit 1; \
-	signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	( failed=0; \
+	  for check in $(NETLIST_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL $$check"; failed=1; }; \
+	  done; \
+	  exit $$failed ) > $(BUILD)/netlist_checks.log 2>&1 & netlist=$$!; \
+	signoff run $(CONFIG) -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory figures || { echo "OWN CHECK FAIL figures"; status=1; }; \
+	$(MAKE) --no-print-directory -j 3 views || { echo "VIEWS FAIL"; status=1; }; \
+	wait $$netlist || status=1; \
+	cat $(BUILD)/netlist_checks.log; \
 	exit $$status
 
 # Own checks on the final layout, each one run whatever the others give

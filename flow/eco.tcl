@@ -1,116 +1,121 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  ECO round: repair on the layout's own extraction
 # ----------------------------------------------------------------------------
 
+# Round ECO_ROUND loads eco_<round>_in.odb of the ECO variant with the
+# extraction that eco_extract.tcl wrote of it, judges it, and either stops
+# (decision "clean" or "stop") or repairs and writes eco_<round>_repaired.odb
+# and the changed nets, which eco_route.tcl routes into the next round's
+# input. The decision goes to eco_<round>.decision for the make rule.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set round $::env(ECO_ROUND)
+load_design eco_${round}_in.odb eco_${round}_in.sdc
 source [file join [file dirname [info script]] layer_reserves.tcl]
+source [file join [file dirname [info script]] eco_cells.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
-# The flow SDC with the built tree, and the extracted wires of the final
-# report at both corners
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set results $::env(RESULTS_DIR)
+
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    utl::info FLW 990 [format "ECO %s: %s corner setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
-      $label $corner \
-      [sta::worst_slack -max -corner $corner] \
-      [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] \
-      [sta::total_negative_slack -min -corner $corner]]
-  }
-}
-report_slack before
-
-set block [ord::get_db_block]
+# Placement as the source of estimates: the resizer keeps each net's
+# extracted parasitics until it changes the net, and estimates a changed or
+# new net from its Steiner tree. Estimating the global route and reading the
+# extraction over it stopped repair_design with EST-0104; the detailed route
+# as the source stopped it with RSZ-0074.
+eco_read_spef $results/eco_${round}.spef
+est::set_parasitics_src placement
 
 # ============================================================================
-# Repair
+# Judge the round's input
 # ============================================================================
 
-# Only new and resized cells may move, so the cells are locked around the
-# legalization and the nets of every cell that changed are routed again
-remove_fillers
+# The violation counts crash (SIGSEGV in CheckFanouts) unless
+# report_check_types has run first, which report_slack does
+report_slack "round $round, before"
+set figures [eco_figures]
+set channel [open $results/eco_${round}.figures w]
+puts $channel $figures
+close $channel
+utl::info FLW 985 "ECO round $round: setup [dict get $figures setup] ns, hold [dict get $figures hold] ns,\
+ [dict get $figures slew] slew, [dict get $figures capacitance] capacitance, [dict get $figures fanout] fanout pins"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair goes on while a miss is left and the last round gained
+set decision repair
+if {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 && [dict get $figures slew] == 0 &&
+    [dict get $figures capacitance] == 0 && [dict get $figures fanout] == 0} {
+  set decision clean
+} elseif {$round > $::env(ECO_ROUNDS)} {
+  set decision stop
+} elseif {$round > 1} {
+  set channel [open $results/eco_[expr {$round - 1}].figures]
+  set previous [read $channel]
+  close $channel
+  if {![eco_gained $previous $figures]} {
+    set decision stop
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+utl::info FLW 986 "ECO round $round: $decision"
+if {$decision ne "repair"} {
+  set channel [open $results/eco_${round}.decision w]
+  puts $channel $decision
+  close $channel
+  return
 }
-check_placement -verbose
 
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 991 "ECO: [dict size $changed] nets to route again"
-
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted nets can break the antenna rules again
-set antenna_rounds 1
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+set before [eco_snapshot]
 
 # ============================================================================
-# Fill and write
+# Timing and electrical repair
 # ============================================================================
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# A 25% slew margin at the slow corner keeps the SRAM inputs under their
+# typical (0.476 ns) and fast (0.38 ns) limits, which the flow does not
+# load. Setup repair removes no buffer: on the changed nets' estimates it
+# took out buffers that the extraction then needed. The hold margin of
+# 0.08 ns covers the SRAM inputs' hold at the slow corner and the rerouting
+# of the changed nets.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 
-estimate_parasitics -global_routing
-report_slack "after, global-route estimate"
+# repair_timing can leave a few hold endpoints (RSZ-0064), and mends data
+# pins only; each of those, and each reset pin that misses removal, gets
+# delay cells of its own
+hold_cells 0.08 eco${round}
+report_slack "round $round, after repair (changed nets estimated)"
 
-file mkdir $::env(ECO_RESULTS)
-write_db  $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+# ============================================================================
+# Layout fixes, first round
+# ============================================================================
+
+# Cells made in the database come after the repairs (EST-0104)
+if {$round == 1} {
+  set strip_cells [eco_well_strip]
+  foreach name $strip_cells {
+    dict set before $name moved
+  }
+  eco_clock_repeaters 0.15
+}
+eco_tie_cells $round
+
+# ============================================================================
+# Legalise and write
+# ============================================================================
+
+set changed [eco_legalise_nets $before]
+set channel [open $results/eco_${round}_changed_nets.txt w]
+puts $channel [join $changed "\n"]
+close $channel
+utl::info FLW 979 "ECO round $round: [llength $changed] changed nets for eco_route.tcl"
+
+write_db  $results/eco_${round}_repaired.odb
+write_sdc $results/eco_${round}_repaired.sdc
+
+set channel [open $results/eco_${round}.decision w]
+puts $channel $decision
+close $channel

@@ -2,10 +2,11 @@
 # eco_cells.tcl  Cells and clock repeater chains made in an ECO session
 # ----------------------------------------------------------------------------
 
-# Procedures of eco2_layout.tcl and eco2.tcl: parasitics extracted in the
-# session, cells and clock repeater chains made in the database (since
-# insert_buffer stops on a database whose rows the detailed placer has not
-# read, SIGFPE), and the legalisation and routing of what changed.
+# Procedures of the ECO rounds (eco.tcl, eco_route.tcl, eco_extract.tcl):
+# parasitics extracted in a session of their own, cells and clock repeater
+# chains made in the database (since insert_buffer stops on a database whose
+# rows the detailed placer has not read, SIGFPE), and the legalisation and
+# routing of what changed.
 
 proc eco_buffer {master_name name net_type driven location} {
   set block [ord::get_db_block]
@@ -170,15 +171,15 @@ proc clock_chain_split {net driver loads slow_loads counter_name} {
       # beside the driver
       set driver_master [[[$driver getInst] getMaster] getName]
       if {$driver_master ne "sg13g2_buf_16"} {
-        set name "eco2_clock_repeater_$counter"
+        set name "eco_clock_repeater_$counter"
         eco_buffer sg13g2_buf_16 $name CLOCK $members $start
         lappend new_nets [$block findNet "${name}_net"]
         incr counter
-        utl::info FLW 986 [format "ECO 2: a clock repeater beside %s (%s) drives %d near loads of %s" \
+        utl::info FLW 986 [format "ECO: a clock repeater beside %s (%s) drives %d near loads of %s" \
           [[$driver getInst] getName] $driver_master [llength $members] [$net getName]]
         continue
       }
-      utl::warn FLW 984 [format "ECO 2: slow clock loads on %s lie %.0f um from the driver; left as they are" \
+      utl::warn FLW 984 [format "ECO: slow clock loads on %s lie %.0f um from the driver; left as they are" \
         [$net getName] $distance]
       continue
     }
@@ -194,13 +195,13 @@ proc clock_chain_split {net driver loads slow_loads counter_name} {
     }
     set driven $members
     foreach point [lreverse $points] {
-      set name "eco2_clock_repeater_$counter"
+      set name "eco_clock_repeater_$counter"
       set inst [eco_buffer sg13g2_buf_16 $name CLOCK $driven $point]
       lappend new_nets [$block findNet "${name}_net"]
       set driven [list [$inst findITerm A]]
       incr counter
     }
-    utl::info FLW 985 [format "ECO 2: %d clock repeaters on %s to %d loads at (%.0f, %.0f) um" \
+    utl::info FLW 985 [format "ECO: %d clock repeaters on %s to %d loads at (%.0f, %.0f) um" \
       [llength $points] [$net getName] [llength $members] $cx $cy]
   }
   return $new_nets
@@ -284,74 +285,9 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# The router's state first, so that the repair's new and changed nets get
-
 # ============================================================================
-# Legalise, route the changed nets, fill
+# Legalise and route the changed nets
 # ============================================================================
-
-# before: instance name -> signature (eco_signature), or "moved" for a
-# cell that must move. Unchanged cells are locked around the legalisation, so only
-# new, resized and moved cells move; the nets of each of those are routed
-# again. tag names the router's reports.
-proc eco_finish {before tag} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 977 "ECO $tag: [dict size $changed] nets to route again"
-
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_${tag}_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-
-  # Rerouted nets can break the antenna rules again
-  set antenna_rounds 1
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/7_${tag}_antennas.log
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-}
 
 # A cell's master, place and the nets on its signal pins: a pin swap or a
 # removed buffer changes only the nets
@@ -374,43 +310,6 @@ proc eco_snapshot {} {
     dict set before [$inst getName] [eco_signature $inst]
   }
   return $before
-}
-
-# The repair session legalises and names the changed nets; the routing
-# session (eco2_route.tcl) reroutes them. repair_timing stopped with
-# GRT-0703 on a routed database when the router's incremental mode was on
-# during the repair.
-proc eco_legalise {before} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $changed]
 }
 
 proc eco_route {names tag} {
@@ -482,10 +381,14 @@ proc eco_nets_without_wires {} {
 }
 
 
-# As eco_legalise, but a cell whose master and place stayed and whose
+# Unchanged cells are locked around the legalisation, so only new, resized
+# and moved cells move (before: instance name to eco_signature, or "moved"
+# for a cell that must move). A cell whose master and place stayed and whose
 # connections changed gives only the nets on its changed pins: a tie cell
 # moved beside a memory pin then reroutes that pin's net, not every net of
-# the memory
+# the memory. repair_timing stopped with GRT-0703 on a routed database when
+# the router's incremental mode was on, so the routing is a session of its
+# own (eco_route.tcl).
 proc eco_legalise_nets {before} {
   set block [ord::get_db_block]
   set locked {}
@@ -542,7 +445,7 @@ proc eco_legalise_nets {before} {
 # judges (1.8 ns at a state memory's A_BIST_BM pin, 0.66 pF from 600 um
 # away). Each group of loads (within 20 um) over 15 um from its tie cell
 # gets a tie cell of its own beside it; a tie cell left with no load goes.
-proc eco_tie_cells {} {
+proc eco_tie_cells {round} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set made 0
@@ -591,7 +494,7 @@ proc eco_tie_cells {} {
       if {abs($cx - $tx) + abs($cy - $ty) <= 15.0} {
         continue
       }
-      set name "eco3_tie_$made"
+      set name "eco${round}_tie_$made"
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
       $inst setPlacementStatus PLACED
@@ -622,4 +525,132 @@ proc eco_tie_cells {} {
     }
   }
   utl::info FLW 969 "ECO: $made tie cells beside their loads, $removed tie cells removed"
+}
+
+# ============================================================================
+# Round figures
+# ============================================================================
+
+# Setup at the slow corner, hold at the worse corner, and the pins over a
+# slew, capacitance or fanout limit at either corner
+proc eco_figures {} {
+  set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+  return [dict create \
+    setup       [format %.3f [sta::worst_slack -max -corner slow]] \
+    hold        [format %.3f $hold] \
+    slew        [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout      [sta::max_fanout_violation_count]]
+}
+
+# A round gained if setup or hold moved up by 10 ps or more, or fewer pins
+# are over their slew and capacitance limits
+proc eco_gained {previous current} {
+  set electrical_before [expr {[dict get $previous slew] + [dict get $previous capacitance]}]
+  set electrical_after  [expr {[dict get $current slew] + [dict get $current capacitance]}]
+  return [expr {[dict get $current setup] >= [dict get $previous setup] + 0.01 ||
+                [dict get $current hold] >= [dict get $previous hold] + 0.01 ||
+                $electrical_after < $electrical_before}]
+}
+
+# ============================================================================
+# Well strip one row beyond each macro end
+# ============================================================================
+
+# The strip of grt_fixes.tcl covers the macro's own rows; a cell in the row
+# below the west state memory still stood 1.7 um from the macro's NWell at
+# its corner (NW.b1). The strip is extended by a row at both ends. Returns
+# the cells in it, which must move.
+proc eco_well_strip {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set well_strip [expr {round(2.2 * $dbu)}]
+  set strip_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {x0 x1} [list [expr {[$box xMin] - $well_strip}] [$box xMin] [$box xMax] [expr {[$box xMax] + $well_strip}]] {
+      foreach {y0 y1} [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax] [expr {[$box yMax] + $row_height}]] {
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+        lappend strip_boxes [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set strip_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $strip_boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend strip_cells [$inst getName]
+        break
+      }
+    }
+  }
+  utl::info FLW 972 "ECO: well strip extended at [llength $strip_boxes] macro corners, [llength $strip_cells] cells in it move"
+  return $strip_cells
+}
+
+# ============================================================================
+# Clock nets with slow loads
+# ============================================================================
+
+# The clock repeaters of grt_fixes.tcl judge slew at the global-route
+# estimate and drive all far loads of a net from one chain: on the
+# extraction, an fe_clk repeater reached a leaf buffer 500 um south of its
+# other loads (2.0 ns edge, 1.4 ns in that leaf). Each clock net with a load
+# over limit ns at the slow corner (the sign-off limit is 150 ps at the
+# typical corner) has its loads grouped by place, and each far group with a
+# slow load gets its own chain of repeaters from the driver.
+proc eco_clock_repeaters {limit} {
+  set block [ord::get_db_block]
+  set repeaters 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set timer_net [get_nets -quiet [$net getName]]
+    if {$timer_net eq ""} {
+      utl::error FLW 982 "ECO: clock net [$net getName] not found by the timer"
+    }
+    set driver ""
+    set loads {}
+    set slow_loads {}
+    foreach pin [get_pins -quiet -of_objects $timer_net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set io [[$iterm getMTerm] getIoType]
+      if {$io eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {$io eq "INPUT"} {
+        lappend loads $iterm
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} {
+          lappend slow_loads $iterm
+          utl::info FLW 973 [format "ECO: clock load %s at %.3f ns (slow) on %s" \
+            [get_full_name $pin] $slew [$net getName]]
+        }
+      }
+    }
+    if {[llength $slow_loads] == 0 || $driver eq ""} {
+      continue
+    }
+    if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength [clock_chain_split $net $driver $loads $slow_loads repeaters]] > 0} {
+      incr nets
+    }
+  }
+  utl::info FLW 974 "ECO: $repeaters clock repeaters on $nets clock nets"
 }

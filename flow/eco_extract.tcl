@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco_extract.tcl  Extraction of a routed database for an ECO session
+# eco_extract.tcl  Extraction of an ECO round's input
 # ----------------------------------------------------------------------------
 
-# Loads ECO_ODB of the flow variant and writes its nominal extraction to
-# ECO_SPEF. Run in a session of its own: see eco_cells.tcl.
+# Writes the nominal extraction of eco_<round>_in.odb. Run in a session of
+# its own: see eco_cells.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_ODB) $::env(ECO_SDC)
+set round $::env(ECO_ROUND)
+load_design eco_${round}_in.odb eco_${round}_in.sdc
 source [file join [file dirname [info script]] eco_cells.tcl]
-file mkdir [file dirname $::env(ECO_SPEF)]
-eco_extract $::env(ECO_SPEF)
+eco_extract $::env(RESULTS_DIR)/eco_${round}.spef

@@ -2,19 +2,20 @@
 # eco_route.tcl  Routing of an ECO round's changed nets
 # ----------------------------------------------------------------------------
 
-# Loads the repaired database of the round ECO_TAG and reroutes the nets
-# that its repair named, then antennas and fill; writes 6_1_fill.odb of the
-# variant.
+# Loads the repaired database of round ECO_ROUND, reroutes the nets that its
+# repair named, then antennas and fill, and writes the next round's input.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_repaired.odb 6_1_repaired.sdc
+set round $::env(ECO_ROUND)
+load_design eco_${round}_repaired.odb eco_${round}_repaired.sdc
 source [file join [file dirname [info script]] layer_reserves.tcl]
 source [file join [file dirname [info script]] eco_cells.tcl]
 
-set channel [open $::env(ECO_RESULTS)/$::env(ECO_TAG)_changed_nets.txt]
+set channel [open $::env(RESULTS_DIR)/eco_${round}_changed_nets.txt]
 set changed [split [string trim [read $channel]] "\n"]
 close $channel
 
-eco_route $changed $::env(ECO_TAG)
+eco_route $changed eco${round}
 
-write_db  $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+set next [expr {$round + 1}]
+write_db  $::env(RESULTS_DIR)/eco_${next}_in.odb
+write_sdc $::env(RESULTS_DIR)/eco_${next}_in.sdc

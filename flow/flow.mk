@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Flow targets from synthesis to global routing
+# flow.mk  Flow targets from synthesis to the ECO
 # ----------------------------------------------------------------------------
 
 FLOW_MK_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -9,26 +9,94 @@ FLOW_CORES    ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_RESULTS   = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/base
 
+# The flow runs on a copy of the kit's platform folder, links but for the
+# wire RC of flow/layer_rc.tcl, which every ORFS session loads in place of
+# the platform's setRC.tcl (runs/rc_correlation.rst)
+FLOW_PLATFORM = $(FLOW_BUILD)/platform/ihp-sg13g2
+
 # yosys-abc writes its scratch files under TMPDIR
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
+       PLATFORM_DIR=$(FLOW_PLATFORM) \
        WORK_HOME=$(FLOW_BUILD) \
        NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place floorplan-check clean-flow
-.PHONY: cts global-route route finish eco eco2 eco3
+.PHONY: synth floorplan place floorplan-check clean-flow flow-stamps
+.PHONY: cts global-route route finish eco
 .PHONY: cts-report global-route-report route-report eco-report
 
-synth:
+# ============================================================================
+# Stage stamps
+# ============================================================================
+
+# A stage is made again when the content of a file that it reads, or the
+# thread count, changed, whatever the files' dates: its results and those of
+# every later stage go, and ORFS remakes them. A stamp file is rewritten only
+# when its content changes, so the project's own rules depend on it by date.
+# A checkout laid anew over a kept build folder thus rebuilds nothing that
+# did not change, and a folder built with older scripts is not reused.
+STAMPS  = $(FLOW_BUILD)/stamps
+STAGES  = synth floorplan place cts grt route eco gds
+
+STAGE_INPUTS_synth     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/constraints/*.sdc)) $(FLOW_MK_DIR)/config.mk
+STAGE_INPUTS_floorplan = $(addprefix $(FLOW_MK_DIR)/,outline.tcl pad_ring.tcl scan_replace.tcl macro_place.tcl \
+                           pdn.tcl make_tracks.tcl fastroute.tcl)
+STAGE_INPUTS_place     = $(addprefix $(FLOW_MK_DIR)/,post_global_place.tcl post_detail_place.tcl scan_stitch.tcl \
+                           scan_enable_tree.tcl layer_rc.tcl)
+STAGE_INPUTS_cts       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl hold_cells.tcl)
+STAGE_INPUTS_grt       = $(addprefix $(FLOW_MK_DIR)/,pre_global_route.tcl grt_fixes.tcl clock_repeaters.tcl \
+                           grt_repair.tcl grt_final.tcl layer_reserves.tcl)
+STAGE_INPUTS_route     = $(FLOW_MK_DIR)/config.mk
+STAGE_INPUTS_eco       = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_route.tcl eco_extract.tcl eco_cells.tcl hold_cells.tcl)
+STAGE_INPUTS_gds       = $(sort $(wildcard $(FLOW_ROOT)/scripts/gds/*.py)) $(FLOW_MK_DIR)/gds.mk
+
+STAGE_RESULTS_synth     = base/1_*
+STAGE_RESULTS_floorplan = base/2_*
+STAGE_RESULTS_place     = base/3_*
+STAGE_RESULTS_cts       = base/4_*
+STAGE_RESULTS_grt       = base/5_1_*
+STAGE_RESULTS_route     = base/5_2_* base/5_3_* base/5_route.* base/6_* base/route.guide
+STAGE_RESULTS_eco       = eco/*
+STAGE_RESULTS_gds       = eco/lualaba.gds
+
+flow-stamps:
+	@rm -rf $(FLOW_PLATFORM); \
+	mkdir -p $(dir $(FLOW_PLATFORM)); \
+	cp -rs $(FLOW_HOME)/platforms/ihp-sg13g2 $(FLOW_PLATFORM); \
+	rm $(FLOW_PLATFORM)/setRC.tcl; \
+	cp $(FLOW_MK_DIR)/layer_rc.tcl $(FLOW_PLATFORM)/setRC.tcl; \
+	mkdir -p $(STAMPS); \
+	stale=0; \
+	$(foreach stage,$(STAGES), \
+	  sum=$$( (echo $(FLOW_CORES); cat $(STAGE_INPUTS_$(stage))) | sha1sum | cut -c1-40) || exit 1; \
+	  if [ "$$sum" != "$$(cat $(STAMPS)/$(stage) 2>/dev/null)" ]; then \
+	    stale=1; \
+	    echo $$sum > $(STAMPS)/$(stage); \
+	  fi; \
+	  if [ $$stale = 1 ]; then \
+	    echo "Flow stage $(stage): inputs changed, made again"; \
+	    rm -rf $(addprefix $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/,$(STAGE_RESULTS_$(stage))); \
+	  fi; \
+	)
+
+# Made by flow-stamps, which every flow target runs first
+$(STAMPS)/%:
+	@echo "$@ is missing: run a flow target"; exit 1
+
+# ============================================================================
+# Synthesis to clock tree
+# ============================================================================
+
+synth: flow-stamps
 	$(ORFS) synth
 
-floorplan:
+floorplan: flow-stamps
 	$(ORFS) floorplan
 
-place:
+place: flow-stamps
 	$(ORFS) place
 
-cts:
+cts: flow-stamps
 	$(ORFS) cts
 
 # ============================================================================
@@ -40,22 +108,19 @@ cts:
 # the final repair 5_1_grt.odb, which detailed routing reads.
 GRT_UNREPAIRED = $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
 
-$(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(FLOW_MK_DIR)/pre_global_route.tcl \
-                   $(FLOW_MK_DIR)/fastroute.tcl
+$(GRT_UNREPAIRED): $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) grt
 	mv $(FLOW_RESULTS)/5_1_grt.odb $@
 	mv $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_unrepaired.sdc
 
-$(FLOW_RESULTS)/5_1_grt_fixed.odb: $(GRT_UNREPAIRED) $(FLOW_MK_DIR)/grt_fixes.tcl $(FLOW_MK_DIR)/clock_repeaters.tcl \
-                                   $(FLOW_MK_DIR)/layer_reserves.tcl
+$(FLOW_RESULTS)/5_1_grt_fixed.odb: $(GRT_UNREPAIRED)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_fixes.tcl RUN_LOG_NAME_STEM=5_1_grt_fixes
 
-$(FLOW_RESULTS)/5_1_grt_repaired.odb: $(FLOW_RESULTS)/5_1_grt_fixed.odb $(FLOW_MK_DIR)/grt_repair.tcl \
-                                      $(FLOW_MK_DIR)/layer_reserves.tcl
+$(FLOW_RESULTS)/5_1_grt_repaired.odb: $(FLOW_RESULTS)/5_1_grt_fixed.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_MK_DIR)/grt_final.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_repaired.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 
 global-route: cts
@@ -68,78 +133,45 @@ finish: route
 	$(ORFS) finish
 
 # ============================================================================
-# Timing ECO on the routed database
+# ECO on the routed database
 # ============================================================================
 
-# The ECO writes the fill stage of its own flow variant, whose final report
-# and stream then run as usual
+# Rounds in the ECO variant, each in three sessions: extraction of the
+# round's input, judgement and repair (eco.tcl), and routing of the changed
+# nets (eco_route.tcl), whose result is the next round's input. The rounds
+# go on while a miss is left and the last round gained, up to ECO_ROUNDS
+# repairs; the last input is the final layout, whose report and stream then
+# run as usual.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco
+ECO_ROUNDS ?= 2
+ECO_RUN     = $(ORFS) FLOW_VARIANT=eco ECO_ROUNDS=$(ECO_ROUNDS) run
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_MK_DIR)/eco.tcl $(FLOW_MK_DIR)/layer_reserves.tcl
-	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=7_eco
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/eco_*
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_1_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_1_in.sdc
+	round=1; \
+	while :; do \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl ECO_ROUND=$$round \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}_extract || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}_repair || exit 1; \
+	  decision=$$(cat $(ECO_RESULTS)/eco_$$round.decision) || exit 1; \
+	  echo "ECO round $$round: $$decision"; \
+	  [ "$$decision" = repair ] || break; \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl ECO_ROUND=$$round \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}_route || exit 1; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(ECO_RESULTS)/eco_$${round}_in.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $(ECO_RESULTS)/eco_$${round}_in.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-# The second round's layout fixes run in the first one's variant, so that
-# they load that variant's final database; its repair runs in its own
-# variant and writes the fill stage there
-ECO2_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco2
-
-ECO2_SCRIPTS = $(FLOW_MK_DIR)/eco_cells.tcl $(FLOW_MK_DIR)/layer_reserves.tcl
-ECO_EXTRACT  = RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl
-
-# Each extraction runs in a session of its own
-$(ECO2_RESULTS)/eco2_layout_before.spef: $(ECO_RESULTS)/6_final.gds $(FLOW_MK_DIR)/eco_extract.tcl $(ECO2_SCRIPTS)
-	$(ORFS) FLOW_VARIANT=eco run $(ECO_EXTRACT) ECO_ODB=6_final.odb ECO_SDC=6_1_fill.sdc ECO_SPEF=$@ \
-	    RUN_LOG_NAME_STEM=7_eco2_extract_layout
-
-$(ECO2_RESULTS)/6_1_layout.odb: $(ECO2_RESULTS)/eco2_layout_before.spef $(FLOW_MK_DIR)/eco2_layout.tcl
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)/eco2_layout.tcl ECO_RESULTS=$(ECO2_RESULTS) \
-	    RUN_LOG_NAME_STEM=7_eco2_layout
-
-$(ECO2_RESULTS)/eco2_before.spef: $(ECO2_RESULTS)/6_1_layout.odb $(FLOW_MK_DIR)/eco_extract.tcl
-	$(ORFS) FLOW_VARIANT=eco2 run $(ECO_EXTRACT) ECO_ODB=6_1_layout.odb ECO_SDC=6_1_layout.sdc ECO_SPEF=$@ \
-	    RUN_LOG_NAME_STEM=7_eco2_extract_repair
-
-$(ECO2_RESULTS)/6_1_repaired.odb: $(ECO2_RESULTS)/eco2_before.spef $(FLOW_MK_DIR)/eco2.tcl $(ECO2_SCRIPTS)
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco2.tcl ECO_RESULTS=$(ECO2_RESULTS) \
-	    RUN_LOG_NAME_STEM=7_eco2_repair
-
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_1_repaired.odb $(FLOW_MK_DIR)/eco2_route.tcl $(ECO2_SCRIPTS)
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco2_route.tcl ECO_RESULTS=$(ECO2_RESULTS) \
-	    RUN_LOG_NAME_STEM=7_eco2_route
-
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
-
-eco2: eco
-	$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_final.gds
-
-# The third round repairs the misses of the second round's sign-off run on
-# its own extraction and moves tie cells beside their loads
-ECO3_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco3
-
-$(ECO3_RESULTS)/eco3_before.spef: $(ECO2_RESULTS)/6_final.gds $(FLOW_MK_DIR)/eco_extract.tcl $(ECO2_SCRIPTS)
-	$(ORFS) FLOW_VARIANT=eco2 run $(ECO_EXTRACT) ECO_ODB=6_final.odb ECO_SDC=6_1_fill.sdc ECO_SPEF=$@ \
-	    RUN_LOG_NAME_STEM=7_eco3_extract
-
-$(ECO3_RESULTS)/6_1_repaired.odb: $(ECO3_RESULTS)/eco3_before.spef $(FLOW_MK_DIR)/eco3.tcl $(ECO2_SCRIPTS)
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco3.tcl ECO_RESULTS=$(ECO3_RESULTS) \
-	    RUN_LOG_NAME_STEM=7_eco3_repair
-
-$(ECO3_RESULTS)/6_1_fill.odb: $(ECO3_RESULTS)/6_1_repaired.odb $(FLOW_MK_DIR)/eco_route.tcl $(ECO2_SCRIPTS)
-	$(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl ECO_RESULTS=$(ECO3_RESULTS) ECO_TAG=eco3 \
-	    RUN_LOG_NAME_STEM=7_eco3_route
-
-$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
-
-eco3: eco2
-	$(MAKE) --no-print-directory $(ECO3_RESULTS)/6_final.gds
 
 floorplan-check: place
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \

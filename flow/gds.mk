@@ -13,12 +13,13 @@ GDS_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 .PHONY: final-gds
 
-final-gds: $(GDS_OUT)
+final-gds: flow-stamps
+	$(MAKE) --no-print-directory $(GDS_OUT)
 
 # The kit's seal ring script runs only inside its own technology, which
 # klayout finds through PDK and KLAYOUT_PATH. It draws its width along y,
 # so the die's height goes in as the width.
-$(GDS_OUT): $(GDS_IN) $(GDS_SCRIPTS)/die_area.py $(GDS_SCRIPTS)/final_gds.py
+$(GDS_OUT): $(GDS_IN) $(STAMPS)/gds
 	mkdir -p $(GDS_BUILD)
 	klayout -zz -r $(GDS_SCRIPTS)/die_area.py -rd input=$(GDS_IN) -rd output=$(GDS_BUILD)/die.txt
 	read width height left bottom < $(GDS_BUILD)/die.txt; \

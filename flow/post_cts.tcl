@@ -259,8 +259,12 @@ estimate_parasitics -placement
 # Timing repair
 # ============================================================================
 
-# Setup and hold at both corners
+# Setup and hold at both corners, then delay cells where hold repair
+# stopped short of its margin
+source [file join [file dirname $::env(POST_CTS_TCL)] hold_cells.tcl]
 repair_timing_helper
+hold_cells $::env(HOLD_SLACK_MARGIN) cts
+estimate_parasitics -placement
 
 # Legalize repair buffers
 detailed_placement

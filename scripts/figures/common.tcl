@@ -34,12 +34,15 @@ proc read_corner_views {corner} {
   }
 }
 
+# The flow's wire RC for estimates
+set ::figures_root [file normalize [file join [file dirname [info script]] .. ..]]
+
 # Extracted parasitics of the corner, or the router's estimate when asked
 # for by name. Returns the source for the figure line.
 proc read_corner_parasitics {corner} {
   set parasitics $::env(FIGURES_SPEF)
   if {$parasitics eq "estimate"} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source [file join $::figures_root flow layer_rc.tcl]
     if {![grt::have_routes]} {
       error "the database has no global routes to estimate parasitics from"
     }
