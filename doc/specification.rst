@@ -327,7 +327,10 @@ both sides of the sample buffers on one side of them, and the branch to the far
 side then detours round the macro stack with no buffer. After global routing,
 every clock net with a load pin over 0.3 ns of slew at the slow corner gets a
 chain of sg13g2_buf_16 repeaters, one every 250 um along a path beside the
-macro, driving its loads that lie over 150 um from its driver.
+macro, driving its loads that lie over 150 um from its driver. The first ECO
+round repeats this on the routed layout's own extraction with a bound of
+0.15 ns, and gives each group of far loads (within 120 um of each other) a
+chain of its own, so that no repeater drives loads spread across the die.
 
 4.5 Timing views
 ----------------
@@ -342,7 +345,10 @@ paths. Where a scan chain passes between clock domains, the join carries data
 only in shift, where every domain runs on core_clk. In the func and bist views
 a join to or from core_clk falls under the crossing bounds of the interface,
 and a join between fe_clk and spi_sck gets the same bound, with its hold
-false.
+false. In the flow view, scan_in's paths to fe_clk and spi_sck registers are
+false, since scan_in carries data only in shift, where core_clk clocks those
+registers. The crossing bound would otherwise leave the delay cells that the
+first flop of a chain needs for hold no setup room.
 
 5 Floorplan
 ===========
@@ -396,7 +402,11 @@ state memories and the sample buffers, the discriminator, mbist_ctrl and the
 clock root east of the buffers, and host_if toward the east edge. Each
 mbist_collar sits in its macro's pin channel. These places come from the
 placer's own pull toward the pins; no region guide is used, since one tried on
-host_if stopped the resizer (RSZ-2008).
+host_if stopped the resizer (RSZ-2008). Tie cells are placed by the placer
+too, and can land far from the memory pins they hold (a state memory's
+A_BIST_BM pins read 1.8 ns of slew from a tie cell 600 um away). Each ECO
+round gives every group of a tie cell's loads that lies over 15 um from it a
+tie cell of its own beside the group.
 
 6 Power
 =======

@@ -101,15 +101,6 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
-
-# The fe_clk register fences are off unless PLACE_REGIONS=1 is given. With
-# them, the timing-driven placer's rebuffering stops (RSZ-2008), so it is
-# turned off for that variant.
-PLACE_REGIONS ?= 0
-ifeq ($(PLACE_REGIONS),1)
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_regions.tcl
-export GPL_TIMING_DRIVEN      = 0
-endif
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS    = 1
 
