@@ -1,0 +1,81 @@
+=====================================
+ECO stage in rounds
+=====================================
+
+The three ECO variants of the previous rounds (eco on the final report's
+extraction, eco2 and eco3 on their own) were folded into one stage, make eco,
+that make signoff runs on the routed database (flow/flow.mk, flow/eco.tcl,
+flow/eco_route.tcl, flow/eco_extract.tcl, flow/eco_cells.tcl,
+flow/hold_cells.tcl). Its history is in runs/eco_rounds.rst.
+
+1 A round
+=========
+
+Each round runs in the ECO variant, in three sessions, because extraction and
+detailed routing in one session stopped the router (DRT-1010) and cells made
+by odb before a repair stopped repair_design (EST-0104):
+
+* eco_extract.tcl extracts the round's input with the kit's rules and the
+  technology LEF's cut resistances.
+* eco.tcl reads the extraction, scaled by 1.12 and 0.88 to the slow and fast
+  corners, judges the input (setup at the slow corner, hold at the worse
+  corner, pins over their slew, capacitance and fanout limits) and decides.
+  A round repairs while a miss is left and the last round gained, up to
+  ECO_ROUNDS (2); the judgement after the last repair is kept as a record.
+  The repair is repair_design at a 25% slew margin, setup repair at
+  0.05 ns without buffer removal, hold repair at 0.08 ns, delay cells at
+  endpoints that hold repair leaves and at reset pins that miss removal,
+  and repair_design again. The first round then extends the well strip by a
+  row beyond each macro end and gives each group of far clock loads over
+  0.15 ns its own repeater chain; every round puts a tie cell beside each
+  group of far tie loads. The changed nets are legalised and written.
+* eco_route.tcl takes the changed nets' wires away, runs a whole global
+  route so that every net has a guide, then the detailed route, antenna
+  repair, fill, and a check that no net is left without a wire. Its
+  database is the next round's input.
+
+The last input is copied to 6_1_fill.odb, whose final report and stream run
+as before.
+
+2 Trial on the clean-checkout run's routed database
+===================================================
+
+Before make signoff took it, the stage ran at four and six threads on the
+routed database of the clean-checkout run of 2a9dc11 (runs/clean_run.txt).
+built with the platform's wire RC: round 1 whole, then the extraction,
+judgement and repair of round 2. The slow-corner figures on each round's
+extraction, and after each repair on the changed nets' estimates, were:
+
+======================= ============ ============ ============ ============
+figure                  round 1      round 1      round 2      round 2
+                        before       after repair before       after repair
+======================= ============ ============ ============ ============
+setup WNS, slow (ns)    -3.732       +0.063       -0.844       +0.061
+setup TNS, slow (ns)    -129.5       0            -17.36       0
+hold WNS, slow (ns)     -1.542       -0.295       -0.249       +0.223
+hold WNS, fast (ns)     -1.100       -0.317       -0.330       +0.080
+slew / capacitance pins 354 / 167    (estimated)  63 / 23      (estimated)
+hold buffers            --           454          --           375
+======================= ============ ============ ============ ============
+
+Round 1 also made 91 clock repeaters on 20 clock nets, moved 3 cells out of
+the extended well strip and replaced 609 far tie cells by 662 near ones; its
+routing session took 5,818 changed nets and 3,027 nets without wires to no
+router violation and no antenna violation in 28 minutes. Round 2 changed 924
+nets; its routing was not run in the trial.
+
+The repair's estimate of the changed nets still reads better than the next
+extraction: round 1 left -0.844 ns where its estimate read +0.063 ns. The
+fitted wire RC of runs/rc_correlation.rst narrows this for straight nets,
+but a net that the router detours (net41339 ran 2.7 mm for 0.6 mm between
+its pins) shows only on the extraction, which is why the stage works in
+rounds.
+
+The three hold endpoints that round 1 left (scan_in's first flops of
+fe_capture) had no setup room because the flow view bounded scan_in's paths
+to fe_clk registers by the crossing bound. That path is false in the flow
+view now (constraints/lualaba_test.sdc), so their delay cells can be placed.
+
+Not run in the trial: the routing of round 2 and the judgement of round 3,
+the final report and stream, and any sign-off check; make signoff runs them
+(runs/clean_run.txt).
