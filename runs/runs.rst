@@ -52,6 +52,14 @@ eco-3   third round, tie cells beside     routed     -1.290   -3.05      -0.047 
         loads; 1,011 nets unrouted
 eco-3b  eco-3 routed again: whole global  routed     -0.015   -0.015     met     0        n/a     n/a        n/a     n/a
         route, no net without a wire
+cts-4   tree stage twice from the clean   CTS        +0.088   0          -0.152  n/a      not run n/a        n/a     n/a
+        run's placement: one database
+rc-1    fitted wire RC; tree and global   global rt. +0.007   0          -0.151  0        not run n/a        n/a     n/a
+        route from the same placement
+fence-1 fe_clk fences, no timing-driven   CTS        -1.942   -710.7     n/a     77 (GRT) not run n/a        n/a     n/a
+        placement (fe_clk 3.190 ns)
+eco-t   one-stage ECO, round 1 on the     routed     -0.844   -17.36     -0.330  0        0       n/a        n/a     n/a
+        2a9dc11 route (was -3.732)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 
 runs/signoff.csv holds the sign-off figures that the record check compares,
