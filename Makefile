@@ -75,7 +75,7 @@ signoff:
 	  exit $$failed ) > $(BUILD)/netlist_checks.log 2>&1 & netlist=$$!; \
 	signoff run $(CONFIG) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory figures || { echo "OWN CHECK FAIL figures"; status=1; }; \
-	$(MAKE) --no-print-directory -j 3 views || { echo "VIEWS FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory -j 3 views pad-list || { echo "VIEWS FAIL"; status=1; }; \
 	wait $$netlist || status=1; \
 	cat $(BUILD)/netlist_checks.log; \
 	exit $$status

@@ -5,55 +5,71 @@ Lualaba-TRK design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and later by a second reading of the plan. Each
 fault below was shown with a failing case. The table gives the case, its
-severity, the fix now in the specification, and the run or test that covers it.
-Bench runs are named by their plusarg (+test=NAME).
+severity, the fix now in the specification, and the test or run that covers it
+with its result.
+
+Bench runs are named by their plusarg (+test=NAME) and are run by the bench
+check of sign-off. That check passed all 17 of its items in the whole sign-off
+run of eco-1 (Routing the frozen RTL, Section 6), and +test=spi and +test=bist
+passed again after the scan_out pads were changed (scan_out pads driven low
+outside shift, Section 3). +test=resets has since gained the reset sweeps over
+the clock crossings, and the present bench gives @@bench_check@@ in the bench
+check of the clean-checkout make signoff run. eco-1 is the ECO database of the
+run table (Lualaba-TRK runs).
 
 1 Findings
 ==========
 
 The findings and their cover are as follows.
 
-==== ============================================ ======== ============================================== ==========================
+==== ============================================ ======== ============================================== ============================================
 id   failing case                                 severity fix                                            cover
-==== ============================================ ======== ============================================== ==========================
-R1   an epoch late in a pass returned after the   serious  lanes wait at each pass end until every update bench passend: epochs on
-     pass ended, was written to the saved                  of the outgoing slot is loaded; the saved-     the last quads, one lane
-     context about 13,750 cycles later and raced           context write path is removed; the update      and all lanes, latency
-     its write-back, so the update could be lost           then takes effect at the channel's next pass   and loop state checked
-R2   resetting the whole SPI domain while         serious  spi_cs_n clears only the bit counter and       bench spi and resets:
-     spi_cs_n was high cleared the holding                 shift register; rst_n clears the toggle and    back-to-back frames, a
-     register before the core sampled it; a                holding register; stated dummy bits on reads   frame right after rst_n
-     synchronized release lost two bits
-R3   a host write to tracking state was           serious  host writes go to a per-slot staging record,   bench startphase: commits
-     overwritten by the lane's write-back                  applied whole at the slot's next load for its  at every phase of the
-                                                           target block                                   pass cycle
-R4   disabling capture sent a false block event   serious  toggle and bank reset by rst_n alone; capture  bench capture and resets:
-     and restarted in the bank being read; a               stop restarts the word address only; the       fe_en dropped in every
-     core reset alone did the same                         reader takes the bank from the toggle; the     block phase, core reset
-                                                           detector follows the toggle while in reset     alone
-R5   BIST ran with the function live and broke    serious  bist_active idles the functional users;        bench bist_live and bist
+==== ============================================ ======== ============================================== ============================================
+R1   an epoch late in a pass returned after the   serious  lanes wait at each pass end until every update +test=passend, epochs on the last quads of
+     pass ended, was written to the saved                  of the outgoing slot is loaded; the saved-     one lane and of all lanes, latency and loop
+     context about 13,750 cycles later and raced           context write path is removed; the update      state checked, pass
+     its write-back, so the update could be lost           then takes effect at the channel's next pass
+R2   resetting the whole SPI domain while         serious  spi_cs_n clears only the bit counter and       +test=spi and +test=resets, back-to-back
+     spi_cs_n was high cleared the holding                 shift register; rst_n clears the toggle and    frames, a frame right after rst_n, rst_n in
+     register before the core sampled it; a                holding register; stated dummy bits on reads   each cycle of a write and a read crossing,
+     synchronized release lost two bits                                                                   pass
+R3   a host write to tracking state was           serious  host writes go to a per-slot staging record,   +test=startphase, commits at every phase of
+     overwritten by the lane's write-back                  applied whole at the slot's next load for its  the pass cycle, pass
+                                                           target block
+R4   disabling capture sent a false block event   serious  toggle and bank reset by rst_n alone; capture  +test=capture and +test=resets, fe_en
+     and restarted in the bank being read; a               stop restarts the word address only; the       dropped in every block phase, a core reset
+     core reset alone did the same                         reader takes the bank from the toggle; the     alone, fe and core resets over the block
+                                                           detector follows the toggle while in reset     event, pass
+R5   BIST ran with the function live and broke    serious  bist_active idles the functional users;        +test=bist_live and +test=bist, pass
      the BIST_EN rule                                      BIST_EN moves only with MEN and BIST_MEN low
-R6   port A BIST reads were timed from the wrong  serious  CLK and BIST_CLK on one net for every port;    bist-mode timing at both
-     clock pin and formed an unlisted crossing             port A collars on that net, flags static       corners; crossings check
-R7   the macros did not fit the core as listed    serious  pinwheel with 40 um halos, buffers inboard     floorplan check in CI on
-                                                                                                          the placed database
-R8   LANES = 5 had no place in the floorplan      moderate floorplan holds 3 or 4 lanes; a count that     cell-count record in runs
-                                                           points to 5 redraws it first
-R9   the core was sized by cell count, not area   moderate outline from the first synthesis's area        utilization of the first
-                                                           plus hold padding                              placed run
-R10  flop-driven SRAM inputs fail hold at the     moderate about 2,000 delay cells budgeted, BM tied      hold at both corners in
-     slow corner                                           high, BIST data from padded trunks             the first full pass
-R11  the time mark was timed in the core domain,  moderate time_mark sampled on fe_clk and stored as a    bench timemark at several
-     about one sample loose                                sample index                                   clock phases
-R12  a late-side bump-jump could need a code      moderate three-word code window                         bench bumpjump: jump at a
-     word the lane no longer held                                                                         word boundary and a wrap
-S1   a backward jump at a pass end took the       serious  borrow flag: the next crossing only clears it  bench passend: backward
-     prompt back over the epoch, so the same                                                              jump over the epoch at
-     epoch was split twice on 16 samples                                                                  a pass end
-S2   a new instant overwrote measurement records  serious  two measurement sets tagged with their         bench meassets: both sets
-     that the host was still reading                       instant, frozen until released, meas_lost      frozen, then released
-S3   a channel start did not define the block at  serious  a target block in the request, the phase       bench startphase: late
-     which its code phase applied                          defined at its first sample, start_late        commit and phase check
-S4   BIST wrote one value to every bit and passed serious  checkerboard background from two padded        BIST fault test with
-     macros with shorted neighbouring data bits            trunks, odd bits inverted                      neighbouring bits shorted
-==== ============================================ ======== ============================================== ==========================
+R6   port A BIST reads were timed from the wrong  serious  CLK and BIST_CLK on one net for every port;    crossings check, pass on eco-1. Bist mode
+     clock pin and formed an unlisted crossing             port A collars on that net, flags static       setup and hold at the slow and fast corners,
+                                                                                                          clean-checkout make signoff run,
+                                                                                                          @@slack_bist@@
+R7   the macros did not fit the core as listed    serious  pinwheel with 40 um halos, buffers inboard     make floorplan-check in CI on the placed
+                                                                                                          database, pass. Macros check, pass on eco-1
+R8   LANES = 5 had no place in the floorplan      moderate floorplan holds 3 or 4 lanes; a count that     make count, LANES is 3 at 54,995 cells
+                                                           points to 5 redraws it first                   (First synthesis and the lane count)
+R9   the core was sized by cell count, not area   moderate outline from the first synthesis's area        53.2% at the start (floorplan check), 61.4%
+                                                           plus hold padding                              routed on eco-1 against 70% (make figures),
+                                                                                                          clean-checkout make signoff run,
+                                                                                                          @@utilization_pct@@%
+R10  flop-driven SRAM inputs fail hold at the     moderate about 2,000 delay cells budgeted, BM tied      hold in every mode at the slow and fast
+     slow corner                                           high, BIST data from padded trunks             corners, -0.091 ns on eco-1, clean-checkout
+                                                                                                          make signoff run, @@hold_slack_ns@@ ns
+R11  the time mark was timed in the core domain,  moderate time_mark sampled on fe_clk and stored as a    +test=timemark, marks at rise phases of 0
+     about one sample loose                                sample index                                   to 255/256 of an fe_clk period, pass
+R12  a late-side bump-jump could need a code      moderate three-word code window                         +test=bumpjump, jumps at a word boundary
+     word the lane no longer held                                                                         and at the code's wrap, pass
+S1   a backward jump at a pass end took the       serious  borrow flag: the next crossing only clears it  +test=passend, a backward jump over the
+     prompt back over the epoch, so the same                                                              epoch at a pass end, pass
+     epoch was split twice on 16 samples
+S2   a new instant overwrote measurement records  serious  two measurement sets tagged with their         +test=meassets, both sets frozen, an instant
+     that the host was still reading                       instant, frozen until released, meas_lost      lost, then both released, pass
+S3   a channel start did not define the block at  serious  a target block in the request, the phase       +test=startphase, late commits and the
+     which its code phase applied                          defined at its first sample, start_late        phase at the target block, pass
+S4   BIST wrote one value to every bit and passed serious  checkerboard background from two padded        make bist-fault and make bist-netlist,
+     macros with shorted neighbouring data bits            trunks, odd bits inverted                      neighbouring bits shorted on three macros,
+                                                                                                          15 runs pass on eco-1, clean-checkout make
+                                                                                                          signoff run, @@bist_netlist_result@@
+==== ============================================ ======== ============================================== ============================================
