@@ -17,7 +17,7 @@ LANES   cells     flops     cell area (um2)         buffers in count
 4       68,492    14,201    1,270,040               6
 ======= ========= ========= ======================= =================
 
-The cell figures hold 56 pads and 10 macros; the area leaves the macros out.
+The cell figures hold 52 pads and 9 macros (flat synthesis drops the four scan_in pads, which nothing reads before scan insertion); the area leaves the macros out.
 The tool's own lines for four lanes::
 
     68492 1.27E+06 cells
