@@ -59,11 +59,13 @@ if {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 && [dict get
   }
 }
 utl::info FLW 986 "ECO round $round: $decision"
+# A round that does not repair ends the session here; return would stop
+# the script with an error, since ORFS does not source it from a proc
 if {$decision ne "repair"} {
   set channel [open $results/eco_${round}.decision w]
   puts $channel $decision
   close $channel
-  return
+  exit 0
 }
 
 set before [eco_snapshot]
