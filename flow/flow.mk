@@ -59,12 +59,18 @@ STAGE_RESULTS_route     = base/5_2_* base/5_3_* base/5_route.* base/6_* base/rou
 STAGE_RESULTS_eco       = eco/*
 STAGE_RESULTS_gds       = eco/lualaba.gds
 
+# The platform copy keeps its dates from run to run: its links show the
+# kit's dates, and setRC.tcl is written only when its content changes.
 flow-stamps:
-	@rm -rf $(FLOW_PLATFORM); \
-	mkdir -p $(dir $(FLOW_PLATFORM)); \
-	cp -rs $(FLOW_HOME)/platforms/ihp-sg13g2 $(FLOW_PLATFORM); \
-	rm $(FLOW_PLATFORM)/setRC.tcl; \
-	cp $(FLOW_MK_DIR)/layer_rc.tcl $(FLOW_PLATFORM)/setRC.tcl; \
+	@if [ ! -d $(FLOW_PLATFORM) ]; then \
+	  mkdir -p $(dir $(FLOW_PLATFORM)); \
+	  cp -rs $(FLOW_HOME)/platforms/ihp-sg13g2 $(FLOW_PLATFORM); \
+	  rm $(FLOW_PLATFORM)/setRC.tcl; \
+	fi; \
+	if ! cmp -s $(FLOW_MK_DIR)/layer_rc.tcl $(FLOW_PLATFORM)/setRC.tcl; then \
+	  rm -f $(FLOW_PLATFORM)/setRC.tcl; \
+	  cp $(FLOW_MK_DIR)/layer_rc.tcl $(FLOW_PLATFORM)/setRC.tcl; \
+	fi; \
 	mkdir -p $(STAMPS); \
 	stale=0; \
 	$(foreach stage,$(STAGES), \
