@@ -17,13 +17,10 @@ proc read_mode_constraints {sdc mode corner role} {
   cd $here
 }
 
-# The extraction keeps the / of the flat instance names and divides the
-# hierarchy with its own character, which the reader must use as well
+# The reader takes the extraction's own divider; setting the timer's path
+# divider to it as well left 44 drivers half annotated on the final layout
 proc read_corner_parasitics {spef} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  sta::set_path_divider $divider
   read_spef $spef
-  sta::set_path_divider /
 
   # An extraction of another layout leaves drivers bare or half annotated
   sta::redirect_string_begin
