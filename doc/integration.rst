@@ -122,7 +122,7 @@ delays measured on the final layout are as follows.
 clock     period                         from          insertion delay, slow corner
 ========= ============================== ============= ============================================
 core_clk  8.474 ns, 40 ns in shift       north pad     not reported
-fe_clk    30.547 ns                      west pad      @@fe_clk_insertion_ns@@ ns (at most 3.5 ns)
+fe_clk    30.547 ns                      west pad      3.167 ns (at most 3.5 ns)
 spi_sck   50 ns or longer, within frames east pad      not reported
 ========= ============================== ============= ============================================
 
@@ -158,11 +158,11 @@ scan access, Section 1).
 5 Power and supply integrity
 ============================
 
-The chip draws @@power_mw@@ mW in the func mode on the bench's workload at
+The chip draws 82.6 mW in the func mode on the bench's workload at
 118 MHz (power check, clean-checkout make signoff run). The activity comes from
 a simulation without cell delays, so glitch power is not included.
 
-Static IR drop is @@ir_drop_vdd_pct@@% on VDD and @@ir_drop_vss_pct@@% on VSS at
+Static IR drop is 0.40% on VDD and 0.30% on VSS at
 that power, against the specification's 3% per rail (ir check, same run). The
 check takes the seven TopMetal2 pin shapes of each net at the core pads as
 ideal supplies, so the pads' own current, the bond wires and the package are
@@ -170,7 +170,7 @@ left to the package and board analysis. IOVDD and IOVSS feed no core cell and
 are not analysed.
 
 The largest ratio of DC current to the LEF's limit over the grid's layers and
-vias is @@supply_em_ratio@@ (make figures on the ir check's currents, same run).
+vias is 0.159 (Metal1) (make figures on the ir check's currents, same run).
 
 6 Timing modes
 ==============

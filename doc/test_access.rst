@@ -87,7 +87,7 @@ on the RTL, make bist-netlist on the final netlist) runs 15 cases: no fault, a
 stuck read-data bit on each macro port, and neighbouring data bits shorted on
 three macros. Each case must flag exactly its own macro and port, and make
 bist-netlist also holds each run to 12,000 cycles. On the final netlist, make
-bist-netlist gives @@bist_netlist_result@@ (clean-checkout make signoff run).
+bist-netlist gives PASS on all 15 runs, each in 10,250 cycles (clean-checkout make signoff run).
 
 The netlist run is a zero-delay simulation under Verilator, with the cells
 taken from the typical corner's Liberty functions. The kit's cell models lose
@@ -170,5 +170,5 @@ in holding spi_cs_n high, times the capture paths at 8.474 ns.
 
 make scan-flush traces each chain in the final netlist and shifts a pattern
 through it at the 40 ns shift period under Icarus, with a delay of 0.1 ns on
-every flop output. It gives @@scan_flush_result@@ (clean-checkout make signoff
+every flop output. It gives PASS: chains of 2,995, 2,995, 2,995 and 2,994 flops traced and flushed (clean-checkout make signoff
 run).

@@ -79,3 +79,40 @@ view now (constraints/lualaba_test.sdc), so their delay cells can be placed.
 Not run in the trial: the routing of round 2 and the judgement of round 3,
 the final report and stream, and any sign-off check; make signoff runs them
 (runs/clean_run.txt).
+
+3 In the clean-checkout run
+===========================
+
+In make signoff of this round (runs/clean_run.txt), with the fitted wire RC
+from placement on, the routed database needed far less. The slow-corner
+figures on each round's extraction, and after each repair on the changed
+nets' estimates, were:
+
+======================= ============ ============ ============ ============ ============
+figure                  round 1      round 1      round 2      round 2      round 3
+                        before       after repair before       after repair (judged)
+======================= ============ ============ ============ ============ ============
+setup WNS, slow (ns)    -0.200       +0.089       -0.187       +0.074       +0.013
+setup TNS, slow (ns)    -1.373       0            -0.462       0            0
+hold WNS, slow (ns)     +0.123       +0.130       -0.474       +0.147       +0.102
+hold WNS, fast (ns)     -0.115       +0.080       -0.228       +0.080       +0.020
+slew / capacitance pins 105 / 41     (estimated)  45 / 10      (estimated)  45 / 10
+hold buffers            --           36           --           55           --
+changed nets            --           1,710        --           1,111        --
+======================= ============ ============ ============ ============ ============
+
+Round 1 made 81 clock repeaters on 21 clock nets, which moved clock arrivals
+and left hold at -0.474 ns at the slow corner for round 2 to mend; it
+replaced 642 far tie cells by 692 near ones and moved one cell out of the
+extended well strip. Both routing sessions ended with no router violation,
+no antenna violation and no net without a wire. The third round judged
+setup and hold met and stopped, since ECO_ROUNDS is 2; the slew and
+capacitance pins left include the nine output pads' own pins, which the
+sign-off holds to their tables' range instead.
+
+The first make signoff of commit b259899 stopped at the third round's
+judgement on a script error (``invoked "return" outside of a proc``) after
+the decision had been written; with that line changed (commit f4a1896), make
+signoff ran again in the same checkout and remade the ECO stage from its
+first round. Every round's figures equalled the first attempt's, so the
+stage repeats exactly at eight threads.
