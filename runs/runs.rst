@@ -60,10 +60,19 @@ fence-1 fe_clk fences, no timing-driven   CTS        -1.942   -710.7     n/a    
         placement (fe_clk 3.190 ns)
 eco-t   one-stage ECO, round 1 on the     routed     -0.844   -17.36     -0.330  0        0       n/a        n/a     n/a
         2a9dc11 route (was -3.732)
+cts-5   clean run of b259899: fitted RC, CTS        +0.017   0          +0.025  n/a      not run n/a        n/a     n/a
+        scan_in exception, hold cells
+grt-9   its global route and repair       global rt. +0.008   0          -0.182  0        not run n/a        n/a     n/a
+route-3 its detailed route, on the ECO's  routed     -0.200   -1.373     -0.115  0        0       n/a        n/a     n/a
+        own extraction
+eco-4   ECO in rounds (2 repairs, judged  routed     +0.013   0          +0.020  0        0       1,756,550  101,877 61.4%
+        at round 3); whole sign-off run
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 
 runs/signoff.csv holds the sign-off figures that the record check compares,
-written by signoff run --record on eco-1.
+written by signoff run --record in the clean-checkout run of eco-4
+(runs/clean_run.txt). Slack in the rows cts-5 to route-3 is the flow's own
+view, in eco-4 the sign-off's; hold is the worse of the two corners.
 
 The release row is the clean-checkout run of make signoff
 (runs/release_run.txt: setup func slow, hold shift fast, DRC markers, and
