@@ -9,7 +9,7 @@ registers in doc/interface.rst.
 
 ![Routed layout after the ECO](runs/routed.png)
 
-The design is not signed off, though close. One `make signoff` from a clean
+The design is not signed off. One `make signoff` from a clean
 checkout (commit b259899, with the ECO's last-round script error mended in
 f4a1896 and the stages after it made again; runs/clean_run.txt) built the
 flow, the ECO in rounds, the GDS with seal ring and fill, the whole sign-off
