@@ -24,7 +24,9 @@ count of the 28 signal bond pads on TopMetal2, a 'tool:' row for which the
 own signal_layers check stands in. The run's verdict reads SIGNOFF FAIL,
 because its slack, clocks, drc and record checks also failed on rows of
 signoff/pending that the previous layout had needed and this one no longer
-did; the list is now rewritten to the run's misses.
+did. With signoff/pending rewritten to the run's misses, a second whole
+sign-off run on the same database reads SIGNOFF OPEN: 28 checks pass, and
+electrical and routing are open (runs/clean_run.txt).
 
 ## RTL freeze
 
@@ -105,9 +107,7 @@ Open, each in signoff/pending:
   on TopMetal2 as nets above Metal5; the own signal_layers check stands in.
 
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
-release above 10,000 cells); `signoff run --release`; a second whole run with
-the rewritten pending list was started after the clean-checkout run and its
-result is in runs/clean_run.txt if it ended in time.
+release above 10,000 cells) and `signoff run --release`.
 
 Release 1.0 is not made: the release bars need every row closed, and the
 slew row is open.
