@@ -103,6 +103,10 @@ if {$round == 1} {
   }
   eco_clock_repeaters 0.15
 }
+# Signal nets whose extracted slew or load the resizer's estimate does not
+# see, with the margins of repair_design above (slew 25%, capacitance 10%);
+# each round, since a rerouted net can detour anew
+eco_signal_repeaters 0.75 0.9 $round
 eco_tie_cells $round
 
 # ============================================================================

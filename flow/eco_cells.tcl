@@ -116,12 +116,14 @@ proc eco_points_along {path step} {
 # Splits a clock net: its loads are grouped by place (a load joins the
 # first group whose centre lies within cluster_radius um), and each group
 # that holds a slow load and lies over near_distance um from the driver
-# gets a chain of sg13g2_buf_16 repeaters, one every 250 um along a path
-# round the macros, the last at the group's centre, driving the group; a
-# near group with a slow load and a driver weaker than sg13g2_buf_16 gets
-# one repeater beside the driver.
+# gets a chain of repeaters (master, sg13g2_buf_16 unless given), one every
+# 250 um along a path round the macros, the last at the group's centre,
+# driving the group; a near group with a slow load and a driver other than
+# the repeater's master gets one repeater beside the driver. A signal net
+# is split the same way (net_type SIGNAL, its own master and name prefix).
 # Returns the new nets; counter_name counts the repeaters.
-proc clock_chain_split {net driver loads slow_loads counter_name} {
+proc clock_chain_split {net driver loads slow_loads counter_name
+                        {master sg13g2_buf_16} {net_type CLOCK} {prefix eco_clock_repeater}} {
   upvar 1 $counter_name counter
   set block [ord::get_db_block]
   set cluster_radius 120.0
@@ -170,16 +172,16 @@ proc clock_chain_split {net driver loads slow_loads counter_name} {
       # Near loads of a weak driver (a clock mux or gate) get one repeater
       # beside the driver
       set driver_master [[[$driver getInst] getMaster] getName]
-      if {$driver_master ne "sg13g2_buf_16"} {
-        set name "eco_clock_repeater_$counter"
-        eco_buffer sg13g2_buf_16 $name CLOCK $members $start
+      if {$driver_master ne $master} {
+        set name "${prefix}_$counter"
+        eco_buffer $master $name $net_type $members $start
         lappend new_nets [$block findNet "${name}_net"]
         incr counter
-        utl::info FLW 986 [format "ECO: a clock repeater beside %s (%s) drives %d near loads of %s" \
+        utl::info FLW 986 [format "ECO: a repeater beside %s (%s) drives %d near loads of %s" \
           [[$driver getInst] getName] $driver_master [llength $members] [$net getName]]
         continue
       }
-      utl::warn FLW 984 [format "ECO: slow clock loads on %s lie %.0f um from the driver; left as they are" \
+      utl::warn FLW 984 [format "ECO: slow loads on %s lie %.0f um from the driver; left as they are" \
         [$net getName] $distance]
       continue
     }
@@ -195,14 +197,14 @@ proc clock_chain_split {net driver loads slow_loads counter_name} {
     }
     set driven $members
     foreach point [lreverse $points] {
-      set name "eco_clock_repeater_$counter"
-      set inst [eco_buffer sg13g2_buf_16 $name CLOCK $driven $point]
+      set name "${prefix}_$counter"
+      set inst [eco_buffer $master $name $net_type $driven $point]
       lappend new_nets [$block findNet "${name}_net"]
       set driven [list [$inst findITerm A]]
       incr counter
     }
-    utl::info FLW 985 [format "ECO: %d clock repeaters on %s to %d loads at (%.0f, %.0f) um" \
-      [llength $points] [$net getName] [llength $members] $cx $cy]
+    utl::info FLW 985 [format "ECO: %d %s repeaters on %s to %d loads at (%.0f, %.0f) um" \
+      [llength $points] [string tolower $net_type] [$net getName] [llength $members] $cx $cy]
   }
   return $new_nets
 }
@@ -653,4 +655,125 @@ proc eco_clock_repeaters {limit} {
     }
   }
   utl::info FLW 974 "ECO: $repeaters clock repeaters on $nets clock nets"
+}
+
+# ============================================================================
+# Signal nets with slow loads
+# ============================================================================
+
+# Pins of the timer's limit report (max_slew or max_capacitance) whose value
+# exceeds fraction of their limit, as a list of {pin limit value}. The
+# report lists pins by slack; max_count pins must reach past the last pin
+# over the fraction, or the list would be cut short.
+proc eco_limit_pins {check fraction max_count} {
+  sta::redirect_string_begin
+  report_check_types -$check -max_count $max_count -digits 4
+  set report [sta::redirect_string_end]
+  set pins {}
+  set listed 0
+  set last_over 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value slack]} {
+      continue
+    }
+    incr listed
+    if {$value > $fraction * $limit} {
+      lappend pins [list $pin $limit $value]
+      set last_over $listed
+    }
+  }
+  if {$listed == 0} {
+    utl::error FLW 963 "ECO: no pin read from the $check report"
+  }
+  if {$last_over == $listed} {
+    utl::error FLW 962 "ECO: the $check report of $max_count pins ends on a pin over [expr {$fraction * 100}]% of its limit"
+  }
+  return $pins
+}
+
+# The resizer judges a net by its own estimate, so a net that the router
+# made long (a detour round the macros, or a driver that placement-stage
+# repair left far from its loads) keeps its slew on the extraction however
+# often repair runs: the first clean-checkout run ended with 27 sample-
+# buffer and 4 state-memory inputs at 0.74 to 2.77 ns against 0.595 ns, and
+# five cell inputs over 2.507 ns, on nets of 0.7 to 0.9 pF. Each signal net
+# with a load over slew_fraction of its slew limit, or a driver over
+# cap_fraction of its capacitance limit, on the extraction, is split as a
+# clock net is
+# (clock_chain_split): sg13g2_buf_8 repeaters every 250 um from the driver
+# to each far group of slow loads, the last beside the group, so that no
+# new net is longer than a repeater step and its detour. A pad pin is left
+# to the pad's own budget; a tie cell's net to eco_tie_cells.
+proc eco_signal_repeaters {slew_fraction cap_fraction round} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  foreach item [eco_limit_pins max_slew $slew_fraction 5000] {
+    lassign $item name limit value
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    dict lappend slow [$net getName] $iterm
+    utl::info FLW 961 [format "ECO: load %s at %.3f ns against %.3f ns on %s" $name $value $limit [$net getName]]
+  }
+  foreach item [eco_limit_pins max_capacitance $cap_fraction 2000] {
+    lassign $item name limit value
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getIoType] eq "INPUT"} {
+        dict lappend slow [$net getName] $load
+      }
+    }
+    utl::info FLW 961 [format "ECO: driver %s at %.1f fF against %.1f fF on %s" $name \
+      [expr {$value * 1000}] [expr {$limit * 1000}] [$net getName]]
+  }
+
+  set repeaters 0
+  set nets 0
+  foreach name [lsort [dict keys $slow]] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set io [[$iterm getMTerm] getIoType]
+      if {$io eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {$io eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 960 "ECO: slow net $name has no cell driver; left as it is"
+      continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_IOPad* $driver_master] || $driver_master in {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    set slow_loads [lsort -unique [dict get $slow $name]]
+    if {[llength [clock_chain_split $net $driver $loads $slow_loads repeaters \
+                    sg13g2_buf_8 SIGNAL eco${round}_slew_repeater]] > 0} {
+      incr nets
+    }
+  }
+  utl::info FLW 959 "ECO: $repeaters signal repeaters on $nets signal nets"
 }

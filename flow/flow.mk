@@ -47,7 +47,8 @@ STAGE_INPUTS_cts       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl ho
 STAGE_INPUTS_grt       = $(addprefix $(FLOW_MK_DIR)/,pre_global_route.tcl grt_fixes.tcl clock_repeaters.tcl \
                            grt_repair.tcl grt_final.tcl layer_reserves.tcl)
 STAGE_INPUTS_route     = $(FLOW_MK_DIR)/config.mk
-STAGE_INPUTS_eco       = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_route.tcl eco_extract.tcl eco_cells.tcl hold_cells.tcl)
+STAGE_INPUTS_eco       = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_route.tcl eco_extract.tcl eco_cells.tcl hold_cells.tcl \
+                           flow.mk)
 STAGE_INPUTS_gds       = $(sort $(wildcard $(FLOW_ROOT)/scripts/gds/*.py)) $(FLOW_MK_DIR)/gds.mk
 
 STAGE_RESULTS_synth     = base/1_*
@@ -147,9 +148,13 @@ finish: route
 # nets (eco_route.tcl), whose result is the next round's input. The rounds
 # go on while a miss is left and the last round gained, up to ECO_ROUNDS
 # repairs; the last input is the final layout, whose report and stream then
-# run as usual.
+# run as usual. The round after the one that adds most signal repeaters
+# repairs their timing, and a third repairs after the second's few (on the
+# clean-checkout run's routed database, round 4 judged setup +0.045 ns and
+# hold +0.043 ns; runs/eco.rst). flow.mk is among the stage's inputs, so a
+# new round count remakes the ECO.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_RUN     = $(ORFS) FLOW_VARIANT=eco ECO_ROUNDS=$(ECO_ROUNDS) run
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco
