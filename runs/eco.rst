@@ -21,14 +21,17 @@ by odb before a repair stopped repair_design (EST-0104):
   corners, judges the input (setup at the slow corner, hold at the worse
   corner, pins over their slew, capacitance and fanout limits) and decides.
   A round repairs while a miss is left and the last round gained, up to
-  ECO_ROUNDS (2); the judgement after the last repair is kept as a record.
+  ECO_ROUNDS (3; 2 before Section 4); the judgement after the last repair
+  is kept as a record.
   The repair is repair_design at a 25% slew margin, setup repair at
   0.05 ns without buffer removal, hold repair at 0.08 ns, delay cells at
   endpoints that hold repair leaves and at reset pins that miss removal,
   and repair_design again. The first round then extends the well strip by a
   row beyond each macro end and gives each group of far clock loads over
-  0.15 ns its own repeater chain; every round puts a tie cell beside each
-  group of far tie loads. The changed nets are legalised and written.
+  0.15 ns its own repeater chain; every round splits the signal nets that
+  are slow on the extraction with repeater chains (Section 4) and puts a
+  tie cell beside each group of far tie loads. The changed nets are
+  legalised and written.
 * eco_route.tcl takes the changed nets' wires away, runs a whole global
   route so that every net has a guide, then the detailed route, antenna
   repair, fill, and a check that no net is left without a wire. Its
@@ -116,3 +119,71 @@ the decision had been written; with that line changed (commit f4a1896), make
 signoff ran again in the same checkout and remade the ECO stage from its
 first round. Every round's figures equalled the first attempt's, so the
 stage repeats exactly at eight threads.
+
+4 Signal repeaters on the extraction
+====================================
+
+The clean-checkout run's sign-off left 36 slew pins at the slow corner (27
+sample-buffer inputs, 4 of lane 0's state memory and 5 cell inputs, worst
+g_sbuf[1] A_DIN[30] at 2.761 ns against 0.595 ns) and one capacitance pin
+(u_core/_2649_/Y, 308.8 fF against 300 fF). The ECO's own judgement of its
+last round listed the same pins with the same figures (2.77 ns at A_DIN[30]),
+so its extraction saw them; its repair did not. The second round's log shows
+why: repair_design found 66 slew violations, inserted 12 buffers, and the
+report after it listed every memory input unchanged. The resizer judges a
+net by its own estimate of the net, and on its estimate these nets were
+within their limits.
+
+The nets, read on the final database with the sign-off extraction, are long
+nets left by repair at placement, or nets that the router detoured:
+
+============================================ ================== ============= =========
+load pin (slow-corner slew)                  driver             distance (um) net (pF)
+============================================ ================== ============= =========
+g_lane[0] state A_DIN[22] (1.950 ns)         place38933, buf_16 950           0.70
+g_sbuf[0] B_ADDR[4] (2.019 ns)               wire43349, buf_8   867           0.70
+reg_file _3501_/A2 (2.990 ns)                place38264, buf_4  1,254         0.92
+_1879_/A (2.662 ns), 8 loads                 place36663, buf_4  up to 1,000   0.87
+============================================ ================== ============= =========
+
+(distance: the Manhattan distance from the driver to the far load; net: the
+extracted capacitance.)
+
+Fix: each round now splits every signal net that has a load over 75% of its
+slew limit, or a driver over 90% of its capacitance limit, on the round's
+extraction (the margins of repair_design in the same round), after the
+repairs: the loads are grouped by place, and each far group with a slow load
+gets a chain of sg13g2_buf_8 repeaters, one every 250 um along a path round
+the macros, the last beside the group; a near group gets one repeater beside
+its driver (eco_signal_repeaters in flow/eco_cells.tcl, the clock chains'
+procedure made general). No new net is then longer than a repeater step and
+its detour. Pad pins are left to the pads' own budget and tie nets to the
+tie-cell step. ECO_ROUNDS went from 2 to 3, so that a round repairs the
+timing of the last round's repeaters.
+
+Trial. The ECO of commit 2c7cfaa ran at eight threads on the routed database
+of the clean-checkout run of b259899 (runs/clean_run.txt), which the
+clean-checkout run of 11776f6 rebuilt bit for bit (3_place.odb, 4_cts.odb,
+5_route.odb, 6_final.odb, 6_final.def and 6_final.v compared equal). Slow-
+corner figures on each round's extraction, and after each repair on the
+changed nets' estimates:
+
+======================= ========= ========= ========= ========= ========= ========= =========
+figure                  round 1   round 1   round 2   round 2   round 3   round 3   round 4
+                        before    repaired  before    repaired  before    repaired  (judged)
+======================= ========= ========= ========= ========= ========= ========= =========
+setup WNS, slow (ns)    -0.200    +0.089    -0.174    +0.076    -0.328    +0.065    +0.045
+hold WNS, slow (ns)     +0.123    +0.130    -0.495    +0.144    +0.103    +0.131    +0.103
+hold WNS, fast (ns)     -0.115    +0.080    -0.225    +0.080    +0.048    +0.080    +0.043
+slew / cap. pins        105 / 41  (est.)    9 / 9     (est.)    9 / 9     (est.)    9 / 9
+signal repeaters        --        289       --        7         --        2         --
+hold buffers            --        36        --        107       --        20        --
+changed nets            --        2,067     --        1,103     --        70        --
+======================= ========= ========= ========= ========= ========= ========= =========
+
+From round 2 on, the only pins over a limit are the nine output pads' own
+pins, which the sign-off holds to their tables' range instead. Round 3's
+setup miss was one endpoint (g_code[2]'s collar fail_flag, -0.328 ns), which
+its repair met by resizing one cell and swapping one cell's pins. Every
+routing session ended with no router violation and no antenna violation.
+Round 4 stopped, since ECO_ROUNDS is 3.
