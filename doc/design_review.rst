@@ -53,10 +53,10 @@ R8   LANES = 5 had no place in the floorplan      moderate floorplan holds 3 or 
 R9   the core was sized by cell count, not area   moderate outline from the first synthesis's area        53.2% at the start (floorplan check), 61.4%
                                                            plus hold padding                              routed on eco-1 against 70% (make figures),
                                                                                                           clean-checkout make signoff run,
-                                                                                                          61.4%
+                                                                                                          61.5%
 R10  flop-driven SRAM inputs fail hold at the     moderate about 2,000 delay cells budgeted, BM tied      hold in every mode at the slow and fast
      slow corner                                           high, BIST data from padded trunks             corners, -0.091 ns on eco-1, clean-checkout
-                                                                                                          make signoff run, +0.020 ns
+                                                                                                          make signoff run, +0.043 ns
 R11  the time mark was timed in the core domain,  moderate time_mark sampled on fe_clk and stored as a    +test=timemark, marks at rise phases of 0
      about one sample loose                                sample index                                   to 255/256 of an fe_clk period, pass
 R12  a late-side bump-jump could need a code      moderate three-word code window                         +test=bumpjump, jumps at a word boundary

@@ -122,14 +122,17 @@ delays measured on the final layout are as follows.
 clock     period                         from          insertion delay, slow corner
 ========= ============================== ============= ============================================
 core_clk  8.474 ns, 40 ns in shift       north pad     not reported
-fe_clk    30.547 ns                      west pad      3.167 ns (at most 3.5 ns)
+fe_clk    30.547 ns                      west pad      3.465 ns (at most 3.5 ns)
 spi_sck   50 ns or longer, within frames east pad      not reported
 ========= ============================== ============= ============================================
 
 The fe_clk figure is the latest arrival at a register or macro clock pin of
 the domain, with 5% OCV and the sign-off extraction (make figures,
-clean-checkout make signoff run). No check of that run reports the insertion
-delays of core_clk and spi_sck.
+clean-checkout make signoff run). No check of that run reports the latest
+arrival of core_clk and spi_sck; the sign-off's figures clock_arrival_*
+(func mode, slow corner) read core_clk 2.835 ns, fe_clk 2.336 ns and
+spi_sck 1.480 ns. For fe_clk and spi_sck these equal the mean arrival at
+the port registers of the clocks check.
 
 4 Start-up and reset
 ====================

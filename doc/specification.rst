@@ -408,6 +408,15 @@ A_BIST_BM pins read 1.8 ns of slew from a tie cell 600 um away). Each ECO
 round gives every group of a tie cell's loads that lies over 15 um from it a
 tie cell of its own beside the group.
 
+The drivers of the sample buffers' write and BIST pins sit where the placer
+puts them, up to 1 mm from the pins, and the router can detour such a net
+round the macros; repair judges a net on its own estimate and does not see
+either. Each ECO round therefore reads the slew and load of every signal net
+on its extraction, and a net with a load over 75% of its slew limit, or a
+driver over 90% of its capacitance limit, gets a chain of sg13g2_buf_8
+repeaters, one every 250 um from its driver to each far group of slow loads,
+the last beside the group.
+
 6 Power
 =======
 

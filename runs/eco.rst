@@ -44,7 +44,7 @@ as before.
 ===================================================
 
 Before make signoff took it, the stage ran at four and six threads on the
-routed database of the clean-checkout run of 2a9dc11 (runs/clean_run.txt).
+routed database of the clean-checkout run of 2a9dc11 (runs/release_run.txt).
 built with the platform's wire RC: round 1 whole, then the extraction,
 judgement and repair of round 2. The slow-corner figures on each round's
 extraction, and after each repair on the changed nets' estimates, were:
@@ -81,15 +81,15 @@ view now (constraints/lualaba_test.sdc), so their delay cells can be placed.
 
 Not run in the trial: the routing of round 2 and the judgement of round 3,
 the final report and stream, and any sign-off check; make signoff runs them
-(runs/clean_run.txt).
+(runs/clean_run_b259899.txt).
 
-3 In the clean-checkout run
-===========================
+3 In the clean-checkout run of b259899
+======================================
 
-In make signoff of this round (runs/clean_run.txt), with the fitted wire RC
-from placement on, the routed database needed far less. The slow-corner
-figures on each round's extraction, and after each repair on the changed
-nets' estimates, were:
+In make signoff of commit b259899 (runs/clean_run_b259899.txt), with the
+fitted wire RC from placement on, the routed database needed far less. The
+slow-corner figures on each round's extraction, and after each repair on the
+changed nets' estimates, were:
 
 ======================= ============ ============ ============ ============ ============
 figure                  round 1      round 1      round 2      round 2      round 3
@@ -162,7 +162,7 @@ tie-cell step. ECO_ROUNDS went from 2 to 3, so that a round repairs the
 timing of the last round's repeaters.
 
 Trial. The ECO of commit 2c7cfaa ran at eight threads on the routed database
-of the clean-checkout run of b259899 (runs/clean_run.txt), which the
+of the clean-checkout run of b259899 (runs/clean_run_b259899.txt), which the
 clean-checkout run of 11776f6 rebuilt bit for bit (3_place.odb, 4_cts.odb,
 5_route.odb, 6_final.odb, 6_final.def and 6_final.v compared equal). Slow-
 corner figures on each round's extraction, and after each repair on the

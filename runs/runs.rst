@@ -67,12 +67,20 @@ route-3 its detailed route, on the ECO's  routed     -0.200   -1.373     -0.115 
         own extraction
 eco-4   ECO in rounds (2 repairs, judged  routed     +0.013   0          +0.020  0        0       1,756,550  101,877 61.4%
         at round 3); whole sign-off run
+eco-5   signal repeaters on slow nets, 3  routed     +0.045   0          +0.043  0        not run n/a        n/a     n/a
+        repairs, on route-3 (trial)
+eco-6   clean run of 7f94456: eco-5's     routed     +0.045   0          +0.043  0        0       1,763,929  102,205 61.5%
+        ECO; whole sign-off run
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 
 runs/signoff.csv holds the sign-off figures that the record check compares,
-written by signoff run --record in the clean-checkout run of eco-4
-(runs/clean_run.txt). Slack in the rows cts-5 to route-3 is the flow's own
-view, in eco-4 the sign-off's; hold is the worse of the two corners.
+written by signoff run --record in the clean-checkout run of eco-6
+(runs/clean_run.txt; eco-4's run is runs/clean_run_b259899.txt). eco-5 is
+the ECO of 2c7cfaa run on route-3's database and read by signoff run --only
+parasitics, slack, electrical, clocks (runs/eco.rst, Section 4); eco-6
+rebuilt route-3 bit for bit and repeated eco-5's rounds figure for figure.
+Slack in the rows cts-5 to route-3 is the flow's own view, in eco-4 to eco-6
+the sign-off's; hold is the worse of the two corners.
 
 The release row is the clean-checkout run of make signoff
 (runs/release_run.txt: setup func slow, hold shift fast, DRC markers, and
