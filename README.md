@@ -9,24 +9,20 @@ registers in doc/interface.rst.
 
 ![Routed layout after the ECO](runs/routed.png)
 
-The design is not signed off. One `make signoff` from a clean
-checkout (commit b259899, with the ECO's last-round script error mended in
-f4a1896 and the stages after it made again; runs/clean_run.txt) built the
-flow, the ECO in rounds, the GDS with seal ring and fill, the whole sign-off
-run in the func, shift and bist modes at every corner, and the own checks.
-On that layout setup (+0.013 ns), hold (+0.020 ns), removal, the clock
-checks, DRC (kit main rules), LVS, antennas, IR drop, power and the function
-checks pass, and every own check passes, fe_clk insertion (3.167 ns) among
-them. Two items stay open, each in signoff/pending: slew at the sample
-buffers' and one state memory's inputs and on five cell pins (36 pins at
-the slow corner), with one capacitance pin 3% over, and the routing check's
-count of the 28 signal bond pads on TopMetal2, a 'tool:' row for which the
-own signal_layers check stands in. The run's verdict reads SIGNOFF FAIL,
-because its slack, clocks, drc and record checks also failed on rows of
-signoff/pending that the previous layout had needed and this one no longer
-did. With signoff/pending rewritten to the run's misses, a second whole
-sign-off run on the same database reads SIGNOFF OPEN: 28 checks pass, and
-electrical and routing are open (runs/clean_run.txt).
+The design is not signed off: one 'tool:' row stays open. One `make
+signoff` from a clean checkout (started at commit 11776f6, moved before its
+ECO stage to 2c7cfaa, whose only change is the ECO, and to 7f94456 during
+it; the stages before the ECO kept by their unchanged content stamps;
+runs/clean_run.txt) built the flow, the ECO in rounds, the GDS with seal
+ring and fill, the whole sign-off run in the func, shift and bist modes at
+every corner, the own checks, the hand-off views and the pad list. Its
+verdict is SIGNOFF OPEN: 28 checks pass, setup (+0.045 ns), hold
+(+0.043 ns), removal, slew and capacitance at every corner, the clock
+checks, DRC (kit main rules), LVS, antennas, IR drop and power among them,
+and every own check passes. The one open item, in signoff/pending, is the
+routing check's count of the 28 signal bond pads on TopMetal2, a 'tool:'
+row for which the own signal_layers check stands in. fe_clk insertion
+reads 3.465 ns against its 3.5 ns bound, a thin margin (runs/closure.rst).
 
 ## RTL freeze
 
@@ -42,23 +38,23 @@ their 10 pF tables and gave no arc to scan_out outside shift.
 ## Targets and results
 
 The table gives each target of the requirements against the clean-checkout
-run of make signoff (runs/clean_run.txt): the sign-off run, the netlist checks
-and make figures on its extraction.
+run of make signoff of 7f94456 (runs/clean_run.txt): the sign-off run, the
+netlist checks and make figures on its extraction.
 
 | target | limit | measured |
 |---|---|---|
-| setup, every mode, slow corner | no negative slack | +0.013 ns (sign-off slack passes in func, shift and bist) |
-| hold and removal, every mode and corner | no negative slack | +0.020 ns, removal met |
-| slew, capacitance, fanout | Liberty and SDC limits | 36 / 27 / 26 slew pins over at slow / typ / fast, 1 capacitance pin (308.8 fF against 300 fF); fanout met |
-| clock slew at the registers, skew at port registers | 150 ps at typical; port skew limits | met (clocks check) |
-| fe_clk insertion delay | at most 3.5 ns, slow corner | 3.167 ns (make figures) |
+| setup, every mode, slow corner | no negative slack | +0.045 ns (sign-off slack passes in func, shift and bist) |
+| hold and removal, every mode and corner | no negative slack | +0.043 ns, removal met |
+| slew, capacitance, fanout | Liberty and SDC limits | met at slow, typ and fast in every mode (electrical, 28 of 28 items) |
+| clock slew at the registers, skew at port registers | 150 ps at typical; port skew limits | 83.9 ps; port skew met (clocks check) |
+| fe_clk insertion delay | at most 3.5 ns, slow corner | 3.465 ns (make figures) |
 | routing overflow, router DRC | none | 0 overflow at global route, 0 router violations after every routing session |
-| signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 96,977 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
+| signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 97,292 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
 | DRC (kit main rules), density | clean | clean; extra rules not run |
 | LVS, antennas | clean | clean |
-| static IR drop | at most 3% per rail | passes (ir check) |
+| static IR drop | at most 3% per rail | 0.40% VDD, 0.30% VSS (ir check) |
 | DC electromigration of the grid | within the LEF limits | worst ratio 0.159 (Metal1) |
-| utilization over the core | 70% or less routed | 61.4% |
+| utilization over the core | 70% or less routed | 61.5% |
 | die area | at most 8,626,674 um2 | 8,626,674 um2 |
 | scan chains | 4, within one flop, flushed | 2,995/2,995/2,995/2,994, all four flush (make scan-flush) |
 | four-state reset check | no control output unknown | passes (make xcheck), scan_out at 0 |
@@ -67,7 +63,7 @@ and make figures on its extraction.
 | epoch loop latency | at most 20 cycles | 18 (bench workload) |
 | BIST length | at most 12,000 cycles | 10,250 (bench) |
 | cells, synthesized | size check's bound, 1.5 x 62,000 | 81,591 (runs/cell_count.rst) |
-| coverage, lines and branches | 90% | passes |
+| coverage, lines and branches | 90% | 98.7% and 98.0% |
 | mutants caught | per the limits | passes, 26 of 30 and 18 of 20 |
 | power | | 82.6 mW at the workload |
 
@@ -89,34 +85,45 @@ from synthesis through the ECO rounds to the final GDS (kit seal ring, own
 fill that passes the kit's density rules), with its stages made again on a
 change of content (runs/reproducibility.rst) and its wire RC fitted to the
 sign-off extraction (runs/rc_correlation.rst), the hand-off views and the pad
-list, and the project's own checks (scan flush, four-state reset, BIST on the
+list, the project's own checks (scan flush, four-state reset, BIST on the
 netlist, the figures, the signal-layer check and the equivalence proof of
-mutant 13), each seen to fail on a bad input. runs/closure.rst follows each
+mutant 13), each seen to fail on a bad input, and timing and electrical
+closure in every mode and corner: setup, hold, removal, slew and
+capacitance, the last two by the ECO's repeater chains on nets that are slow
+on the extraction (runs/eco.rst, Section 4). runs/closure.rst follows each
 earlier class of miss to this run.
 
-Open, each in signoff/pending:
+Open, in signoff/pending:
 
-* Slew at memory inputs: 27 pins at the sample buffers (worst g_sbuf[1]
-  A_DIN[30], 2.761 ns against 0.595 ns at the slow corner), 4 at lane 0's
-  state memory, and 5 cell pins on long nets, at every corner and mode; one
-  capacitance pin 3% over. Their nets are detoured by the router, which the
-  ECO's estimate of a changed net cannot see, and their drivers sit far from
-  the sample buffers. Fences beside the buffers (runs/fe_clk_region.rst)
-  cost timing-driven placement and were not taken.
 * routing top_layer, a 'tool:' row: the check counts the 28 signal bond pads
-  on TopMetal2 as nets above Metal5; the own signal_layers check stands in.
+  on TopMetal2 as nets above Metal5 (seen again with signoff 1.6d); the own
+  signal_layers check stands in.
+
+Weak: fe_clk insertion is 3.465 ns against 3.5 ns; the far collar of the
+second sample buffer hangs on an ECO repeater chain whose nets the router
+lengthened in this run (runs/closure.rst, class 5). A probe with the kit's
+antenna deck without its diode credit (runs/antenna_strict.rst) finds one
+cell's gates at a cumulative ratio of 200.9 against 200; the sign-off's
+antenna check passes.
 
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
-release above 10,000 cells) and `signoff run --release`.
-
-Release 1.0 is not made: the release bars need every row closed, and the
-slew row is open.
+release above 10,000 cells).
 
 Documents: doc/specification.rst (design, floorplan, clocks, derived figures),
 doc/interface.rst (pins, registers, SPI, memory maps, requests that meet,
 resets during transfers), doc/pad_list.rst (generated), doc/design_review.rst,
 doc/test_access.rst (BIST and scan access) and doc/integration.rst (pads,
 board timing, start-up, modes, views).
+
+## Release 1.0
+
+Release 1.0 is the layout of the clean-checkout make signoff run of commit
+7f94456 (runs/clean_run.txt, runs/release_1.0.rst); the targets table above
+is that run's. Closed: every sign-off check but one (28 pass) and every own
+check. Open: the routing check's top_layer, a 'tool:' row (the bond pads'
+TopMetal2 pins). `signoff run signoff/lualaba.toml --release` on the same
+database reads SIGNOFF FAIL (29 checks pass; routing fails on that row),
+since the release bars admit no open item.
 
 ## Running it
 
