@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/lualaba.toml
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
-.PHONY: all ci check-design early signoff own-checks count picture routed-picture clean
+.PHONY: all ci check-design early signoff own-checks count count-units picture routed-picture clean
 
 all: ci
 
@@ -97,6 +97,10 @@ own-checks:
 count:
 	scripts/count_cells.sh 3
 	scripts/count_cells.sh 4
+
+# By unit, with the modules that the flow's synthesis keeps
+count-units:
+	scripts/count_cells.sh --units 3
 
 clean:
 	rm -rf $(BUILD)/*

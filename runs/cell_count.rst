@@ -12,34 +12,49 @@ floorplan stage removes again.
 ======
 
 Every count below was made on the RTL of one commit with three lanes, before
-scan insertion. The count script is scripts/count_cells.sh, which reads the
-RTL with read_slang, runs synth -flatten, and maps flops and logic with
-dfflibmap and abc on the slow library (1.08 V, 125 C) using ABC's default
-script. The kept-hierarchy runs use a variant of that script, which is not in
-the repository. It reads with read_slang --keep-hierarchy and sets
+scan insertion. The count script is scripts/count_cells.sh (make count), which
+reads the RTL with read_slang, runs synth -flatten, and maps flops and logic
+with dfflibmap and abc on the slow library (1.08 V, 125 C) using ABC's default
+script. The kept-hierarchy runs use the same script with --units (make
+count-units). It reads with read_slang --keep-hierarchy and sets
 keep_hierarchy on the module types that the flow keeps, so each unit below has
-its own module, mapped exactly as in count_cells.sh. Its 81 $scopeinfo cells
-have no layout and are left out of its counts.
+its own module, mapped exactly as in the flat runs. The 81 $scopeinfo cells
+that flatten leaves have no layout and are left out of its counts, which it
+prints by unit and by cell type.
 
 The runs are listed in the following table.
 
 ================ ======= ============================ ============== ======
 run              RTL     synthesis                    hierarchy      cells
 ================ ======= ============================ ============== ======
-first synthesis  b49f7e4 count_cells.sh, slow library flat           54,995
-flat, frozen RTL dc08ff3 count_cells.sh, slow library flat           57,948
-kept, first RTL  b49f7e4 count_cells.sh mapping       flow's modules 54,006
-kept, frozen RTL dc08ff3 count_cells.sh mapping       flow's modules 56,849
+first synthesis  b49f7e4 count_cells.sh 3            flat           54,995
+flat, frozen RTL dc08ff3 count_cells.sh 3            flat           57,948
+kept, first RTL  b49f7e4 count_cells.sh --units 3    flow's modules 54,006
+kept, frozen RTL dc08ff3 count_cells.sh --units 3    flow's modules 56,849
 flow synthesis   dc08ff3 ORFS synth, flow/config.mk   flow's modules 81,628
 ================ ======= ============================ ============== ======
 
 The first synthesis was run again on the RTL of b49f7e4 with the installed
-yosys and gave 54,995 cells, exactly the recorded count. dc08ff3 is the last
-commit that changes rtl/, so it holds the frozen RTL of b3102e5 and the four
-AND cells ahead of the scan_out pads. The flow synthesis is the synth stage of
-a flow build of commit b259899, whose RTL and flow/config.mk are those of
-dc08ff3 and of the current tree. Its counts are read from the flow's
-synth_stat.txt::
+yosys and gave 54,995 cells, exactly the recorded count. The flat and kept
+runs of the frozen RTL were made again on the current tree with
+count_cells.sh 3 and make count-units, and the kept run of b49f7e4 with the
+same script on an export of that commit. Each gives the count in the table,
+and the kept runs give the counts by unit in Section 2 and by cell type in
+Section 3.3 exactly. The kept run of the frozen RTL ends as follows::
+
+    total                                56,849
+    $scopeinfo, left out                     81
+
+    cell type                   cells
+    nand and nor               15,362
+    AOI and OAI                12,713
+    flops                      11,987
+
+dc08ff3 is the last commit that changes rtl/, so it holds the frozen RTL of
+b3102e5 and the four AND cells ahead of the scan_out pads. The flow synthesis
+is the synth stage of a flow build of commit b259899, whose RTL and
+flow/config.mk are those of dc08ff3 and of the current tree. Its counts are
+read from the flow's synth_stat.txt::
 
     81628 3.21E+06 cells
      6869 4.99E+04   sg13g2_buf_1
@@ -53,7 +68,10 @@ the kept core module keeps them as port loads.
 ================
 
 The counts per unit are given in the following table. A unit that exists once
-in each lane is summed over the three lanes. Modules below the flow's keep
+in each lane is summed over the three lanes. The script names each unit by
+its module: lane for the lane top, discriminator for the discriminator top,
+lualaba_core for the glue, the three sram types for the macros and wrappers,
+and lualaba_chip for the pads and scan_out gates. Modules below the flow's keep
 size are counted in their parent: ca_gen and the clock gates in code_window,
 context_io and lane, disc_scale in the discriminator, the collars and
 controller in mbist, and fe_capture, sample_reader, timebase, spi_slave,
