@@ -7,7 +7,7 @@ BUILD   := build
 CONFIG  := signoff/lualaba.toml
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/lualaba/base
 
-.PHONY: all ci check-design early signoff own-checks count count-units picture routed-picture clean
+.PHONY: all ci check-design early signoff own-checks count count-units picture routed-picture gds-picture clean
 
 all: ci
 
@@ -116,3 +116,9 @@ routed-picture:
 	env LAYOUT_ODB=$(FIGURES_ODB) LAYOUT_BOXES=$(BUILD)/layout_boxes_routed.txt \
 	    openroad -exit -no_init scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_png.py -rd boxes=$(BUILD)/layout_boxes_routed.txt -rd png=runs/routed.png
+
+# Picture of the final GDS with seal ring and fill. It reads GDS_OUT only
+# and never builds it, so that a kept GDS can be drawn without the flow.
+gds-picture:
+	@test -s $(GDS_OUT) || { echo "gds-picture: no GDS at $(GDS_OUT)"; exit 1; }
+	klayout -zz -r scripts/gds_png.py -rd gds=$(GDS_OUT) -rd png=runs/gds.png

@@ -251,3 +251,10 @@ which LVS must find. The Liberty models leave the board's driving cell out of
 the input arcs. The fast model reads the SRAMs' fast view at -55 C, the only
 fast view of the kit's SRAMs. The flat SDC files are written on the slow
 corner's libraries. The pad list is made by its own target, make pad-list.
+
+make gds-picture draws runs/gds.png from the final GDS (GDS_OUT) and never
+builds that GDS. The committed picture is drawn from release 1.0's final GDS,
+made by the clean-checkout make signoff run of commit 7f94456. It shows the
+SRAM macros outlined, the TopMetal1 and TopMetal2 grid, the signal routing on
+Metal2 to Metal5, the pad openings and the seal ring. Metal1 and the fill are
+left out.

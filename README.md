@@ -7,7 +7,13 @@ SPI host port, memory BIST on all nine SRAM macros and four scan chains, flat in
 a 56-pad ring. The design is described in doc/specification.rst and its pins and
 registers in doc/interface.rst.
 
-![Routed layout after the ECO](runs/routed.png)
+![Final GDS of release 1.0](runs/gds.png)
+
+The picture is drawn by `make gds-picture` from the final GDS of release 1.0,
+made by the clean-checkout `make signoff` run of commit 7f94456
+(runs/clean_run.txt). The SRAM macros are outlined in black, and the
+TopMetal1 and TopMetal2 grid is hatched in orange and red over the signal
+routing.
 
 The design is not signed off: one 'tool:' row stays open. One `make
 signoff` from a clean checkout (started at commit 11776f6, moved before its
@@ -149,9 +155,9 @@ the thread count changes (runs/reproducibility.rst), so a kept build folder
 is reused only where nothing changed. The own checks have self-tests, `make
 gate-selftest` and `make figures-selftest`. Other targets: `make bench`,
 `make bist-fault`, `make cases`, `make count`, `make count-units`, `make
-picture`, `make routed-picture`, `make congestion-picture`, and the stage
-reports `make cts-report`, `make global-route-report`, `make route-report`,
-`make eco-report`.
+picture`, `make routed-picture`, `make gds-picture`, `make
+congestion-picture`, and the stage reports `make cts-report`, `make
+global-route-report`, `make route-report`, `make eco-report`.
 
 ## Hand-off views
 
