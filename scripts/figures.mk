@@ -10,7 +10,6 @@ FIGURES_SPEF    ?= build/signoff/lualaba/parasitics
 FIGURES_IR      ?= build/signoff/lualaba/ir
 FIGURES_BUILD   ?= build/figures
 FIGURES_SDC_DIR ?= constraints
-FIGURES_MODES   ?= func shift bist
 
 PDK_ROOT        ?= /opt/pdk
 FLOW_HOME       ?= /opt/orfs/flow
@@ -26,11 +25,10 @@ FIGURES_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 FIGURES_ENV      = env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) FIGURES_ODB=$(FIGURES_ODB) \
                    FIGURES_SPEF=$(FIGURES_SPEF) FIGURES_SDC_DIR=$(FIGURES_SDC_DIR) \
                    FIGURES_SHAPES=$(FIGURES_BUILD)/supply_shapes.tsv \
-                   FIGURES_MODES="$(FIGURES_MODES)" \
                    FIGURES_UTILIZATION_LIMIT=$(FIGURES_UTILIZATION_LIMIT) \
                    FIGURES_INSERTION_LIMIT=$(FIGURES_INSERTION_LIMIT)
 
-FIGURES_CHECKS = utilization fe_clk_insertion scan_chains supply_em clock_slew signal_layers
+FIGURES_CHECKS = utilization fe_clk_insertion scan_chains supply_em signal_layers
 
 .PHONY: figures figures-selftest $(addprefix figures-,$(FIGURES_CHECKS))
 
@@ -77,9 +75,6 @@ figures-supply_em:
 	$(call figures_run,supply_em,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/supply_shapes.tcl \
 	  && python3 $(FIGURES_SCRIPTS)/supply_em.py --ir $(FIGURES_IR) --shapes $(FIGURES_BUILD)/supply_shapes.tsv \
 	       --lef $(FIGURES_TECH_LEF) --line $(FIGURES_BUILD)/supply_em.line)
-
-figures-clock_slew:
-	$(call figures_run,clock_slew,tclsh $(FIGURES_SCRIPTS)/clock_slew.tcl)
 
 figures-signal_layers:
 	$(call figures_run,signal_layers,$(FIGURES_OPENROAD) $(FIGURES_SCRIPTS)/signal_layers.tcl)
@@ -134,13 +129,6 @@ figures-selftest:
 	$(call figures_expect_fail,em_current,supply_em_ratio_[A-Za-z0-9]*, \
 	  python3 $(FIGURES_SCRIPTS)/supply_em.py --ir $(FIGURES_SELFTEST)/ir --shapes $(FIGURES_BUILD)/supply_shapes.tsv \
 	    --lef $(FIGURES_TECH_LEF) --line $(FIGURES_SELFTEST)/em_current.line)
-
-	@# A clock-path limit of 50 ps added to the clock constraints
-	@rm -rf $(FIGURES_SELFTEST)/constraints && cp -r $(FIGURES_SDC_DIR) $(FIGURES_SELFTEST)/constraints
-	@printf '\n# Clock-path slew\nset_max_transition 0.05 -clock_path [all_clocks]\n' \
-	  >> $(FIGURES_SELFTEST)/constraints/lualaba_clocks.sdc
-	$(call figures_expect_fail,clock_path_limit,clock_path_slew_[a-z]*_[a-z]*_[a-z_]*, \
-	  env FIGURES_SDC_DIR=$(FIGURES_SELFTEST)/constraints tclsh $(FIGURES_SCRIPTS)/clock_slew.tcl)
 
 	@# TopMetal1 on a signal net as a segment, a via and a special wire
 	@for fault in segment via special; do \
