@@ -27,6 +27,7 @@ include scripts/figures.mk
 include scripts/congestion.mk
 include flow/views.mk
 include scripts/equiv/equiv.mk
+include scripts/power/power.mk
 
 # ============================================================================
 # Checks run by CI
