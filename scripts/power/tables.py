@@ -349,7 +349,7 @@ def clock_kind(inst):
     return "other"
 
 
-kinds = collections.defaultdict(lambda: [collections.Counter(), 0.0, 0.0, 0.0, 0.0])
+kinds = collections.defaultdict(lambda: [collections.Counter(), 0.0, 0.0, 0.0, 0.0, 0.0])
 for inst in power:
     if group[inst] != "clock tree":
         continue
@@ -357,17 +357,21 @@ for inst in power:
     entry[0][master(inst)] += 1
     for index in range(4):
         entry[index + 1] += power[inst][index]
+    entry[5] += final[inst][2]
 rows = []
 for kind, entry in sorted(kinds.items(), key=lambda item: -item[1][4]):
     masters = ", ".join(f"{number} {name.replace('sg13g2_', '')}" for name, number in entry[0].most_common(8))
     if len(entry[0]) > 8:
         masters += ", ..."
-    rows.append([kind, count(sum(entry[0].values())), masters, mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(entry[4])])
+    rows.append([kind, count(sum(entry[0].values())), masters, f"{entry[5]:,.0f}", mw(entry[1]), mw(entry[2]),
+                 mw(entry[3]), mw(entry[4])])
 clock_total = group_power["clock tree"]
-rows.append(["clock tree", count(group_count["clock tree"]), "", mw(clock_total[0]), mw(clock_total[1]),
+working = [entry for kind, entry in kinds.items() if kind not in ("fill", "antenna diodes")]
+rows.append(["without fill and diodes", count(sum(sum(entry[0].values()) for entry in working)), "",
+             f"{sum(entry[5] for entry in working):,.0f}", mw(clock_total[0]), mw(clock_total[1]),
              mw(clock_total[2]), mw(clock_total[3])])
-table("Clock tree by kind of cell at the workload (mW):",
-      ["kind", "cells", "masters", "internal", "switching", "leakage", "total"], rows, "lrlrrrr")
+table("Clock tree by kind of cell at the workload (area in um2, power in mW):",
+      ["kind", "cells", "masters", "area", "internal", "switching", "leakage", "total"], rows, "lrlrrrrr")
 
 outside = collections.Counter(master(inst) for inst in power if master(inst) == "sg13g2_buf_16" and group[inst] != "clock tree")
 print(f"sg13g2_buf_16 outside the clock tree: {sum(outside.values())} cells, "
@@ -437,6 +441,15 @@ routed = sum(1 for inst in final if final[inst][1] in ("CORE", "CORE_ANTENNACELL
 table("Cells by the stage that made them (added: new names in the stage's database; final: of those, "
       "in the final layout, with their area in um2 and power in mW; the resizer's name prefixes):",
       ["stage", "origin", "added", "final", "area", "power", "names"], rows, "llrrrrl")
+summary = collections.defaultdict(lambda: [0, 0.0, 0.0])
+for (stage, label), number in kept.items():
+    summary[label][0] += number
+    summary[label][1] += kept_area[(stage, label)]
+    summary[label][2] += kept_power[(stage, label)]
+rows = [[label, count(values[0]), f"{values[1]:,.0f}", mw(values[2])]
+        for label, values in sorted(summary.items(), key=lambda item: -item[1][0]) if label != "fill"]
+table("Cells of the final layout by origin, every stage summed, fill left out (area in um2, power in mW):",
+      ["origin", "cells", "area", "power"], rows)
 print(f"Routed core cells of the final layout (CORE and CORE_ANTENNACELL): {routed:,}; "
       f"the sign-off's placed_cells: {report.get('placed_cells', '-')}\n")
 
@@ -649,7 +662,7 @@ print(f"Access power of every port: {mw(estimate_total)} mW; the power run's mem
 # ============================================================================
 
 gate_flops = collections.Counter()
-register_units = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
+register_units = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0])
 domains = collections.Counter()
 for inst in final:
     if not (is_flop(inst) and inst in power):
@@ -668,24 +681,35 @@ for inst in final:
     entry[2] += duty
     entry[3] += power[inst][3]
     entry[4] += power[inst][3] if gate is None else 0.0
+    entry[5] += (pin_activity(inst, "Q") or (1, 0))[0] == 0
 rows = [[unit, count(values[0]), count(values[1]), count(values[0] - values[1]), f"{values[2]:,.0f}",
-         mw(values[3]), mw(values[4])]
+         count(values[5]), mw(values[3]), mw(values[4])]
         for unit, values in sorted(register_units.items(), key=lambda item: -item[1][0])]
-totals = [sum(values[index] for values in register_units.values()) for index in range(5)]
+totals = [sum(values[index] for values in register_units.values()) for index in range(6)]
 rows.append(["total", count(totals[0]), count(totals[1]), count(totals[0] - totals[1]), f"{totals[2]:,.0f}",
-             mw(totals[3]), mw(totals[4])])
+             count(totals[5]), mw(totals[3]), mw(totals[4])])
 table("Registers by unit and clock-gating state (clocked: registers clocked in an average cycle, the gates' "
-      "enable duty applied; power of the registers in mW):",
-      ["unit", "registers", "gated", "every cycle", "clocked", "power", "ungated power"], rows)
+      "enable duty applied; unchanged: registers whose output never toggles in the workload; power of the "
+      "registers in mW):",
+      ["unit", "registers", "gated", "every cycle", "clocked", "unchanged", "power", "ungated power"], rows)
 print("Registers by clock root: " + ", ".join(f"{root} {number:,}" for root, number in domains.most_common()) + "\n")
 
-rows = []
-for gate in sorted(inst for inst in final if is_gate(inst)):
+# Gates of one kind in every lane side by side
+gate_kinds = collections.defaultdict(lambda: [0, 0, [], [], 0.0])
+for gate in (inst for inst in final if is_gate(inst)):
     enable = required_activity(gate, "GATE")
-    rows.append([gate.replace("u_core/", "").replace(".u_gate", ""), count(gate_flops[gate]), f"{enable[1]:.4f}",
-                 f"{enable[0] / 2 / 1e6:.3f}", mw(power[gate][3])])
-table("Clock gates at the workload (GATE: duty, and rising edges in millions a second):",
-      ["gate", "registers", "GATE duty", "edges M/s", "power"], rows, "lrrrr")
+    entry = gate_kinds[re.sub(r"\[\d+\]", "", gate.replace("u_core/", "").replace(".u_gate", ""))]
+    entry[0] += 1
+    entry[1] += gate_flops[gate]
+    entry[2].append(enable[1])
+    entry[3].append(enable[0] / 2)
+    entry[4] += power[gate][3]
+rows = [[kind, values[0], count(values[1]), f"{min(values[2]):.4f}", f"{max(values[2]):.4f}",
+         f"{sum(values[3]) / len(values[3]) / 1e3:.1f}", mw(values[4])]
+        for kind, values in sorted(gate_kinds.items(), key=lambda item: -item[1][1])]
+table("Clock gates by kind at the workload (GATE duty, lowest and highest over the gates of a kind; "
+      "enable bursts in thousands a second, the mean over them; power of the gates in mW):",
+      ["gate", "gates", "registers", "duty low", "duty high", "bursts k/s", "power"], rows)
 
 # Clock tree cells by the gate above them, gates of one kind summed
 subtrees = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
