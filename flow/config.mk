@@ -68,11 +68,23 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
-# The default ABC script gives slow logic on this kit, and ABC's buffers
-# would otherwise double the cell count.
+# Logic is mapped for area with ABC's &nf and no delay target, and neither
+# buffered nor sized, since repair does both after placement on real wires.
+# The stock scripts gave 81,628 cells, of which 6,869 were pass-through
+# buffers and 8,429 were ABC's buffers that the floorplan removed again.
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export ABC_SCRIPT             = $(FLOW_DIR)/abc_area.script
 export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS =
 export REMOVE_ABC_BUFFERS     = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8474
+
+# The NCOs' phase sums missed setup by 0.7 ns after the tree with the area
+# mapping, so those two modules keep the stock script's delay mapping
+export ABC_DELAY_MODULES      = carrier_nco code_nco
+export ABC_DELAY_PERIOD_IN_PS = 8474
+
+# Ports of kept modules that pass a signal through stay plain assignments
+export SYNTH_INSBUF = 0
 
 # ============================================================================
 # Floorplan
@@ -80,6 +92,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # Starting utilization counts cells, hold padding and macros over the core
 export CORE_UTILIZATION_TARGET = 53
+export CORE_FROZEN_SIZE        = 2187.36 2188.62
 export HOLD_PADDING_CELLS      = 2000
 export HOLD_PADDING_MASTER     = sg13g2_dlygate4sd3_1
 export CORE_TO_PAD_CLEARANCE   = 55

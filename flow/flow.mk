@@ -38,7 +38,8 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 STAMPS  = $(FLOW_BUILD)/stamps
 STAGES  = synth floorplan place cts grt route eco gds
 
-STAGE_INPUTS_synth     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/constraints/*.sdc)) $(FLOW_MK_DIR)/config.mk
+STAGE_INPUTS_synth     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/constraints/*.sdc)) \
+                         $(addprefix $(FLOW_MK_DIR)/,config.mk synth.tcl abc_area.script)
 STAGE_INPUTS_floorplan = $(addprefix $(FLOW_MK_DIR)/,outline.tcl pad_ring.tcl scan_replace.tcl macro_place.tcl \
                            pdn.tcl make_tracks.tcl fastroute.tcl)
 STAGE_INPUTS_place     = $(addprefix $(FLOW_MK_DIR)/,post_global_place.tcl post_detail_place.tcl scan_stitch.tcl \

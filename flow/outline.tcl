@@ -75,6 +75,14 @@ set side       [expr {sqrt($total_area / $target)}]
 set core_w     [expr {ceil($side / $site_w) * $site_w}]
 set core_h     [expr {ceil($side / $row_h) * $row_h}]
 
+# The outline was fixed at RTL freeze, where the synthesis gave this rule
+# 2,187.36 x 2,188.62 um. A later synthesis that maps to less area keeps it.
+if {[info exists ::env(CORE_FROZEN_SIZE)]} {
+  utl::info FLW 903 [format "Outline: the synthesized area gives a core of %.2f x %.2f um, the frozen %s is kept" \
+    $core_w $core_h $::env(CORE_FROZEN_SIZE)]
+  lassign $::env(CORE_FROZEN_SIZE) core_w core_h
+}
+
 # The core origin sits on the site grid and on the Metal1 to Metal5 track
 # grid (0.48 um across, 0.42 um up) so that every cell pin lands on a track
 set io_depth [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH)}]
