@@ -127,6 +127,22 @@ export SKIP_REPORT_METRICS    = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 
+# The tree builder sizes every buffer for its strongest choice unless the
+# load limit is taken at face value. In release 1.0 all 2,032 leaf buffers
+# were sg13g2_buf_16 for at most 8 registers each, and took 27 mW of the
+# chip's 82.6 mW, with 1,606 dummy loads for balance taking 3.4 mW more.
+# The leaves now take the smallest buffer of the list that drives their
+# load (sg13g2_buf_4), the root stays sg13g2_buf_16, and no dummy load is
+# placed. sg13g2_buf_2 leaves gave 0.23 ns more insertion delay than
+# sg13g2_buf_4 and 780 more hold buffers on the scan hops between gated
+# groups.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                  -root_buf sg13g2_buf_16 -sink_buffer_max_cap_derate 1.0 \
+                  -dont_use_dummy_load
+
 # Timing is repaired in POST_CTS_TCL, once the flow SDC is read again with
 # the tree propagated. Global routing repairs with the same hold margin.
 export SKIP_CTS_REPAIR_TIMING = 1
