@@ -9,7 +9,13 @@
 # feeds, so the chain passes it straight to its second stage and never
 # ends on it. Within a strip the flops of each clock root (core, fe or SPI
 # clock mux) are walked together, so that a chain changes clock domain at
-# most twice.
+# most twice, and within a root the flops of each clock gate are walked
+# together, gates in order of their centre from south to north.
+#
+# A hop between two clock gates' subtrees sees their skew, up to 0.7 ns at
+# the fast corner, and needs hold buffers in shift mode. Stitched by place
+# alone, 4,697 of 11,975 hops crossed gates and carried 1,727 post-tree
+# hold buffers, while hops within one gate carried none.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -61,6 +67,28 @@ proc clock_root {inst} {
   return none
 }
 
+# Clock gate of a flop, or its clock root where no gate lies between
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL"} {
+      return [$net getName]
+    }
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return none
+}
+
 # Items in chain order: a flop, or a first stage with its second stage
 set partner [dict create]
 set scan_flops {}
@@ -95,9 +123,9 @@ foreach inst $scan_flops {
   }
   lassign [flop_centre $inst] x y
   if {[dict exists $partner $inst]} {
-    lappend items [list $x $y [list $inst [dict get $partner $inst]] [clock_root $inst]]
+    lappend items [list $x $y [list $inst [dict get $partner $inst]] [clock_root $inst] [clock_gate_of $inst]]
   } else {
-    lappend items [list $x $y [list $inst] [clock_root $inst]]
+    lappend items [list $x $y [list $inst] [clock_root $inst] [clock_gate_of $inst]]
   }
 }
 
@@ -145,6 +173,7 @@ while {$index < [llength $items]} {
 # Stitch each strip in columns, up then down
 set lengths {}
 set domain_changes 0
+set gate_changes   0
 for {set c 0} {$c < $chain_count} {incr c} {
   set strip   [lindex $chains $c]
   set domains [dict create]
@@ -156,22 +185,40 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend sizes [list $root [llength $group]]
   }
 
-  # Smaller domains first, the largest walks the strip back to the south
+  # Smaller domains first. Within a domain each gate's flops are walked in
+  # columns, gates from south to north.
   set ordered {}
+  set strip_x      [lsort -integer -index 0 $strip]
+  set column_width [expr {max(1.0, ([lindex $strip_x end 0] - [lindex $strip_x 0 0]) / double($strip_columns))}]
   foreach entry [lsort -integer -index 1 $sizes] {
-    set group      [lsort -integer -index 0 [dict get $domains [lindex $entry 0]]]
-    set columns    [expr {max(1, round($strip_columns * [llength $group] / double([llength $strip])))}]
-    set per_column [expr {int(ceil([llength $group] / double($columns)))}]
-    for {set column 0} {$column < $columns} {incr column} {
-      set first [expr {$column * $per_column}]
-      set slice [lrange $group $first [expr {$first + $per_column - 1}]]
-      if {$column % 2 == 0} {
-        set slice [lsort -integer -index 1 $slice]
-      } else {
-        set slice [lsort -integer -decreasing -index 1 $slice]
+    set gates [dict create]
+    foreach item [dict get $domains [lindex $entry 0]] {
+      dict lappend gates [lindex $item 4] $item
+    }
+    set centres {}
+    dict for {gate group} $gates {
+      set sum 0
+      foreach item $group {
+        incr sum [lindex $item 1]
       }
-      foreach item $slice {
-        lappend ordered {*}[lindex $item 2]
+      lappend centres [list $gate [expr {$sum / [llength $group]}]]
+    }
+    foreach centre [lsort -integer -index 1 $centres] {
+      set group      [lsort -integer -index 0 [dict get $gates [lindex $centre 0]]]
+      set width      [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+      set columns    [expr {max(1, min([llength $group], round($width / $column_width)))}]
+      set per_column [expr {int(ceil([llength $group] / double($columns)))}]
+      for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * $per_column}]
+        set slice [lrange $group $first [expr {$first + $per_column - 1}]]
+        if {$column % 2 == 0} {
+          set slice [lsort -integer -index 1 $slice]
+        } else {
+          set slice [lsort -integer -decreasing -index 1 $slice]
+        }
+        foreach item $slice {
+          lappend ordered {*}[lindex $item 2]
+        }
       }
     }
   }
@@ -242,7 +289,13 @@ for {set c 0} {$c < $chain_count} {incr c} {
   # Each change of clock is a crossing for functional timing, since the
   # flow leaves scan_en free
   set previous_root [clock_root [lindex $ordered 0]]
+  set previous_gate [clock_gate_of [lindex $ordered 0]]
   foreach inst [lrange $ordered 1 end] {
+    set gate [clock_gate_of $inst]
+    if {$gate != $previous_gate} {
+      incr gate_changes
+      set previous_gate $gate
+    }
     set root [clock_root $inst]
     if {$root != $previous_root} {
       utl::info FLW 947 "Scan: chain $c passes from $previous_root to $root at [$inst getName]/SCD"
@@ -257,4 +310,4 @@ if {$longest - $shortest > 1} {
   utl::error FLW 943 "Scan: chain lengths $lengths differ by more than one flop"
 }
 utl::info FLW 944 "Scan: chains of $lengths flops, [dict size $partner] synchronizer pairs kept together,\
-  $domain_changes clock domain changes"
+  $domain_changes clock domain changes, $gate_changes clock gate changes"
