@@ -52,7 +52,10 @@ report_slack "after hold repair"
 # Antennas and guides
 # ============================================================================
 
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# A 10% ratio margin, because the kit's deck without its diode credit read
+# one mux2's gates at 200.9 against 200 on release 1.0, on a net that this
+# repair had passed
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 write_guides $::env(RESULTS_DIR)/route.guide

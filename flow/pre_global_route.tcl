@@ -19,9 +19,21 @@ set_global_routing_layer_adjustment Metal5 0.15
 # cannot see a long net that charges a gate inside a macro, or one that a
 # macro output drives with no diffusion counted at its end. A diode goes
 # beside each macro input and beside each gate that a macro output drives.
+# A macro input held by a tie cell is left out, since the tie's own output
+# diffusion sits at the end of that short net (1,231 of the 3,902 diodes in
+# release 1.0).
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc add_diode {block diode net iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -34,6 +46,7 @@ proc add_diode {block diode net iterm} {
 }
 
 set ::sram_diode_count 0
+set tied 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -44,6 +57,10 @@ foreach inst [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
+      if {[tie_driven $net]} {
+        incr tied
+        continue
+      }
       add_diode $block $diode $net $iterm
     } elseif {[$iterm isOutputSignal]} {
       foreach sink [$net getITerms] {
@@ -54,7 +71,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 950 "SRAM antenna diodes: $::sram_diode_count"
+utl::info FLW 950 "SRAM antenna diodes: $::sram_diode_count, $tied tied macro inputs without one"
 
 global_connect
 detailed_placement
