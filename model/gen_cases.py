@@ -460,6 +460,61 @@ def bumpjump(seed):
     return case
 
 
+def bumphold(seed):
+    """The bump-jump channels of slot 1 with bj_enable low, in the bumpjump run's place."""
+    case = Case('bumpjump', 4, seed, BJ_GAINS)
+    p = case.program
+    starts = []
+    code_a, code_b = 0, 31
+    second = 2 * BLOCK_SAMPLES
+    config = dict(half_spacing=6, bj_enable=0, bj_threshold=1)
+
+    mid = [(0, code_a, -0.5, 2000, 1500.0), (1, code_b, 0.5, 2001, -2200.0),
+           (2, code_a, 0.5, 1968, 1500.0)]
+    for lane, code, offset, crossing, doppler in mid:
+        channel_on_peak(case, lane, 1, TYPE_E1C, code, BJ_AMPLITUDE, doppler, second + crossing,
+                        offset, starts, freq_error=2.0, **config)
+    expect_no_jumps(case, [(lane, 1) for lane, _, _, _, _ in mid])
+
+    setup(case)
+    chips = e1c_codes(2)
+    load_code(case, code_a, chips[0])
+    load_code(case, code_b, chips[1])
+    commit_all(case, starts)
+
+    p.fe_enable(1)
+    p.wait_sample(case.blocks * BLOCK_SAMPLES - 1)
+    p.fe_enable(0)
+    p.wait_block(case.blocks - 1)
+    p.wait_us(100)
+
+    channels = [1, 11, 21]
+    check_contexts(case, channels)
+    final_status(case, 0, STATUS_OVERRUN | STATUS_START_LATE)
+    p.end()
+
+    case.text.append(
+        'Bump-jump off. The slot 1 channels of the bumpjump case start on the same side peaks '
+        'with threshold 1 but bj_enable low, so no channel jumps and every up-down counter '
+        'stays at 0 while the loops run. It is written under its own case root and runs as '
+        'the bumpjump run of the testbench.')
+    return case
+
+
+def expect_no_jumps(case, channels):
+    """Generation fails if a channel without bump-jump jumps or steps its counter in the model."""
+    def hook(results):
+        for lane, slot in channels:
+            events = [e for e in results.epochs if e.lane == lane and e.slot == slot]
+            if not events:
+                raise ScheduleError(f'{case.name}: channel {10 * lane + slot} has no epoch')
+            for event in events:
+                if event.update.jump or event.update.bj_counter:
+                    raise ScheduleError(f'{case.name}: channel {10 * lane + slot} jumps '
+                                        f'{event.update.jump} with counter {event.update.bj_counter}')
+    case.after_run.append(hook)
+
+
 def jump_lines(case, results):
     lines = []
     for event in results.epochs:
@@ -1065,6 +1120,12 @@ CASES = {
     'meassets':   meassets,
 }
 
+# Cases that run under another case's name from their own case root, so
+# they are generated only when named
+EXTRA_CASES = {
+    'bumphold': bumphold,
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -1073,7 +1134,7 @@ def main():
     parser.add_argument('cases', nargs='*', default=list(CASES))
     args = parser.parse_args()
     for name in args.cases:
-        case = CASES[name](seed=sum(map(ord, name)))
+        case = {**CASES, **EXTRA_CASES}[name](seed=sum(map(ord, name)))
         seconds, results = generate(case, args.out)
         print(f'{name:<11} {case.blocks:>3} blocks {len(case.program.ops):>5} ops '
               f'{len(results.epochs):>4} epochs {seconds:6.2f} s')

@@ -11,6 +11,7 @@ PYTHON       ?= python3
 
 cases:
 	$(PYTHON) $(MODEL_MK_DIR)/gen_cases.py --out $(MODEL_ROOT)/tests/cases
+	$(PYTHON) $(MODEL_MK_DIR)/gen_cases.py --out $(MODEL_ROOT)/tests/cases/bumphold bumphold
 
 model-test:
 	mkdir -p $(MODEL_BUILD)

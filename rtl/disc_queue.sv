@@ -10,6 +10,7 @@ module disc_queue
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [LANES-1:0]     epoch_valid,
   input  epoch_t [LANES-1:0]   epoch,
   output epoch_t [LANES-1:0]   held,
@@ -29,15 +30,23 @@ module disc_queue
   // ==========================================================================
 
   // A lane sends no new epoch before its update returns, and the record is
-  // read until then, so one entry a lane is enough
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (epoch_valid[lane]) begin
-          held[lane] <= epoch[lane];
-        end
+  // read until then, so one entry a lane is enough. Each entry has its own
+  // clock gate, opened by the lane's epoch strobe.
+  logic [LANES-1:0] record_clock;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_record
+    clock_gate u_record_gate (
+      .clk       (clk),
+      .enable    (epoch_valid[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (record_clock[lane])
+    );
+
+    always_ff @(posedge record_clock[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        held[lane] <= '0;
+      end else begin
+        held[lane] <= epoch[lane];
       end
     end
   end

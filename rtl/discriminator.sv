@@ -9,6 +9,7 @@ module discriminator
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  gains_t             gains,
   input  logic [LANES-1:0]   epoch_valid,
   input  epoch_t [LANES-1:0] epoch,
@@ -33,6 +34,7 @@ module discriminator
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .epoch_valid (epoch_valid),
     .epoch       (epoch),
     .held        (held),

@@ -376,6 +376,7 @@ module lualaba_core
   ) u_discriminator (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .gains        (gains),
     .epoch_valid  (epoch_valid),
     .epoch        (epoch),

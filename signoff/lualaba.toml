@@ -196,6 +196,21 @@ modes  = ["shift", "bist"]
 reason = "In test modes the pin bypasses the reset synchronizers so that the tester controls every reset."
 
 # ============================================================================
+# Extra bench runs
+# ============================================================================
+
+# The twelve runs of design.json are the bench's limit. The bump-jump-off
+# case runs as the bumpjump run from its own case root, where an E1-C
+# channel in every lane has bj_enable low and must keep its counter and
+# code phase.
+[[extra_bench]]
+top       = "lualaba_tb"
+files     = ["tb/spi_master.sv", "tb/fe_driver.sv", "tb/program_runner.sv", "tb/lualaba_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=bumpjump +case_root=tests/cases/bumphold"]
+
+# ============================================================================
 # Power
 # ============================================================================
 
