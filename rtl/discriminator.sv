@@ -78,6 +78,27 @@ module discriminator
     end
   end
 
+  // The datapath below loads only in stages 1 to 10, so it runs on a clock
+  // gated by a registered copy of their OR. Registers loaded every cycle
+  // hold between epochs instead, and none of them is read there.
+  logic busy;
+  logic epoch_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= grant || (|stage[9:1]);
+    end
+  end
+
+  clock_gate u_epoch_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .scan_en   (scan_en),
+    .gated_clk (epoch_clock)
+  );
+
   // The next grant can replace the current lane in stage 9, so the closing
   // stages take a copy made in stage 5
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,7 +111,7 @@ module discriminator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clock or negedge rst_n) begin
     if (!rst_n) begin
       late_lane  <= '0;
       late_alone <= 1'b0;
@@ -116,7 +137,7 @@ module discriminator
 
   // The loop states are copied every cycle, so the loop additions start from
   // a register rather than from the lane multiplexer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clock or negedge rst_n) begin
     if (!rst_n) begin
       granted_freq_state <= '0;
       closing_code_state <= '0;
@@ -187,7 +208,7 @@ module discriminator
     .scaled (scaled_q)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clock or negedge rst_n) begin
     if (!rst_n) begin
       prompt_i <= '0;
       prompt_q <= '0;
@@ -198,7 +219,7 @@ module discriminator
   end
 
   // Each scaled pair is used in the next two cycles only
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clock or negedge rst_n) begin
     if (!rst_n) begin
       tap_i      <= '0;
       tap_q      <= '0;
@@ -280,7 +301,7 @@ module discriminator
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge epoch_clock or negedge rst_n) begin
     if (!rst_n) begin
       dot            <= 1'b0;
       multiplicand_0 <= '0;
@@ -297,7 +318,7 @@ module discriminator
   end
 
   disc_multiplier u_multiplier (
-    .clk            (clk),
+    .clk            (epoch_clock),
     .rst_n          (rst_n),
     .dot            (dot),
     .multiplicand_0 (multiplicand_0),
@@ -321,7 +342,7 @@ module discriminator
   logic        jump_back;
 
   loop_filter u_loop_filter (
-    .clk                  (clk),
+    .clk                  (epoch_clock),
     .rst_n                (rst_n),
     .carrier_step         (stage[5]),
     .code_step            (stage[10]),
@@ -336,7 +357,7 @@ module discriminator
   );
 
   disc_power u_power (
-    .clk          (clk),
+    .clk          (epoch_clock),
     .rst_n        (rst_n),
     .prompt_step  (stage[6]),
     .decide_step  (stage[10]),
@@ -359,14 +380,18 @@ module discriminator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= '0;
-      update_alone <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         update_valid[lane] <= stage[10] && (late_lane == LANE_BITS'(lane));
       end
-      if (stage[10]) begin
-        update_alone <= late_alone;
-      end
+    end
+  end
+
+  always_ff @(posedge epoch_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      update_alone <= 1'b0;
+    end else if (stage[10]) begin
+      update_alone <= late_alone;
     end
   end
 
