@@ -512,6 +512,7 @@ module lualaba_core
   ) u_mbist (
     .clk             (core_clk),
     .rst_n           (chip_rst_n),
+    .scan_en         (scan_en),
     .fe_clk          (fe_clock),
     .chip_rst_n_raw  (rst_n),
     .test_mode       (test_mode),

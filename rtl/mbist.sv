@@ -7,6 +7,7 @@ module mbist #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   fe_clk,
   input  logic                   chip_rst_n_raw,
   input  logic                   test_mode,
@@ -80,6 +81,7 @@ module mbist #(
   ) u_mbist_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .bist_start      (bist_start),
     .port_fail       ({fail_state, fail_code, fail_b, fail_a}),
@@ -117,6 +119,7 @@ module mbist #(
     ) u_collar_a (
       .clk        (fe_clk),
       .rst_n      (fe_rst_n),
+      .scan_en    (scan_en),
       .window     (sbuf_window),
       .address    (address),
       .write      (phase_one_write),
@@ -138,6 +141,7 @@ module mbist #(
     ) u_collar_b (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .window     (sbuf_window),
       .address    (address),
       .write      (phase_two_write),
@@ -165,6 +169,7 @@ module mbist #(
     ) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .window     (single_window),
       .address    (address),
       .write      (phase_one_write),
@@ -192,6 +197,7 @@ module mbist #(
     ) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .window     (single_window),
       .address    (address),
       .write      (phase_one_write),

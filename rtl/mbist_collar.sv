@@ -8,6 +8,7 @@ module mbist_collar #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // broadcast from the controller
   input  logic                     window,
@@ -51,10 +52,25 @@ module mbist_collar #(
   end
 
   // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // Every register below is idle, or unread, while the window is down and no
+  // read is still in the compare pipeline
+  logic collar_clock;
+
+  clock_gate u_collar_gate (
+    .clk       (clk),
+    .enable    (window || bist_en || read_pending || read_check),
+    .scan_en   (scan_en),
+    .gated_clk (collar_clock)
+  );
+
+  // ==========================================================================
   // Pin registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_en    <= 1'b0;
       bist_men   <= 1'b0;
@@ -83,11 +99,11 @@ module mbist_collar #(
 
   // DOUT is valid in the cycle after the read and is sampled at the macro
   // before the compare, because the read leaves too little of the period.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clock) begin
     dout_sample <= dout;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pending   <= 1'b0;
       read_check     <= 1'b0;

@@ -7,6 +7,7 @@ module mbist_ctrl #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             test_mode,
   input  logic             bist_start,
   input  logic [PORTS-1:0] port_fail,
@@ -97,10 +98,35 @@ module mbist_ctrl #(
   assign address_move  = element_end && !(address_end && (element == 3'd2 || element == 3'd4));
 
   // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // Closed while the sequencer sits in IDLE with no start and no phase one
+  // end in flight. The broadcast registers follow the sequencer a cycle
+  // later, so settle holds the gate open for that cycle.
+  logic settle;
+  logic sequencer_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 1'b0;
+    end else begin
+      settle <= start || state != STATE_IDLE;
+    end
+  end
+
+  clock_gate u_sequencer_gate (
+    .clk       (clk),
+    .enable    (start || state != STATE_IDLE || phase_one_end != 2'b00 || settle),
+    .scan_en   (scan_en),
+    .gated_clk (sequencer_clock)
+  );
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
     if (!rst_n) begin
       state         <= STATE_IDLE;
       wait_count    <= '0;
@@ -192,7 +218,7 @@ module mbist_ctrl #(
   // Broadcast registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
     if (!rst_n) begin
       address         <= '0;
       phase_one_write <= 1'b0;
