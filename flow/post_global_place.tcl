@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+source [file join [file dirname [info script]] tie_cells.tcl]
 
 # Timing-driven placement keeps the buffers of its trial repair
 global_connect
