@@ -5,6 +5,7 @@
 module host_cdc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // SPI side
   input  logic        request_toggle,
@@ -60,24 +61,39 @@ module host_cdc (
   // request, at least 16 SPI periods later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending         <= 1'b0;
-      request_valid   <= 1'b0;
+      pending       <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= take;
+
+      if (take) begin
+        pending <= 1'b1;
+      end else if (response_valid) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
       request_write   <= 1'b0;
       request_late    <= 1'b0;
       request_address <= '0;
       request_data    <= '0;
     end else begin
-      request_valid <= take;
-
-      if (take) begin
-        pending         <= 1'b1;
-        request_write   <= hold_write;
-        request_late    <= hold_late;
-        request_address <= hold_address;
-        request_data    <= hold_data;
-      end else if (response_valid) begin
-        pending <= 1'b0;
-      end
+      request_write   <= hold_write;
+      request_late    <= hold_late;
+      request_address <= hold_address;
+      request_data    <= hold_data;
     end
   end
 
@@ -87,11 +103,20 @@ module host_cdc (
 
   // The acknowledge carries the toggle value of the request served, so the
   // SPI side sees the data ready only for its latest request.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_valid),
+    .scan_en   (scan_en),
+    .gated_clk (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge_toggle <= 1'b0;
       read_data          <= '0;
-    end else if (response_valid) begin
+    end else begin
       acknowledge_toggle <= last_seen;
       read_data          <= response_data;
     end

@@ -19,6 +19,7 @@ module host_if
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
   output logic                   core_reset,
   output logic                   fe_reset,
   output logic                   meas_enable,
@@ -113,6 +114,7 @@ module host_if
   host_cdc u_host_cdc (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .hold_write         (hold_write),
     .hold_late          (hold_late),
@@ -140,6 +142,7 @@ module host_if
     .clk              (clk),
     .rst_n            (rst_n),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .request_valid    (request_valid),
     .request_write    (request_write),
     .request_late     (request_late),

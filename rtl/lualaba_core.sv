@@ -442,6 +442,7 @@ module lualaba_core
     .clk                (core_clk),
     .rst_n              (chip_rst_n),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .core_reset         (core_reset),
     .fe_reset           (fe_reset),
     .meas_enable        (meas_enable),

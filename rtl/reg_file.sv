@@ -11,6 +11,7 @@ module reg_file
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        core_rst_n,
+  input  logic                        scan_en,
 
   // host requests
   input  logic                        request_valid,
@@ -221,7 +222,6 @@ module reg_file
       state_valid   <= '0;
       commit_valid  <= '0;
       commit_slot   <= '0;
-      code_low_half <= '0;
     end else begin
       if (code_start) begin
         code_valid <= 1'b1;
@@ -241,10 +241,24 @@ module reg_file
       end else begin
         commit_valid <= commit_valid & ~commit_done;
       end
+    end
+  end
 
-      if (code_low_write) begin
-        code_low_half <= request_data;
-      end
+  // Host writes
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (request_valid && request_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      code_low_half <= '0;
+    end else if (code_low_write) begin
+      code_low_half <= request_data;
     end
   end
 
@@ -268,10 +282,25 @@ module reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
-      response_data  <= '0;
     end else begin
       response_valid <= immediate || code_finish || state_finish || commit_finish;
+    end
+  end
 
+  // A response needs a new request or a memory access in flight
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (request_valid || code_valid || (|state_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else begin
       if (immediate) begin
         response_data <= register_hit && !request_write ? register_value : '0;
       end else if (code_finish) begin
@@ -316,7 +345,18 @@ module reg_file
   // Control, gains and channel request registers
   // ==========================================================================
 
+  // The release bits are a one-cycle pulse, so they stay on the core clock
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_release <= '0;
+    end else if (register_write && register_index == REG_MEAS_RELEASE) begin
+      meas_release <= request_data[1:0];
+    end else begin
+      meas_release <= '0;
+    end
+  end
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       core_reset    <= 1'b0;
       fe_reset      <= 1'b0;
@@ -324,7 +364,6 @@ module reg_file
       meas_source   <= 1'b0;
       irq_enable    <= '0;
       meas_period   <= '0;
-      meas_release  <= '0;
       gains         <= '0;
       req_carr_rate <= '0;
       req_code_rate <= '0;
@@ -332,8 +371,6 @@ module reg_file
       req_code_chip <= '0;
       req_config    <= '0;
     end else begin
-      meas_release <= '0;
-
       if (register_write) begin
         case (register_index)
           REG_CONTROL: begin
@@ -343,7 +380,6 @@ module reg_file
             meas_source <= request_data[3];
           end
           REG_IRQ_ENABLE:    irq_enable        <= request_data[STATUS_BITS-1:0];
-          REG_MEAS_RELEASE:  meas_release      <= request_data[1:0];
           REG_CARR_K1:       gains.carr_k1     <= request_data[15:0];
           REG_CARR_K2:       gains.carr_k2     <= request_data[15:0];
           REG_CODE_K1:       gains.code_k1     <= request_data[15:0];
