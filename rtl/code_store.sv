@@ -10,6 +10,7 @@ module code_store
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      bist_active,
   input  code_request_t [LANES-1:0] request,
   output logic [LANES-1:0]          request_ready,
@@ -42,6 +43,16 @@ module code_store
   logic [LANES-1:0]          slot_served;
   logic [LANES-1:0]          accept;
 
+  // The slot fields load only on an accepted request
+  logic slot_clock;
+
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (|accept),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clock)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
     logic slot_next;
 
@@ -58,7 +69,7 @@ module code_store
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clock or negedge rst_n) begin
       if (!rst_n) begin
         slot_code[lane] <= '0;
         slot_word[lane] <= '0;
@@ -173,6 +184,17 @@ module code_store
   // Memory pins
   // ==========================================================================
 
+  // Addresses and write data load only on a grant, which needs a waiting
+  // slot or a host request
+  logic pin_clock;
+
+  clock_gate u_pin_gate (
+    .clk       (clk),
+    .enable    ((|slot_valid) || host_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clock)
+  );
+
   for (genvar memory = 0; memory < 4; memory++) begin : g_memory
     logic selected;
 
@@ -190,7 +212,7 @@ module code_store
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pin_clock or negedge rst_n) begin
       if (!rst_n) begin
         mem_addr[memory] <= '0;
       end else if (selected) begin
@@ -199,7 +221,7 @@ module code_store
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pin_clock or negedge rst_n) begin
     if (!rst_n) begin
       mem_din <= '0;
     end else if (grant_write) begin
@@ -246,33 +268,70 @@ module code_store
   // ==========================================================================
 
   logic [3:0][63:0] dout_pins;
+  logic [3:0]       dout_clock;
+  logic             data_clock;
 
-  // One register at each macro's pins, loaded in every cycle because DOUT
-  // holds between reads
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dout_pins <= '0;
-    end else begin
-      dout_pins <= mem_dout;
-    end
-  end
+  // One register at each macro's pins. It loads in the cycle in which its
+  // macro's DOUT holds a read, and only the response reads it.
+  for (genvar memory = 0; memory < 4; memory++) begin : g_dout
+    clock_gate u_dout_gate (
+      .clk       (clk),
+      .enable    (access_dout.valid && !access_dout.write && access_dout.memory == 2'(memory)),
+      .scan_en   (scan_en),
+      .gated_clk (dout_clock[memory])
+    );
 
-  // Shared response and host read register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response  <= '0;
-      host_done <= 1'b0;
-    end else begin
-      response.valid <= access_read.valid & ~access_read.host;
-      response.lane  <= access_read.lane;
-      response.tag   <= access_read.tag;
-      host_done      <= access_read.valid & access_read.host;
-      if (access_read.valid && !access_read.write) begin
-        response.data <= dout_pins[access_read.memory];
+    always_ff @(posedge dout_clock[memory] or negedge rst_n) begin
+      if (!rst_n) begin
+        dout_pins[memory] <= '0;
+      end else begin
+        dout_pins[memory] <= mem_dout[memory];
       end
     end
   end
 
-  assign host_rdata = response.data;
+  // Shared response and host read register
+  logic        response_valid;
+  logic [2:0]  response_lane;
+  logic [2:0]  response_tag;
+  logic [63:0] response_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_lane  <= '0;
+      response_tag   <= '0;
+      host_done      <= 1'b0;
+    end else begin
+      response_valid <= access_read.valid & ~access_read.host;
+      response_lane  <= access_read.lane;
+      response_tag   <= access_read.tag;
+      host_done      <= access_read.valid & access_read.host;
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (access_read.valid && !access_read.write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= dout_pins[access_read.memory];
+    end
+  end
+
+  assign response = '{
+    valid: response_valid,
+    lane:  response_lane,
+    tag:   response_tag,
+    data:  response_data
+  };
+
+  assign host_rdata = response_data;
 
 endmodule

@@ -389,6 +389,7 @@ module lualaba_core
   ) u_code_store (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .bist_active     (bist_active),
     .request         (code_request),
     .request_ready   (code_request_ready),
