@@ -79,8 +79,9 @@ export ABC_CLOCK_PERIOD_IN_PS =
 export REMOVE_ABC_BUFFERS     = 1
 
 # The NCOs' phase sums missed setup by 0.7 ns after the tree with the area
-# mapping, so those two modules keep the stock script's delay mapping
-export ABC_DELAY_MODULES      = carrier_nco code_nco
+# mapping, and lane_ctrl's measurement offset sums by 1.0 ns, so those
+# modules keep the stock script's delay mapping
+export ABC_DELAY_MODULES      = carrier_nco code_nco lane_ctrl
 export ABC_DELAY_PERIOD_IN_PS = 8474
 
 # Ports of kept modules that pass a signal through stay plain assignments
