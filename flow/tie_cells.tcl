@@ -16,7 +16,8 @@ set tie_reach   [expr {20 * $dbu}]
 set ties_before 0
 set ties_after  0
 
-foreach {master_name port} [list {*}$::env(TIEHI_CELL_AND_PORT) {*}$::env(TIELO_CELL_AND_PORT)] {
+# The placement step's environment no longer holds the platform's tie cells
+foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [[ord::get_db] findMaster $master_name]
 
   # Loads of every tie cell of this kind; the cells and nets go
