@@ -60,8 +60,8 @@ fence-1 fe_clk fences, no timing-driven   CTS        -1.942   -710.7     n/a    
         placement (fe_clk 3.190 ns)
 eco-t   one-stage ECO, round 1 on the     routed     -0.844   -17.36     -0.330  0        0       n/a        n/a     n/a
         2a9dc11 route (was -3.732)
-cts-5   clean run of b259899: fitted RC, CTS        +0.017   0          +0.025  n/a      not run n/a        n/a     n/a
-        scan_in exception, hold cells
+cts-5   clean run of b259899: fitted      CTS        +0.017   0          +0.025  n/a      not run n/a        n/a     n/a
+        RC, scan_in exception, hold cells
 grt-9   its global route and repair       global rt. +0.008   0          -0.182  0        not run n/a        n/a     n/a
 route-3 its detailed route, on the ECO's  routed     -0.200   -1.373     -0.115  0        0       n/a        n/a     n/a
         own extraction
@@ -115,3 +115,31 @@ before the first reset, and startphase checked staging words that only a
 commit writes. The final netlist's runs need a routed database and were not
 run.
 
+Release 1.1
+===========
+
+The runs of release 1.1's power and area recovery (runs/recovery.rst) are
+listed in the following table. Each starts from synthesis in a build folder
+of its own at eight threads. Placement slack is read with ideal clocks,
+tree slack after the post-tree repair (FLW-0970), both at the slow corner
+with estimated parasitics; hold is the worse of the two corners after the
+tree. Area and cells are the placed figures (FLW-0960).
+
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
+run     change                            stage      WNS (ns) TNS (ns)   hold    overflow DRC     area (um2) cells   util.
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
+e1      area mapping (&nf), no pass-      placement  -2.616   -130.276   not run not run  not run 1,419,162  73,818  54.3%
+        through buffers, frozen outline
+e1      leaves buf_2, dummy loads         CTS        -1.222   -10.053    +0.029  not run  not run n/a        n/a     n/a
+c2      e1's placement, no dummy loads    CTS        -1.240   -11.036    +0.044  not run  not run n/a        n/a     n/a
+c3      leaves buf_4, no dummy loads      CTS        -1.293   -12.391    +0.040  not run  not run n/a        n/a     n/a
+c4      leaves buf_8, no dummy loads      CTS        -1.404   -18.006    +0.048  not run  not run n/a        n/a     n/a
+e2      NCOs on the stock mapping, chains placement  -2.832   -17.968    not run not run  not run 1,424,993  75,461  54.4%
+        walked by clock gate
+e2      c3's tree                         CTS        -0.007   -0.007     +0.038  not run  not run n/a        n/a     n/a
+e2      unrepaired global route           global rt. stopped  n/a        n/a     17       not run n/a        n/a     n/a
+e4      clock gates: queue, discriminator placement  -2.163   -27.455    not run not run  not run 1,411,770  74,403  54.2%
+        datapath, memory BIST
+e4      same tree                         CTS        -1.046   -1.691     +0.050  not run  not run n/a        n/a     n/a
+e4      unrepaired global route           global rt. stopped  n/a        n/a     8        not run n/a        n/a     n/a
+======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
