@@ -53,7 +53,74 @@ the tree builder's buffer list.
 The tree variants are compared in the following table (latest sink at the
 slow corner, post-tree hold buffers).
 
-=== ========================== ===================================== ==========
+=== =========================== ============ ================ ============== ============
+run leaves and dummy loads      leaf buffers latest sink (ns) setup WNS (ns) hold buffers
+=== =========================== ============ ================ ============== ============
+1.0 stock list, dummy loads     buf_16 2,032 3.08             +0.017         1,426
+e1  buf_2 first, dummy loads    buf_2 1,988  3.59             -1.222         3,361
+c2  buf_2 first, no dummy loads buf_2        n/a              -1.240         3,291
+c3  buf_4 first, no dummy loads buf_4 1,988  3.36             -1.293         2,510
+c4  buf_8 first, no dummy loads buf_8        n/a              -1.404         2,514
+=== =========================== ============ ================ ============== ============
+
+The tree above the leaves is sg13g2_buf_16 in every run (1,392 buffers).
+The setup misses of e1 to c4 are the NCO sums of Section 1, made worse by
+hold buffers on the same paths. sg13g2_buf_4 leaves are taken: a quarter
+of the leaf's internal power of 1.0 for 0.28 ns more insertion delay, and
+fewer hold buffers than sg13g2_buf_2.
+
+3 Scan hops between clock gates
+===============================
+
+The post-tree hold buffers of c3 sat almost all on scan data pins. Of the
+11,975 hops of the four chains, 4,697 joined flops under different clock
+gates and carried 1,727 hold buffers, while the 7,278 hops inside one
+gate's subtree carried none. The subtrees of two gates differ in latency by
+up to 0.7 ns at the fast corner. The stitch now walks each gate's flops
+together within each clock root (flow/scan_stitch.tcl), which leaves 71
+gate changes in the four chains.
+
+Run e2 is the whole change so far (Sections 1 to 3) from synthesis: 75,461
+cells placed, setup WNS -0.007 ns and hold met after the tree, 678
+post-tree hold buffers.
+
+4 Global routing of e2
+======================
+
+The unrepaired global route of e2 stopped on 17 overflowing gcell edges::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    Metal2   451110   181366   40.20%   0 /  4 /  4
+    Metal5  1446841   266640   18.43%   2 /  0 / 13
+
+All of them lie in one column of gcells at x = 446 to 454 um over the
+south-west state memory, and their nets are tie nets and the sample word's
+fan-out. A BIST mask pin of the north-west state memory at (493.5, 1701.5)
+um had its tie cell at (820.8, 1241.1) um, across the sample buffers. The
+floorplan step makes one tie for every tied pin before the macros are
+placed, and global placement leaves many of them far from their loads. The
+tie cells are now made again after global placement, one for up to eight
+loads in a 20 um square, beside the first of them (flow/tie_cells.tcl).
+That makes 2,065 tie cells into 809 on the same placement.
+
+The SRAM antenna diodes skip inputs held by a tie cell, whose output
+diffusion ends that short net (1,231 of 1.0's 3,902 diodes). The final
+antenna repair at global route keeps a 10% ratio margin, since the kit's
+deck without its diode credit read one mux2 of 1.0 at 200.9 against 200
+(runs/antenna_strict.rst).
+
+5 Clock gates in the RTL
+========================
+
+Registers that load only at an epoch, a host write or a BIST run were
+clocked every cycle in 1.0 behind load-enable multiplexers. Each unit's
+change is one commit, checked by the bench, coverage and mutants of the
+sign-off before it was taken. The gates are sg13g2_slgcp_1 through the
+clock_gate wrapper, with scan_en on the test enable as in 1.0.
+
+The gates are listed in the following table.
+
+========================== ===================================== ==========
 unit                       enable                                flops
 ========================== ===================================== ==========
 discriminator, epoch queue each lane's epoch strobe              951
@@ -75,6 +142,6 @@ so lane_ctrl joined the delay-mapped modules.
 No run of this record went past global routing, and none was read by the
 sign-off, so its power at the workload is not known yet. Operand isolation
 was not tried: combinational logic takes 2.1 mW of 1.0's 82.6 mW, so it
-can gain little. The SRAMs' accesses were left as they are; their enables
-are high only on real accesses, 0.75 mW in all by their
-counts (runs/power_area.rst, Section 6).
+can gain little. The SRAMs' accesses were left as they are, since their
+enables are high only on real accesses, 0.75 mW in all by their counts
+(runs/power_area.rst, Section 6).
