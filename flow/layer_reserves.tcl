@@ -2,10 +2,10 @@
 # layer_reserves.tcl  Global-route layers and reserves in a new session
 # ----------------------------------------------------------------------------
 
-# A session that loads a global-routed database starts with the router's
-# defaults, so the stages after the stock global route set the layers and
-# the reserves of fastroute.tcl and pre_global_route.tcl again. Without them
-# the repair's incremental routes left Metal4 and Metal5 and crowded Metal2
+# The stock global route reads these through pre_global_route.tcl. A
+# session that loads a global-routed database starts with the router's
+# defaults, so every later stage reads them again. Without them the
+# repair's incremental routes left Metal4 and Metal5 and crowded Metal2
 # and Metal3.
 source $::env(FASTROUTE_TCL)
 
@@ -13,3 +13,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Metal5 over the turned state memories carries their supply via stacks
+# every 22.8 um, and one column of them left no horizontal track, so no
+# signal can cross those macros. The router was given them as free and
+# planned the fe pads' nets and some detours across them, which overflowed
+# after repair. They are closed to it, so it plans round them from the start.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    set box  [$inst getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set_global_routing_region_adjustment \
+      [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+            [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]] \
+      -layer Metal5 -adjustment 1.0
+  }
+}
