@@ -86,12 +86,29 @@ module lane_ctrl
 
   logic [7:0] latency_count;
 
+  // The shared update bus is taken only in the cycle of this lane's update,
+  // since every reader of the copy waits for apply
+  logic update_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apply       <= 1'b0;
+      apply <= 1'b0;
+    end else begin
+      apply <= update_valid;
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update_valid),
+    .scan_en   (scan_en),
+    .gated_clk (update_clock)
+  );
+
+  always_ff @(posedge update_clock or negedge rst_n) begin
+    if (!rst_n) begin
       update_held <= '0;
     end else begin
-      apply       <= update_valid;
       update_held <= update;
     end
   end
