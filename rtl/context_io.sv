@@ -135,12 +135,30 @@ module context_io
       tag_macro  <= '{TAG_NONE, 4'd0};
       tag_output <= '{TAG_NONE, 4'd0};
       tag_data   <= '{TAG_NONE, 4'd0};
-      mem_data   <= '0;
     end else begin
       tag_macro  <= issue_tag;
       tag_output <= tag_macro;
       tag_data   <= tag_output;
-      mem_data   <= mem_dout;
+    end
+  end
+
+  // The DOUT flop and the staging decision below load only while a tagged
+  // read is at the macro output or in the data stage. Every reader of
+  // mem_data is qualified by its tag.
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (tag_output.kind != TAG_NONE || tag_data.kind != TAG_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_data <= '0;
+    end else begin
+      mem_data <= mem_dout;
     end
   end
 
@@ -171,23 +189,28 @@ module context_io
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_late <= 1'b0;
+    end else begin
+      start_late <= control_arrival && request_late;
+    end
+  end
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       start_apply     <= 1'b0;
       retune_apply    <= 1'b0;
       stop_apply      <= 1'b0;
       consume         <= 1'b0;
       config_bits     <= '0;
       held_rate       <= '0;
-      start_late      <= 1'b0;
       start_late_slot <= '0;
     end else begin
-      start_late <= 1'b0;
       if (control_arrival) begin
         start_apply     <= request_due && (mem_data[2:1] == KIND_START);
         retune_apply    <= request_due && (mem_data[2:1] == KIND_RETUNE);
         stop_apply      <= request_due && (mem_data[2:1] == KIND_STOP);
         consume         <= request_due || request_late;
         config_bits     <= mem_data[18:3];
-        start_late      <= request_late;
         start_late_slot <= load_slot;
       end
       if (tag_data.kind == TAG_RATES) begin
@@ -507,22 +530,35 @@ module context_io
   end
 
   logic men_command;
+  logic command_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men_command <= 1'b0;
       mem_wen     <= 1'b0;
       mem_ren     <= 1'b0;
-      mem_addr    <= '0;
-      mem_din     <= '0;
     end else begin
       men_command <= issue_valid;
       mem_wen     <= issue_valid && issue_write;
       mem_ren     <= issue_valid && !issue_write;
-      if (issue_valid) begin
-        mem_addr <= issue_addr;
-        mem_din  <= issue_data;
-      end
+    end
+  end
+
+  // A command needs a burst or a host read
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (burst != IDLE || host_read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+      mem_din  <= '0;
+    end else if (issue_valid) begin
+      mem_addr <= issue_addr;
+      mem_din  <= issue_data;
     end
   end
 
