@@ -7,6 +7,7 @@ module correlator
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // stage A inputs
   input  logic                                   valid,
@@ -153,18 +154,34 @@ module correlator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid   <= 1'b0;
+      b_valid <= 1'b0;
+      b_epoch <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      b_epoch <= a_epoch;
+    end
+  end
+
+  // Stage C reads the stage B data only under b_valid
+  logic b_clock;
+
+  clock_gate u_stage_b_gate (
+    .clk       (clk),
+    .enable    (a_valid),
+    .scan_en   (scan_en),
+    .gated_clk (b_clock)
+  );
+
+  always_ff @(posedge b_clock or negedge rst_n) begin
+    if (!rst_n) begin
       b_negate  <= '0;
       b_wiped_i <= '0;
       b_wiped_q <= '0;
-      b_epoch   <= 1'b0;
       b_split   <= 3'd4;
     end else begin
-      b_valid   <= a_valid;
       b_negate  <= b_negate_next;
       b_wiped_i <= b_wiped_i_next;
       b_wiped_q <= b_wiped_q_next;
-      b_epoch   <= a_epoch;
       b_split   <= a_split;
     end
   end
@@ -227,18 +244,47 @@ module correlator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid  <= 1'b0;
-      c_epoch  <= 1'b0;
-      c_before <= '0;
-      c_after  <= '0;
+      c_valid <= 1'b0;
+      c_epoch <= 1'b0;
     end else begin
-      c_valid  <= b_valid;
-      c_epoch  <= b_epoch;
+      c_valid <= b_valid;
+      c_epoch <= b_epoch;
+    end
+  end
+
+  // The sums also load in the cycle after the last valid one, so that a
+  // restart with no valid quad adds zero
+  logic before_clock;
+  logic after_clock;
+
+  clock_gate u_before_gate (
+    .clk       (clk),
+    .enable    (b_valid || c_valid),
+    .scan_en   (scan_en),
+    .gated_clk (before_clock)
+  );
+
+  always_ff @(posedge before_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      c_before <= '0;
+    end else begin
       c_before <= c_before_next;
-      // Kept until the restart that follows its epoch
-      if (b_epoch) begin
-        c_after <= c_after_next;
-      end
+    end
+  end
+
+  // Kept until the restart that follows its epoch
+  clock_gate u_after_gate (
+    .clk       (clk),
+    .enable    (b_epoch),
+    .scan_en   (scan_en),
+    .gated_clk (after_clock)
+  );
+
+  always_ff @(posedge after_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      c_after <= '0;
+    end else begin
+      c_after <= c_after_next;
     end
   end
 

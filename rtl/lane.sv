@@ -262,6 +262,7 @@ module lane
   correlator u_correlator (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .valid           (advance),
     .samples         (stream.samples),
     .phase_index     (phase_index),
