@@ -274,6 +274,8 @@ module code_store
   // One register at each macro's pins. It loads in the cycle in which its
   // macro's DOUT holds a read, and only the response reads it.
   for (genvar memory = 0; memory < 4; memory++) begin : g_dout
+    logic [63:0] dout_word;
+
     clock_gate u_dout_gate (
       .clk       (clk),
       .enable    (access_dout.valid && !access_dout.write && access_dout.memory == 2'(memory)),
@@ -283,11 +285,13 @@ module code_store
 
     always_ff @(posedge dout_clock[memory] or negedge rst_n) begin
       if (!rst_n) begin
-        dout_pins[memory] <= '0;
+        dout_word <= '0;
       end else begin
-        dout_pins[memory] <= mem_dout[memory];
+        dout_word <= mem_dout[memory];
       end
     end
+
+    assign dout_pins[memory] = dout_word;
   end
 
   // Shared response and host read register

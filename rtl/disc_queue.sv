@@ -35,6 +35,8 @@ module disc_queue
   logic [LANES-1:0] record_clock;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_record
+    epoch_t record;
+
     clock_gate u_record_gate (
       .clk       (clk),
       .enable    (epoch_valid[lane]),
@@ -44,11 +46,13 @@ module disc_queue
 
     always_ff @(posedge record_clock[lane] or negedge rst_n) begin
       if (!rst_n) begin
-        held[lane] <= '0;
+        record <= '0;
       end else begin
-        held[lane] <= epoch[lane];
+        record <= epoch[lane];
       end
     end
+
+    assign held[lane] = record;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
