@@ -118,17 +118,8 @@ change is one commit, checked by the bench, coverage and mutants of the
 sign-off before it was taken. The gates are sg13g2_slgcp_1 through the
 clock_gate wrapper, with scan_en on the test enable as in 1.0.
 
-The gates are listed in the following table.
-
-========================== ===================================== ==========
-unit                       enable                                flops
-========================== ===================================== ==========
-discriminator, epoch queue each lane's epoch strobe              951
-discriminator, datapath    a registered OR of the busy stages    see commit
-memory BIST                a run in progress, per collar         see commit
-host interface             register writes, request and response 394
-code store                 read data, slot and pin loads         see commit
-========================== ===================================== ==========
+The gates, their enables and the flops behind them are listed in
+runs/clock_gating.rst, 43 gates over about 5,000 flops in all.
 
 Run e4 added the first three to e2 and stopped at global route on 8
 overflowing edges in the same column, from the same tie nets (net849, a
@@ -136,11 +127,38 @@ BIST mask pin's tie). Its tree stage read setup WNS -1.046 ns on lane 0's
 measurement offset sum into meas_words (-0.112 ns before hold repair),
 so lane_ctrl joined the delay-mapped modules.
 
-6 Not done here
+6 Run e5
+========
+
+Run e5 holds every change above with the gates of the discriminator, the
+memory BIST, the host interface and the code store (the lane_ctrl,
+context_io and correlator gates came later). Its figures are given in the
+following table.
+
+=================================== ==========================================
+stage                               figure
+=================================== ==========================================
+synthesis                           62,135 cells (sign-off size check)
+placement                           73,377 cells, 1,402,939 um2, 54.0%
+tie cells                           2,065 made again as 817
+tree                                setup +0.002 ns, hold met, 1,437 hold buffers
+global route, unrepaired            no overflow
+repair after global route           setup -0.012 ns, hold met, no overflow
+=================================== ==========================================
+
+Its first global route still failed once after the repair, on a single
+edge in the column of Section 4, now for an fe pad's net (fe_q_0_core
+from the pad at (314.4, 1222.0) um to fe_capture). In that column over the
+turned state memories the TopMetal1 stripes' via stacks to the macros'
+Metal4 supply pins leave Metal5 no horizontal track, so no signal can cross
+those macros, yet the router took them as free. Metal5 over the turned
+memories is now closed to it in every routing session
+(flow/layer_reserves.tcl), and the repeated run routed with no overflow.
+
+7 Not done here
 ===============
 
-No run of this record went past global routing, and none was read by the
-sign-off, so its power at the workload is not known yet. Operand isolation
+No run of this record was read by the whole sign-off. Operand isolation
 was not tried: combinational logic takes 2.1 mW of 1.0's 82.6 mW, so it
 can gain little. The SRAMs' accesses were left as they are, since their
 enables are high only on real accesses, 0.75 mW in all by their counts

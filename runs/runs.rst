@@ -142,4 +142,10 @@ e4      clock gates: queue, discriminator placement  -2.163   -27.455    not run
         datapath, memory BIST
 e4      same tree                         CTS        -1.046   -1.691     +0.050  not run  not run n/a        n/a     n/a
 e4      unrepaired global route           global rt. stopped  n/a        n/a     8        not run n/a        n/a     n/a
+e5      tie cells made again; lane_ctrl   placement  -2.695   -17.957    not run not run  not run 1,402,939  73,377  54.0%
+        on the delay mapping; gates of
+        host interface and code store
+e5      same tree                         CTS        +0.002   0          +0.046  not run  not run n/a        n/a     n/a
+e5      repair after global route, Metal5 global rt. -0.012   -0.022     +0.035  0        not run n/a        n/a     n/a
+        closed over turned memories
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
