@@ -113,9 +113,20 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 # ============================================================================
 
 export PLACE_DENSITY          = 0.55
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# The global placer averages its overflow over the fe_clk fence and the rest
+# of the core without weighting them, and the small fence settles early. Its
+# timing and routability passes are therefore set to trigger at lower
+# averages, so that they act at the overflow of the core that the stock
+# values give without a fence (about 0.64 and 0.2 for timing, 0.6 and 0.3
+# for routability). At the stock values the routability passes ran on a
+# half-spread placement and inflated the cells by 106% instead of 14%.
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_reweight_overflow {45 15} \
+                                -routability_snapshot_overflow 0.43 -routability_check_overflow 0.2
 
 # ============================================================================
 # Clock tree

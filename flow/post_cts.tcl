@@ -60,6 +60,25 @@ foreach pad {u_pad_core_clk u_pad_fe_clk u_pad_spi_sck} {
 estimate_parasitics -placement
 
 # ============================================================================
+# Clock mux output
+# ============================================================================
+
+# The fe clock mux (sg13g2_mux2_2) stands at the pad side of its domain,
+# and the tree builder starts the register tree at the centre of the sinks'
+# box, some 400 um away. A buffer beside the mux takes that wire (0.135 pF),
+# which took the mux from 0.44 to 0.21 ns and the insertion delay down by
+# 0.19 ns.
+set mux      [$block findInst u_core/u_fe_clock_mux.u_mux]
+set mux_net  [[$mux findITerm X] getNet]
+lassign [$mux getLocation] x y
+insert_buffer -net [get_nets [$mux_net getName]] -buffer_cell sg13g2_buf_16 \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name fe_clock_mux_buffer -net_name fe_clock_mux
+utl::info FLW 967 "Clock mux: [$mux getName] drives a sg13g2_buf_16 beside it"
+
+estimate_parasitics -placement
+
+# ============================================================================
 # Clock fanout
 # ============================================================================
 

@@ -2,6 +2,13 @@
 # post_global_place.tcl  Scan chains and design checks after placement
 # ----------------------------------------------------------------------------
 
+# Scan enable loads, off the pad net during global placement
+set scan_enable_net [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]
+foreach load $::scan_enable_loads {
+  lassign $load name pin
+  odb::dbITerm_connect [[[ord::get_db_block] findInst $name] findITerm $pin] $scan_enable_net
+}
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
