@@ -60,7 +60,7 @@ fence-1 fe_clk fences, no timing-driven   CTS        -1.942   -710.7     n/a    
         placement (fe_clk 3.190 ns)
 eco-t   one-stage ECO, round 1 on the     routed     -0.844   -17.36     -0.330  0        0       n/a        n/a     n/a
         2a9dc11 route (was -3.732)
-cts-5   clean run of b259899: fitted RC, CTS        +0.017   0          +0.025  n/a      not run n/a        n/a     n/a
+cts-5   clean run of b259899: fitted RC,  CTS        +0.017   0          +0.025  n/a      not run n/a        n/a     n/a
         scan_in exception, hold cells
 grt-9   its global route and repair       global rt. +0.008   0          -0.182  0        not run n/a        n/a     n/a
 route-3 its detailed route, on the ECO's  routed     -0.200   -1.373     -0.115  0        0       n/a        n/a     n/a
@@ -71,6 +71,12 @@ eco-5   signal repeaters on slow nets, 3  routed     +0.045   0          +0.043 
         repairs, on route-3 (trial)
 eco-6   clean run of 7f94456: eco-5's     routed     +0.045   0          +0.043  0        0       1,763,929  102,205 61.5%
         ECO; whole sign-off run
+cts-6   543caae, area synthesis, buf_4    CTS        -0.016   -0.016     +0.042  n/a      not run n/a        75,454  54.4%
+        leaves (fe_clk 2.872 ns)
+cts-7   fe_clk fence, fe mux held at the  CTS        -0.789   -0.823     -0.023  n/a      not run n/a        76,244  54.5%
+        pad side (fe_clk 2.054 ns)
+grt-10  cts-7's stock global route        global rt. not run  not run    not run 11       not run n/a        n/a     n/a
+        (GRT-0116)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 
 runs/signoff.csv holds the sign-off figures that the record check compares,
@@ -91,6 +97,11 @@ wires and are not taken. eco-3b is eco-3's repaired database routed again
 by the new routing session, read by signoff run --only parasitics, slack,
 electrical, clocks, routing (runs/signoff_eco3.txt); no whole run has read
 it.
+
+cts-6, cts-7 and grt-10 are release 1.1's fe_clk placement runs
+(runs/fe_clk_placement.rst), with the flow's own view at the tree stage;
+their cells and utilization are those of the placed database, and the
+fe_clk figure is read on placement estimates.
 
 From grt-5 on, the runs are the frozen RTL's and their record is
 runs/route_frozen.rst: route-2's slack is the ECO's reading of its extracted
