@@ -123,7 +123,9 @@ listed in the following table. Each starts from synthesis in a build folder
 of its own at eight threads. Placement slack is read with ideal clocks,
 tree slack after the post-tree repair (FLW-0970), both at the slow corner
 with estimated parasitics; hold is the worse of the two corners after the
-tree. Area and cells are the placed figures (FLW-0960).
+tree. Area and cells are the placed figures (FLW-0960). cts-6, cts-7 and
+grt-10 are the fe_clk placement runs at four threads
+(runs/fe_clk_placement.rst), not taken.
 
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 run     change                            stage      WNS (ns) TNS (ns)   hold    overflow DRC     area (um2) cells   util.
@@ -148,4 +150,9 @@ e5      tie cells made again; lane_ctrl   placement  -2.695   -17.957    not run
 e5      same tree                         CTS        +0.002   0          +0.046  not run  not run n/a        n/a     n/a
 e5      repair after global route, Metal5 global rt. -0.012   -0.022     +0.035  0        not run n/a        n/a     n/a
         closed over turned memories
+cts-6   543caae, four threads (fe_clk     CTS        -0.016   -0.016     +0.042  n/a      not run n/a        75,454  54.4%
+        2.872 ns at the tree)
+cts-7   fe_clk fence, fe mux held at the  CTS        -0.789   -0.823     -0.023  n/a      not run n/a        76,244  54.5%
+        pad side (fe_clk 2.054 ns)
+grt-10  cts-7's stock global route        global rt. not run  not run    not run 11       not run n/a        n/a     n/a
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
