@@ -204,6 +204,15 @@ one at each lane's input, so that no stage spans more than about 700 um. The
 lane input registers carry a keep attribute so that synthesis does not merge
 them.
 
+Registers that load only at an epoch, an update, a host access, a memory read
+or a BIST run sit behind clock gates, each enabled by its registers' load
+condition: the discriminator's queue and datapath, the memory BIST, the host
+interface, the code store, and groups in lane_ctrl, context_io and the
+correlator, besides the lane's own active-set groups. Registers without a load
+enable in these groups hold while their gate is closed, and are read only after
+a load through an open gate. The gates and their enables are listed in
+runs/clock_gating.rst.
+
 2.1 Size
 --------
 
@@ -319,8 +328,11 @@ their domain's clock pins and root those two trees. In test_mode the core_clk
 input of each mux is taken from the core tree net that brings its registers'
 mean arrival nearest the core registers' mean, behind a buffer or delay cell
 where the offset is still over 0.1 ns. Leaf clusters hold at most eight sinks,
-the kit's fanout limit. The CLK and BIST_CLK pins of each macro port are on one
-net.
+the kit's fanout limit. Each leaf buffer is the smallest of sg13g2_buf_4,
+sg13g2_buf_8 and sg13g2_buf_16 whose load limit covers its cluster, which is
+sg13g2_buf_4 for every leaf, and the branches above them are sg13g2_buf_16.
+No dummy load is placed for balance. The CLK and BIST_CLK pins of each macro
+port are on one net.
 
 The tree builder places the branch buffers of a domain whose registers lie on
 both sides of the sample buffers on one side of them, and the branch to the far
@@ -365,6 +377,8 @@ three state memories). At 53% this gives a core of 2,185.44 x 2,188.62 um
 8,626,674 um2, with the pad ring, its bond pads and the seal-ring space outside
 the core. This outline is fixed at RTL freeze. The clock trees, repair and
 hold buffers add to the cells, and the routed core is held at 70% or less.
+Release 1.1 maps the logic for area, which would give a smaller core by this
+rule, and keeps the frozen outline.
 
 5.2 Macros
 ----------
@@ -435,7 +449,9 @@ the rail's own TopVia1 is left out, since it would overlap the stripe's. Static 
 Every flop is a scan flop (sg13g2_sdfrbpq) on one of four chains that differ by
 at most one flop, from scan_in[i] to scan_out[i], stitched by placement. Clock
 gates are sg13g2_slgcp_1 with their test enable on scan_en. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Within each clock root the chain walks the flops of
+one clock gate together, because a hop between two gates' subtrees sees their
+skew in shift and needs hold buffers.
 
 7.2 Memory BIST
 ---------------
