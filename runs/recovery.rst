@@ -155,10 +155,47 @@ those macros, yet the router took them as free. Metal5 over the turned
 memories is now closed to it in every routing session
 (flow/layer_reserves.tcl), and the repeated run routed with no overflow.
 
+Detailed routing of e5 ended with no violation in 33 minutes (1.0: 52).
+Its routed database, before any ECO round, was read by a partial
+sign-off run (signoff run --only parasitics, power, slack, clocks,
+electrical, size, on the base 6_final.odb) and by make figures
+(fe_clk insertion and utilization on that run's extraction). The
+power at the workload is given by group in the following table, from the
+sign-off's per-instance power at the typical corner with the workload
+activity of its own simulation of e5's netlist.
+
+============== ========== ==========
+group          1.0 (mW)   e5 (mW)
+============== ========== ==========
+clock tree     49.78      15.05
+registers      30.55      15.77
+combinational  2.10       2.16
+clock gates    0.07       0.11
+memories, pads 0.20       0.20
+total          82.62      33.28
+============== ========== ==========
+
+The groups of e5 are summed from the instance table by cell kind (clock
+buffers by name, registers, gates, macros, pads), which is close to but
+not the same rule as Section 2 of runs/power_area.rst. The other figures
+of the run are the following: 83,027 routed core cells at 57.7%
+utilization, fe_clk insertion 3.350 ns (worst pin fe_capture's
+buf_addr[4]), setup -0.986 ns at one endpoint, hold -0.052 ns at five, 94
+slow-corner slew pins and 79 capacitance pins over their limits, and 23
+clock pins over 150 ps at the typical corner. Every miss is of the kinds
+that the ECO rounds mend (runs/eco.rst): a net from context_io's
+host_read_data to the register file detoured to 788 fF, the state
+memories' DIN inputs on detoured nets, and one fe_clk branch round the
+sample buffers with 937 ps of slew. The ECO rounds of e5 had not ended
+when this record was written.
+
 7 Not done here
 ===============
 
-No run of this record was read by the whole sign-off. Operand isolation
+No run of this record was read by the whole sign-off, and none is a make
+signoff from a clean checkout, so none of its figures is the release's.
+Run e6, the RTL of every clock gate with the reset trees, reached global
+routing only. Operand isolation
 was not tried: combinational logic takes 2.1 mW of 1.0's 82.6 mW, so it
 can gain little. The SRAMs' accesses were left as they are, since their
 enables are high only on real accesses, 0.75 mW in all by their counts
