@@ -15,20 +15,16 @@ made by the clean-checkout `make signoff` run of commit 7f94456
 TopMetal1 and TopMetal2 grid is hatched in orange and red over the signal
 routing.
 
-The design is not signed off: one 'tool:' row stays open. One `make
-signoff` from a clean checkout (started at commit 11776f6, moved before its
-ECO stage to 2c7cfaa, whose only change is the ECO, and to 7f94456 during
-it; the stages before the ECO kept by their unchanged content stamps;
-runs/clean_run.txt) built the flow, the ECO in rounds, the GDS with seal
-ring and fill, the whole sign-off run in the func, shift and bist modes at
-every corner, the own checks, the hand-off views and the pad list. Its
-verdict is SIGNOFF OPEN: 28 checks pass, setup (+0.045 ns), hold
-(+0.043 ns), removal, slew and capacitance at every corner, the clock
-checks, DRC (kit main rules), LVS, antennas, IR drop and power among them,
-and every own check passes. The one open item, in signoff/pending, is the
-routing check's count of the 28 signal bond pads on TopMetal2, a 'tool:'
-row for which the own signal_layers check stands in. fe_clk insertion
-reads 3.465 ns against its 3.5 ns bound, a thin margin (runs/closure.rst).
+Release 1.0 is the released layout of this design. Its sign-off reads
+SIGNOFF OPEN with one 'tool:' row open, so it is not signed off (see
+Release 1.0 below). The main line now holds the work of
+release 1.1, which takes power and area out of the same function in the
+same outline: clock gates in the RTL, logic mapped for area, a clock tree
+with leaf buffers sized to their load, scan chains walked by clock gate,
+shared tie cells and placed reset trees. Release 1.1 has not been made yet,
+since no `make signoff` of a clean checkout of it has run. Its figures so
+far come from exploration builds made stage by stage (runs/recovery.rst),
+and the targets table below remains release 1.0's.
 
 ## RTL freeze
 
@@ -41,9 +37,18 @@ sg13g2_IOPadOut16mA behind AND gates on scan_en (commit dc08ff3,
 runs/scan_out_pads.rst), since the tri-state pads read 10.24 pF against
 their 10 pF tables and gave no arc to scan_out outside shift.
 
+Release 1.1 changes the RTL with the power report as its reason, one unit a
+commit, each checked by the bench, coverage and mutants of the sign-off: 43
+clock gates over about 5,000 flops in the discriminator, the memory BIST,
+the host interface, the code store, lane_ctrl, context_io and the
+correlator (runs/clock_gating.rst). A bump-jump-off case joins the bench as
+an extra run, since one mutant of the queue gate needed it. The outline is
+kept at its frozen size, although the area mapping would give a smaller
+core by the outline rule.
+
 ## Targets and results
 
-The table gives each target of the requirements against the clean-checkout
+The targets are release 1.0's. The table gives each target of the requirements against the clean-checkout
 run of make signoff of 7f94456 (runs/clean_run.txt): the sign-off run, the
 netlist checks and make figures on its extraction.
 
@@ -82,7 +87,7 @@ and the rest from the flow's mapping (ABC's area script with its buffers,
 8,429 of which the floorplan stage removes, and split multiplexers),
 runs/cell_count.rst.
 
-## Status
+## Status of release 1.0
 
 Closed: the specification and interface, the RTL at full size with three
 lanes, the reference model, the testbench with reset sweeps across the clock
@@ -121,6 +126,40 @@ resets during transfers), doc/pad_list.rst (generated), doc/design_review.rst,
 doc/test_access.rst (BIST and scan access) and doc/integration.rst (pads,
 board timing, start-up, modes, views).
 
+## Release 1.1
+
+Release 1.1 aims at 70 mW or less at the workload, at most 65,000
+synthesized and 85,000 routed core cells, the sign-off verdict of 1.0 and
+an fe_clk insertion of 3.3 ns or less from the placement and the tree.
+Release 1.0's power and cells were placed by group, unit, clock gate and
+flow stage first (runs/power_area.rst, `make power-area`): the clock tree
+took 49.8 mW of the 82.6 mW, its 2,032 leaf buffers alone 27.0 mW, and
+about 7,000 registers were clocked in every cycle. The table gives the
+figures of the exploration run e5, which holds every change but the
+clock gates of lane_ctrl, context_io and the correlator and the reset
+trees. Its routed database was read, before any ECO round, by a partial
+sign-off run (runs/signoff_e5.txt) and by make figures.
+
+| target | 1.0 | e5, routed, before the ECO |
+|---|---|---|
+| power at the workload | 82.6 mW | 33.3 mW (clock tree 15.1, registers 15.8) |
+| synthesized cells | 81,591 | 62,135 (size check) |
+| routed core cells | 102,205 | 83,027 |
+| utilization | 61.5% | 57.7% |
+| fe_clk insertion | 3.465 ns (with ECO repeaters) | 3.350 ns |
+| setup, hold | +0.045 ns, +0.043 ns | -0.986 ns at one endpoint, -0.052 ns at five |
+| slew, capacitance, clock slew | met | 94, 79 and 23 pins over, on detoured nets |
+
+The misses of e5 are of the kinds that the ECO rounds mend, and its ECO
+had not ended when this README was written. Not yet done for release 1.1:
+the whole flow of the last RTL (run e6 reached global routing), the clean
+`make signoff` and `signoff run --release` of the release commit, the
+antenna probe of runs/antenna_strict.rst on its GDS, the records of
+release 1.1 (runs/release_1.1.rst, runs/signoff.csv). A fence for the
+fe_clk registers was tried and not taken (runs/fe_clk_placement.rst): it
+brought the insertion to 2.05 ns at the tree but overflowed global
+routing and lost setup and hold.
+
 ## Release 1.0
 
 Release 1.0 is the layout of the clean-checkout make signoff run of commit
@@ -130,6 +169,11 @@ check. Open: the routing check's top_layer, a 'tool:' row (the bond pads'
 TopMetal2 pins). `signoff run signoff/lualaba.toml --release` on the same
 database reads SIGNOFF FAIL (29 checks pass; routing fails on that row),
 since the release bars admit no open item.
+
+Release 1.0 is rebuilt from a clean checkout of commit 178ab72 (the layout
+of 7f94456 with its records) by `make signoff`, which makes its flow, ECO,
+GDS, sign-off run and own checks exactly as recorded in
+runs/release_1.0.rst. That commit's README gives its figures.
 
 ## Running it
 
