@@ -199,8 +199,8 @@ the thread count changes (runs/reproducibility.rst), so a kept build folder
 is reused only where nothing changed. The own checks have self-tests, `make
 gate-selftest` and `make figures-selftest`. Other targets: `make bench`,
 `make bist-fault`, `make cases`, `make count`, `make count-units`, `make
-picture`, `make routed-picture`, `make gds-picture`, `make
-congestion-picture`, and the stage reports `make cts-report`, `make
+power-area`, `make picture`, `make routed-picture`, `make gds-picture`,
+`make congestion-picture`, and the stage reports `make cts-report`, `make
 global-route-report`, `make route-report`, `make eco-report`.
 
 ## Hand-off views
