@@ -189,13 +189,28 @@ memories' DIN inputs on detoured nets, and one fe_clk branch round the
 sample buffers with 937 ps of slew. The ECO rounds of e5 had not ended
 when this record was written.
 
-7 Not done here
+7 Run e6
+========
+
+Run e6 holds every clock gate of the RTL. The first flow of that RTL (the
+CI build of its commit, taken on to global routing) ended its repair with
+68 failing endpoints, most of them recovery at the slow corner (-0.75 ns)
+and removal at the fast corner (-0.62 ns) on RESET_B pins. The resizer had
+built the core reset's tree up to 14 buffers deep, most of them
+sg13g2_buf_1 (6.5 ns from its first buffer to its farthest pin at the slow
+corner), and hold repair had put a 1.3 ns delay cell on its trunk. Every
+reset net with over 500 RESET_B pins now gets the placed tree of the scan
+enable (flow/scan_enable_tree.tcl): the core reset's 10,512 pins take
+1,504 buffers in 4 levels. e6 ended its repair after global routing with
+no overflow, hold met, and two setup endpoints in lane 0's code NCO sum
+(-0.860 ns and -0.06 ns), where e5 read -0.012 ns.
+
+8 Not done here
 ===============
 
 No run of this record was read by the whole sign-off, and none is a make
 signoff from a clean checkout, so none of its figures is the release's.
-Run e6, the RTL of every clock gate with the reset trees, reached global
-routing only. Operand isolation
+Run e6 was not read by the sign-off. Operand isolation
 was not tried: combinational logic takes 2.1 mW of 1.0's 82.6 mW, so it
 can gain little. The SRAMs' accesses were left as they are, since their
 enables are high only on real accesses, 0.75 mW in all by their counts
