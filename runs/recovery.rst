@@ -186,8 +186,24 @@ clock pins over 150 ps at the typical corner. Every miss is of the kinds
 that the ECO rounds mend (runs/eco.rst): a net from context_io's
 host_read_data to the register file detoured to 788 fF, the state
 memories' DIN inputs on detoured nets, and one fe_clk branch round the
-sample buffers with 937 ps of slew. The ECO rounds of e5 had not ended
-when this record was written.
+sample buffers with 937 ps of slew.
+
+The ECO stage of e5 (make eco, three repair rounds as in 1.0) judged its
+rounds as follows::
+
+    ECO round 1: setup -0.986 ns, hold -0.052 ns, 104 slew, 89 capacitance, 24 fanout pins
+    ECO round 2: setup -0.154 ns, hold -0.312 ns, 16 slew, 12 capacitance, 4 fanout pins
+    ECO round 3: setup -0.209 ns, hold 0.033 ns, 9 slew, 10 capacitance, 0 fanout pins
+    ECO round 4: setup 0.060 ns, hold 0.036 ns, 9 slew, 9 capacitance, 0 fanout pins
+
+A partial sign-off run on the final layout of the ECO
+(runs/signoff_e5_eco.txt) passed parasitics, electrical (28 of 28), slack
+(60 of 60, setup +0.060 ns, hold +0.036 ns), clocks (15 of 15) and power,
+at 35.2 mW. make figures on its extraction read 84,419 routed core cells
+at 58.3% utilization, and fe_clk insertion 3.650 ns, over the 3.5 ns
+bound: the ECO's clock repeaters and rerouting lengthened the worst
+branch (fe_capture's buf_addr[4]) by 0.3 ns, as they did in 1.0's first
+ECO (runs/closure.rst, class 5).
 
 7 Run e6
 ========

@@ -152,6 +152,8 @@ e5      repair after global route, Metal5 global rt. -0.012   -0.022     +0.035 
         closed over turned memories
 e5      detailed route, read by a partial routed     -0.986   -0.986     -0.052  0        0       1,581,034  83,027  57.7%
         sign-off run (33.3 mW)
+e5      ECO in three rounds, read by a    routed     +0.060   0          +0.036  0        not run 1,609,177  84,419  58.3%
+        partial sign-off run (35.2 mW)
 e6      every clock gate, reset trees     placement  -2.824   -60.632    not run not run  not run 1,418,113  73,387  54.3%
         placed like the scan enable's
 e6      same tree                         CTS        -0.017   -0.017     +0.013  not run  not run n/a        n/a     n/a

@@ -137,22 +137,25 @@ took 49.8 mW of the 82.6 mW, its 2,032 leaf buffers alone 27.0 mW, and
 about 7,000 registers were clocked in every cycle. The table gives the
 figures of the exploration run e5, which holds every change but the
 clock gates of lane_ctrl, context_io and the correlator and the reset
-trees. Its routed database was read, before any ECO round, by a partial
-sign-off run (runs/signoff_e5.txt) and by make figures.
+trees. Its routed database was read by a partial sign-off run before its
+ECO rounds (runs/signoff_e5.txt) and after them
+(runs/signoff_e5_eco.txt), and by make figures on each run's extraction.
 
-| target | 1.0 | e5, routed, before the ECO |
-|---|---|---|
-| power at the workload | 82.6 mW | 33.3 mW (clock tree 15.1, registers 15.8) |
-| synthesized cells | 81,591 | 62,135 (size check) |
-| routed core cells | 102,205 | 83,027 |
-| utilization | 61.5% | 57.7% |
-| fe_clk insertion | 3.465 ns (with ECO repeaters) | 3.350 ns |
-| setup, hold | +0.045 ns, +0.043 ns | -0.986 ns at one endpoint, -0.052 ns at five |
-| slew, capacitance, clock slew | met | 94, 79 and 23 pins over, on detoured nets |
+| target | 1.0 | e5, routed, before the ECO | e5 after the ECO |
+|---|---|---|---|
+| power at the workload, at most 70 mW | 82.6 mW | 33.3 mW (clock tree 15.1, registers 15.8) | 35.2 mW |
+| synthesized cells, at most 65,000 | 81,591 | 62,135 (size check) | 62,135 |
+| routed core cells, at most 85,000 | 102,205 | 83,027 | 84,419 |
+| utilization | 61.5% | 57.7% | 58.3% |
+| fe_clk insertion, at most 3.3 ns | 3.465 ns (with ECO repeaters) | 3.350 ns | 3.650 ns, over 3.5 |
+| setup, hold | +0.045 ns, +0.043 ns | -0.986 ns at one endpoint, -0.052 ns at five | +0.060 ns, +0.036 ns |
+| slew, capacitance, clock slew | met | 94, 79 and 23 pins over, on detoured nets | met (electrical 28 of 28, clocks 15 of 15) |
 
-The misses of e5 are of the kinds that the ECO rounds mend, and its ECO
-had not ended when this README was written. Not yet done for release 1.1:
-the whole flow of the last RTL (run e6 reached global routing), the clean
+The ECO rounds mended every timing and electrical miss of e5, but their
+clock repeaters and rerouting took the worst fe_clk branch from 3.350 to
+3.650 ns, over the specification's 3.5 ns. Not yet done for release 1.1:
+an fe_clk tree that holds its insertion through the ECO, the whole flow
+of the last RTL through the ECO (run e6), the clean
 `make signoff` and `signoff run --release` of the release commit, the
 antenna probe of runs/antenna_strict.rst on its GDS, the records of
 release 1.1 (runs/release_1.1.rst, runs/signoff.csv). A fence for the
