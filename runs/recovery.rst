@@ -221,12 +221,23 @@ enable (flow/scan_enable_tree.tcl): the core reset's 10,512 pins take
 no overflow, hold met, and two setup endpoints in lane 0's code NCO sum
 (-0.860 ns and -0.06 ns), where e5 read -0.012 ns.
 
+Detailed routing of e6 ended with no violation in 36 minutes. A partial
+sign-off run on its routed database, before any ECO round
+(runs/signoff_e6.txt), read 21.8 mW at the workload and 61,666
+synthesized cells, setup -0.461 ns at one endpoint (lane 0's code NCO
+sum), hold met, and electrical misses of the ECO's kinds. make figures
+read 82,749 routed core cells at 58.2% utilization. The fe_clk tree is
+worse than e5's: insertion 4.262 ns with its worst pin at fe_capture's
+sample[0], whose port skew (1.133 ns against 0.916 ns) and 11 clock pins
+over 150 ps at the typical corner fail the clocks check. No ECO round of
+e6 ran.
+
 8 Not done here
 ===============
 
 No run of this record was read by the whole sign-off, and none is a make
 signoff from a clean checkout, so none of its figures is the release's.
-Run e6 was not read by the sign-off. Operand isolation
+Run e6 was read only before any ECO round. Operand isolation
 was not tried: combinational logic takes 2.1 mW of 1.0's 82.6 mW, so it
 can gain little. The SRAMs' accesses were left as they are, since their
 enables are high only on real accesses, 0.75 mW in all by their counts

@@ -153,9 +153,13 @@ ECO rounds (runs/signoff_e5.txt) and after them
 
 The ECO rounds mended every timing and electrical miss of e5, but their
 clock repeaters and rerouting took the worst fe_clk branch from 3.350 to
-3.650 ns, over the specification's 3.5 ns. Not yet done for release 1.1:
-an fe_clk tree that holds its insertion through the ECO, the whole flow
-of the last RTL through the ECO (run e6), the clean
+3.650 ns, over the specification's 3.5 ns. Run e6 holds every clock gate
+and the reset trees; its routed database before any ECO round read
+21.8 mW, 61,666 synthesized and 82,749 routed core cells, setup -0.461 ns
+at one endpoint and hold met (runs/signoff_e6.txt), and fe_clk insertion
+4.262 ns with a port skew miss on fe_capture's sample[0]. Not yet done for
+release 1.1: an fe_clk tree that meets 3.3 ns through the ECO, the ECO of
+the last RTL (run e6), the clean
 `make signoff` and `signoff run --release` of the release commit, the
 antenna probe of runs/antenna_strict.rst on its GDS, the records of
 release 1.1 (runs/release_1.1.rst, runs/signoff.csv). A fence for the
