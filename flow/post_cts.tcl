@@ -60,6 +60,238 @@ foreach pad {u_pad_core_clk u_pad_fe_clk u_pad_spi_sck} {
 estimate_parasitics -placement
 
 # ============================================================================
+# Clock mux output
+# ============================================================================
+
+# The fe clock mux (sg13g2_mux2_2) stands at the pad side of its domain
+# (pre_cts.tcl), and the tree builder starts the register tree at the
+# centre of the sinks' box, some 400 um away. A buffer beside the mux takes
+# that wire: in a tree-stage trial it took the mux from 0.44 to 0.21 ns.
+set mux     [$block findInst u_core/u_fe_clock_mux.u_mux]
+set mux_net [[$mux findITerm X] getNet]
+lassign [$mux getLocation] x y
+set mux_buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets [$mux_net getName]] -buffer_cell sg13g2_buf_16 \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name fe_clock_mux_buffer -net_name fe_clock_mux]]
+utl::info FLW 967 "Clock mux: [$mux getName] drives a sg13g2_buf_16 beside it"
+
+# The tree builder roots the small tree of the sample buffers' clock pins
+# and the two port A collar gates at the centroid of those six sinks, which
+# lies inside the buffer stack, so it stood at the stack's south edge: in
+# run e6 the north collar gate's clock ran 1,030 um round the stack from
+# there. The mux stands at the stack's west face, where the clock pins are
+# too. Each buffer of that tree, whose loads are only macro pins, clock
+# gates or buffers of the same kind, is moved to the mux's column at the
+# mean height of its loads, from the leaves up, and legalized after repair.
+proc clock_tree_order {driver} {
+  set order   {}
+  set pending [list $driver]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending driver]
+    set net [$driver getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend order $inst
+        lappend pending [$inst findITerm X]
+      }
+    }
+  }
+  return $order
+}
+
+lassign [$mux getLocation] mux_x mux_y
+set face_buffers [dict create]
+foreach inst [lreverse [clock_tree_order [$mux_buffer findITerm X]]] {
+  set sum_y 0.0
+  set loads 0
+  set face  1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load   [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {![[$load getMaster] isBlock] && ![string match *lgcp* $master] &&
+        ![dict exists $face_buffers [$load getName]]} {
+      set face 0
+      break
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set sum_y [expr {$sum_y + $load_y}]
+    incr loads
+  }
+  if {!$face || $loads == 0} {
+    continue
+  }
+  dict set face_buffers [$inst getName] 1
+  lassign [$inst getLocation] old_x old_y
+  set new_y [expr {round($sum_y / $loads)}]
+  $inst setLocation $mux_x $new_y
+  utl::info FLW 966 [format "Clock mux: %s moved from (%.0f, %.0f) to (%.0f, %.0f) um, beside the mux, for %d loads" \
+    [$inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$mux_x / double($dbu)}] [expr {$new_y / double($dbu)}] $loads]
+}
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Stray clock sinks
+# ============================================================================
+
+# The tree builder's H-tree has no branch on the far side of the sample
+# buffer stack, so fe_clk registers placed south of it hung on leaves north
+# of it: in run e6 a leaf buffer drove sample[0] and an enable synchronizer
+# 600 um away round the stack, 4.26 ns of insertion and 1.37 ns of slew at
+# the routed layout. Below the fe mux, a register over 200 um from its leaf
+# buffer is moved to a new sg13g2_buf_4 at the centre of its group (strays
+# within 100 um of each other, up to 8), fed from the net of the same
+# ungated buffer tree whose driver is nearest to the group and has fewer
+# than 8 loads, not one of these new nets, so that no stray buffer hangs on
+# another. Nets behind a clock gate are not changed.
+set stray_distance 200.0
+set stray_group    100.0
+set stray_master   [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc um_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc inst_xy {inst} {
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Nets of the buffer tree below a driver pin, through buffers only
+proc buffer_tree_nets {driver} {
+  set nets    {}
+  set pending [list $driver]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending driver]
+    set net [$driver getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets [list $net [$driver getInst]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pending [[$iterm getInst] findITerm X]
+      }
+    }
+  }
+  return $nets
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set tree   [buffer_tree_nets [$mux findITerm X]]
+set strays {}
+foreach entry $tree {
+  lassign $entry net driver
+  lassign [inst_xy $driver] dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] ||
+        [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    lassign [um_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $stray_distance} {
+      lappend strays [list $x $y $iterm $net]
+    }
+  }
+}
+
+set groups {}
+foreach stray $strays {
+  lassign $stray x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    lassign [lindex $group 0] gx gy
+    if {[llength $group] < 8 && abs($x - $gx) + abs($y - $gy) <= $stray_group} {
+      lset groups $index [concat $group [list $stray]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $stray]
+  }
+}
+
+set stray_index 0
+foreach group $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  set old_nets {}
+  foreach stray $group {
+    lassign $stray x y iterm net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend old_nets [$net getName]
+  }
+  set cx [expr {$sum_x / [llength $group]}]
+  set cy [expr {$sum_y / [llength $group]}]
+
+  set best_net  ""
+  set best_dist Inf
+  foreach entry [buffer_tree_nets [$mux findITerm X]] {
+    lassign $entry net driver
+    if {[lsearch -exact $old_nets [$net getName]] >= 0 || [input_loads $net] >= 8 ||
+        [string match clknet_stray_* [$net getName]]} {
+      continue
+    }
+    lassign [inst_xy $driver] dx dy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance < $best_dist} {
+      set best_dist $distance
+      set best_net  $net
+    }
+  }
+  if {$best_net eq ""} {
+    utl::warn FLW 968 [format "Stray clock sinks: no net with a free load for %d sinks at (%.0f, %.0f)" \
+      [llength $group] $cx $cy]
+    continue
+  }
+
+  incr stray_index
+  set buffer [odb::dbInst_create $block $stray_master clkbuf_stray_$stray_index]
+  set buffer_net [odb::dbNet_create $block clknet_stray_$stray_index]
+  $buffer_net setSigType CLOCK
+  $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best_net
+  [$buffer findITerm X] connect $buffer_net
+  foreach stray $group {
+    set iterm [lindex $stray 2]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  utl::info FLW 969 [format "Stray clock sinks: %d at (%.0f, %.0f) from %s moved to clkbuf_stray_%d on %s, %.0f um away" \
+    [llength $group] $cx $cy [join [lsort -unique $old_nets] ,] $stray_index [$best_net getName] $best_dist]
+}
+
+estimate_parasitics -placement
+
+# ============================================================================
 # Clock fanout
 # ============================================================================
 
