@@ -13,6 +13,7 @@ load_design eco_${round}_in.odb eco_${round}_in.sdc
 source [file join [file dirname [info script]] layer_reserves.tcl]
 source [file join [file dirname [info script]] eco_cells.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -82,6 +83,8 @@ set before [eco_snapshot]
 # of the changed nets.
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+# Chains of rebuffer cells that this round strung are taken out again
+remove_rebuffer_chains "ECO round $round" 4 $before
 repair_timing -hold -hold_margin 0.08 -verbose
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 

@@ -46,10 +46,10 @@ STAGE_INPUTS_place     = $(addprefix $(FLOW_MK_DIR)/,post_global_place.tcl post_
                            scan_enable_tree.tcl tie_cells.tcl layer_rc.tcl)
 STAGE_INPUTS_cts       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl hold_cells.tcl)
 STAGE_INPUTS_grt       = $(addprefix $(FLOW_MK_DIR)/,pre_global_route.tcl grt_fixes.tcl clock_repeaters.tcl \
-                           grt_repair.tcl grt_final.tcl layer_reserves.tcl)
+                           grt_repair.tcl grt_final.tcl layer_reserves.tcl rebuffer_chains.tcl)
 STAGE_INPUTS_route     = $(FLOW_MK_DIR)/config.mk
 STAGE_INPUTS_eco       = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_route.tcl eco_extract.tcl eco_cells.tcl hold_cells.tcl \
-                           flow.mk)
+                           rebuffer_chains.tcl flow.mk)
 STAGE_INPUTS_gds       = $(sort $(wildcard $(FLOW_ROOT)/scripts/gds/*.py)) $(FLOW_MK_DIR)/gds.mk
 
 STAGE_RESULTS_synth     = base/1_*

@@ -17,6 +17,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_fixed.odb 5_1_grt_fixed.sdc
 source [file join [file dirname [info script]] layer_reserves.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -52,6 +53,12 @@ legalize_and_route congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing_helper -setup
+# Chains of rebuffer cells go, and setup is repaired once more without them
+if {[remove_rebuffer_chains "grt_repair setup repair"] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  remove_rebuffer_chains "grt_repair second setup repair"
+}
 legalize_and_route congestion_post_repair_setup.rpt
 estimate_parasitics -global_routing
 report_slack "after setup repair"
