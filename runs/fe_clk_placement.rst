@@ -226,3 +226,68 @@ route.
   overflow was not separated.
 - make global-route of the plain commit was not run, only its stock global
   route with -allow_congestion.
+
+7 Second try: the mux at the stack's face
+=========================================
+
+Run e6 (every clock gate, runs/runs.rst) reached 4.262 ns of fe_clk
+insertion on its routed layout, read by a partial sign-off run, with its
+worst sink sample[0] of fe_capture. Its tree, read on the tree and routed
+databases, shows three causes:
+
+- The tree builder had moved the fe mux towards its sinks' centroid, which
+  lies inside the sample buffer stack; legalized, it stood at (1,075, 1,236)
+  on the stack's south edge. The pad's wire took three sg13g2_buf_16 stages
+  to it, and the port to the mux output took 1.85 ns at the slow corner.
+- The small tree of the four sample buffer clock pins and the two port A
+  collar gates was rooted there too, so the north collar gate's clock ran
+  some 1,030 um round the stack's west face without a buffer.
+- Leaves of the register tree's H-tree drove registers on the far side of
+  the stack: one leaf north of it drove sample[0] and the enable
+  synchronizer south of it, 600 um away, through two clock repeaters of
+  the global-route stage, with 1.37 ns of slew at the registers.
+
+The fences of the first try are not used. The changes, in commit f5deca3,
+are all at the tree stage:
+
+- pre_cts.tcl puts the fe mux on the line from its sinks' centroid to its
+  pad, at the first point 15 um clear of every macro with a row, and holds
+  it FIRM. In e7 that is (618.2, 1,568.7), on the stack's west face, 234 um
+  from the pad side of the core; the pad's wire then takes one stage.
+- post_cts.tcl gives the mux a sg13g2_buf_16 beside it, and moves each
+  buffer of the macro pins' and collar gates' tree to the mux's column at
+  the mean height of its loads (three buffers: to y 1,236, 1,468 and
+  1,696).
+- post_cts.tcl moves each fe_clk register that lies over 200 um from its
+  leaf buffer to a new sg13g2_buf_4 at the centre of its group (strays
+  within 100 um, up to 8 a group), fed from the net of the same ungated
+  tree whose driver is nearest and has fewer than 8 loads, never from
+  another such buffer. In e7 that moved 73 of the 154 register tree sinks
+  in 17 groups, which the H-tree's leaves had left up to 331 um from their
+  leaf buffer.
+
+Run e7 is e6's synthesis and placement (rebuilt in a build folder of its
+own at eight threads; the databases equal e6's bit for bit) with the tree stage of
+f5deca3 and the global-route stage of 7fb8de8, which also removes chains of
+rebuffer cells (runs/recovery.rst). The insertion delay is the own figure
+of scripts/figures/fe_clk_insertion.tcl, on global-route parasitics with
+FIGURES_SPEF=estimate at the final global route; at the tree it is the same
+reading on placement parasitics, by a script that was not committed.
+
+=========== ================================ ========== ========== =========================================
+run         stage                            worst (ns) least (ns) worst sink
+=========== ================================ ========== ========== =========================================
+e6          tree, placement parasitics       2.661      1.849      fe_capture sample[0]
+e6          final global route, estimate     4.489      2.342      fe_capture sample[0]
+e6          routed, partial sign-off SPEF    4.262      2.244      fe_capture sample[0]
+e7          tree, placement parasitics       2.355      1.427      fe_capture pack[4]
+e7          final global route, estimate     2.443      1.408      fe_capture u_meas_sync.q
+=========== ================================ ========== ========== =========================================
+
+In e7 no fe_clk net needed a clock repeater at global route, where e6 had
+two on the leaf of sample[0]. The tree stage's slack equals e6's within the
+reading (setup -0.017 ns, hold +0.005 ns at the fast corner), and the final
+global route has no overflow, setup +0.005 ns and hold +0.011 ns.
+
+This is the second try. The routed and extracted figure of the release
+commit, from its clean-checkout make signoff, is in runs/release_1.1.rst.

@@ -232,7 +232,31 @@ sample[0], whose port skew (1.133 ns against 0.916 ns) and 11 clock pins
 over 150 ps at the typical corner fail the clocks check. No ECO round of
 e6 ran.
 
-8 Not done here
+8 Run e7
+========
+
+e6's one failing endpoint (lane 0's code NCO quad_sum[19]) sat behind 37
+sg13g2_buf_1 in series, 4.3 ns, that the setup repair of the final global
+route had strung between two gates of the sum and then left. The same
+repair made chains of 38 cells in the fence trial (runs/fe_clk_placement.rst)
+and of 40, 24 and 38 cells in e7, all on lane 0's code NCO or the loop
+filter. flow/rebuffer_chains.tcl removes a run of four or more rebuffer
+cells, each driving only the next, by joining the nets in the database
+(remove_buffers stopped in the global router on merging the nets); the two
+global-route repair stages then repair setup once more, and an ECO round
+removes the chains that it strings itself. On e6's final global route,
+removing the 37 cells took the worst setup from -1.098 to -0.395 ns on
+global-route parasitics.
+
+e7 is e6's synthesis and placement, rebuilt bit for bit, with the fe_clk
+tree of
+runs/fe_clk_placement.rst (Section 7) and the chain removal. Its final
+global route ended with no overflow, setup +0.005 ns and hold +0.011 ns
+(e6: -0.860 and +0.022 ns), and fe_clk insertion 2.443 ns on the global
+route's estimate (e6: 4.489 ns). e7 was not routed: the clean-checkout
+make signoff of the same flow (runs/release_1.1.rst) routes it.
+
+9 Not done here
 ===============
 
 No run of this record was read by the whole sign-off, and none is a make

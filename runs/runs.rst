@@ -160,6 +160,11 @@ e6      same tree                         CTS        -0.017   -0.017     +0.013 
 e6      repair after global route         global rt. -0.860   -0.919     +0.022  0        not run n/a        n/a     n/a
 e6      detailed route, read by a partial routed     -0.461   -0.461     +0.010  0        0       1,603,013  82,749  58.2%
         sign-off run (21.8 mW)
+e7      e6's placement; fe mux at the     CTS        -0.017   -0.017     +0.005  not run  not run 1,418,113  73,387  54.3%
+        stack face, macro tree along it,
+        far sinks moved (fe_clk 2.355 ns)
+e7      rebuffer chains removed after     global rt. +0.005   0          +0.011  0        not run n/a        n/a     n/a
+        setup repair (fe_clk 2.443 ns)
 cts-6   543caae, four threads (fe_clk     CTS        -0.016   -0.016     +0.042  n/a      not run n/a        75,454  54.4%
         2.872 ns at the tree)
 cts-7   fe_clk fence, fe mux held at the  CTS        -0.789   -0.823     -0.023  n/a      not run n/a        76,244  54.5%
