@@ -71,6 +71,15 @@ if {$decision ne "repair"} {
 
 set before [eco_snapshot]
 
+# Endpoints that miss hold on the extraction get delay cells of their own
+# before any repair, while every net still has its extracted parasitics.
+# In the clean-checkout run of 7fb8de8, repair_timing -hold read the third
+# round's one miss (u_queue held[175], -0.006 ns at the fast corner) as
+# mended on its estimates without touching that pin's net, and the
+# extraction after the round's routing read -0.007 ns again; the ECO then
+# stopped with it.
+hold_cells 0.02 eco${round}_extracted
+
 # ============================================================================
 # Timing and electrical repair
 # ============================================================================
