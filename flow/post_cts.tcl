@@ -292,6 +292,59 @@ foreach group $groups {
 estimate_parasitics -placement
 
 # ============================================================================
+# Buffers without loads
+# ============================================================================
+
+# A leaf buffer whose registers all went to other nets above drives
+# nothing, and so do a few buffers that placement's repair left once the
+# tie cells and the scan enable tree took their loads (four sg13g2_buf_1 in
+# the clean-checkout run of 7fb8de8). Their nets get no routing, which the
+# signal-layer figure fails as unread, and a clock buffer without loads
+# still switches. Each buffer whose output has no load is deleted with its
+# net, until none is left.
+set removed_buffers 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      lappend idle [list $inst ""]
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend idle [list $inst $net]
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach entry $idle {
+    lassign $entry inst net
+    utl::info FLW 963 "Buffers without loads: [$inst getName] ([[$inst getMaster] getName]) deleted"
+    odb::dbInst_destroy $inst
+    if {$net ne ""} {
+      odb::dbNet_destroy $net
+    }
+    incr removed_buffers
+  }
+}
+utl::info FLW 963 "Buffers without loads: $removed_buffers deleted"
+
+estimate_parasitics -placement
+
+# ============================================================================
 # Clock fanout
 # ============================================================================
 
