@@ -104,7 +104,7 @@ hold_cells 0.08 eco${round}
 report_slack "round $round, after repair (changed nets estimated)"
 
 # ============================================================================
-# Layout fixes, first round
+# Layout fixes
 # ============================================================================
 
 # Cells made in the database come after the repairs (EST-0104)
@@ -113,7 +113,16 @@ if {$round == 1} {
   foreach name $strip_cells {
     dict set before $name moved
   }
+}
+# Clock nets whose extracted slew is over 0.15 ns, each round: in the
+# clean-checkout run of 7fb8de8 the first round's routing took a level-6
+# net of the core_clk register tree from 108 to 280 ps at the typical
+# corner at u_sample_reader pass[98], and the clock check failed on it.
+# Later rounds name their repeaters after the round.
+if {$round == 1} {
   eco_clock_repeaters 0.15
+} else {
+  eco_clock_repeaters 0.15 eco${round}_clock_repeater
 }
 # Signal nets whose extracted slew or load the resizer's estimate does not
 # see, with the margins of repair_design above (slew 25%, capacitance 10%);

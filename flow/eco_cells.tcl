@@ -347,13 +347,16 @@ proc eco_route {names tag} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_${tag}_drc.rpt -verbose 1]
   detailed_route {*}$route_args
 
-  # Rerouted nets can break the antenna rules again
+  # Rerouted nets can break the antenna rules again. The margin of 10% is
+  # that of the global route's repair: on the layout of the clean-checkout
+  # run of 7fb8de8, the kit's deck without diode credit read 201.7 and 202.1
+  # against 200 at two gates (a delay cell and an a22oi in the discriminator).
   set antenna_rounds 1
-  if {[repair_antennas]} {
+  if {[repair_antennas -ratio_margin 10]} {
     detailed_route {*}$route_args
   }
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    repair_antennas -ratio_margin 10
     detailed_route {*}$route_args
     incr antenna_rounds
   }
@@ -611,7 +614,7 @@ proc eco_well_strip {} {
 # over limit ns at the slow corner (the sign-off limit is 150 ps at the
 # typical corner) has its loads grouped by place, and each far group with a
 # slow load gets its own chain of repeaters from the driver.
-proc eco_clock_repeaters {limit} {
+proc eco_clock_repeaters {limit {prefix eco_clock_repeater}} {
   set block [ord::get_db_block]
   set repeaters 0
   set nets 0
@@ -650,7 +653,7 @@ proc eco_clock_repeaters {limit} {
     if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    if {[llength [clock_chain_split $net $driver $loads $slow_loads repeaters]] > 0} {
+    if {[llength [clock_chain_split $net $driver $loads $slow_loads repeaters sg13g2_buf_16 CLOCK $prefix]] > 0} {
       incr nets
     }
   }
