@@ -120,6 +120,8 @@ routed-picture:
 
 # Picture of the final GDS with seal ring and fill. It reads GDS_OUT only
 # and never builds it, so that a kept GDS can be drawn without the flow.
+GDS_PNG ?= runs/gds.png
+
 gds-picture:
 	@test -s $(GDS_OUT) || { echo "gds-picture: no GDS at $(GDS_OUT)"; exit 1; }
-	klayout -zz -r scripts/gds_png.py -rd gds=$(GDS_OUT) -rd png=runs/gds.png
+	klayout -zz -r scripts/gds_png.py -rd gds=$(GDS_OUT) -rd png=$(GDS_PNG)
