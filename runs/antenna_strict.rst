@@ -19,3 +19,23 @@ Metal4, Metal5, TopMetal1 and TopMetal2. Which of the cell's input nets
 (A0, A1 or S) they belong to was not traced. The
 closing notes let a ratio up to 220 stand under this stricter reading. The
 net was not repaired; it is listed as a weakness in the README.
+
+Probe of the clean-checkout run of 7fb8de8
+==========================================
+
+The same probe, in the same form, was run on the final GDS of
+runs/clean_run_7fb8de8.txt (klayout in batch mode, one thread, 45 minutes).
+The mux2 of 1.0 is not in that layout. Result: 20 markers at two gates'
+inputs, on Metal2 to TopMetal2, with the cumulative ratio over 200:
+
+* 201.7 at (1,403.7, 977.2) um, the input of
+  u_core/g_lane[0].u_lane/u_code_nco/hold44789 (sg13g2_dlygate4sd3_1),
+  net u_code_nco/_0976_, from Metal2 up;
+* 202.1 at (1,628.7, 1,966.6) and (1,630.1, 1,968.5) um, inputs of
+  u_core/u_discriminator/_2619_ (sg13g2_a22oi_1), from Metal4 up.
+
+Which of the a22oi's inputs carries the marker was not traced. The global
+route's antenna repair keeps a 10% ratio margin (flow/grt_final.tcl); the
+ECO's repair after each round's routing had none, and now keeps the same
+margin (flow/eco_cells.tcl, commit 538b1af). That change has not yet been
+through a run, so the probe has not been run on a layout made with it.

@@ -289,5 +289,12 @@ two on the leaf of sample[0]. The tree stage's slack equals e6's within the
 reading (setup -0.017 ns, hold +0.005 ns at the fast corner), and the final
 global route has no overflow, setup +0.005 ns and hold +0.011 ns.
 
-This is the second try. The routed and extracted figure of the release
-commit, from its clean-checkout make signoff, is in runs/release_1.1.rst.
+This is the second try. The clean-checkout make signoff of 7fb8de8, which
+holds these changes, read 2.692 ns on its extracted layout (make figures,
+worst sink u_meas_sync.q, least 1.309 ns; runs/clean_run_7fb8de8.txt), and
+the port skew of every fe_clk port register passed. That figure includes
+four clock repeaters that the ECO's first round placed on the net from the
+mux buffer to the register tree's root (u_core/fe_clock, which runs from
+the stack's west face to its east end), since its far load read 0.247 ns
+of slew at the slow corner against the ECO's 0.15 ns. The tree's own
+figure, before any ECO, is the 2.443 ns of the final global route above.

@@ -530,3 +530,98 @@ count in the synthesized cells but never reach the layout.
   of the activity file are averages over the workload.
 * The 37 cells between 1_synth.odb and the sign-off's synth_cells were not
   broken down.
+
+10 After: the clean-checkout run of 7fb8de8
+==========================================
+
+The tables of this section were made by make power-area (scripts/power,
+POWER_BUILD set to that run's build folder) on the layout and sign-off
+run of runs/clean_run_7fb8de8.txt, release 1.1's first clean-checkout
+run, which is not a release (runs/release_1.1.rst). Power at the
+workload, corner typ_1p20V_25C, in mW, by group:
+
+============= ========= ======== ========= ======= ====== ======== =====
+group         instances internal switching leakage  total sign-off     %
+============= ========= ======== ========= ======= ====== ======== =====
+clock tree      552,725    7.526     5.167   0.004 12.697   12.697  52.5
+registers        12,138    9.007     0.356   0.008  9.372    9.372  38.7
+combinational    65,583    0.762     1.165   0.011  1.938    1.938   8.0
+memories              9    0.095     0.005   0.003  0.103    0.103   0.4
+pads                396    0.018     0.079   0.000  0.098    0.098   0.4
+total           630,851   17.408     6.774   0.027 24.208   24.208 100.0
+============= ========= ======== ========= ======= ====== ======== =====
+
+By unit, lane units summed over the three lanes:
+
+========================= ====== ======== ========= ======= ====== =====
+unit                       cells internal switching leakage  total     %
+========================= ====== ======== ========= ======= ====== =====
+clock tree                 3,865    7.526     5.167   0.004 12.697  52.5
+correlator (3 lanes)      13,049    2.005     0.904   0.002  2.911  12.0
+sample_reader                881    1.732     0.090   0.000  1.822   7.5
+lane top (3 lanes)         4,494    1.589     0.120   0.002  1.710   7.1
+context_io (3 lanes)      12,950    1.241     0.056   0.004  1.302   5.4
+host_if                    3,115    0.673     0.023   0.001  0.697   2.9
+code_window (3 lanes)      7,332    0.575     0.016   0.002  0.593   2.4
+code_nco (3 lanes)         5,595    0.305     0.137   0.001  0.443   1.8
+carrier_nco (3 lanes)      5,373    0.292     0.124   0.001  0.416   1.7
+code_store                 1,682    0.316     0.001   0.001  0.319   1.3
+timebase                     164    0.293     0.000   0.000  0.293   1.2
+fe_capture                   713    0.200     0.013   0.000  0.214   0.9
+lane_ctrl (3 lanes)        5,808    0.204     0.003   0.001  0.209   0.9
+discriminator queue        1,824    0.184     0.007   0.001  0.192   0.8
+sample buffers               402    0.097     0.024   0.001  0.122   0.5
+pads                         409    0.018     0.079   0.000  0.098   0.4
+discriminator top          2,844    0.085     0.001   0.001  0.087   0.4
+mbist                      2,885    0.035     0.002   0.001  0.038   0.2
+clock and reset               17    0.023     0.000   0.000  0.024   0.1
+state memory (3 lanes)       706    0.009     0.005   0.001  0.014   0.1
+discriminator multiplier   3,390    0.002     0.001   0.001  0.003   0.0
+code memories                772    0.001     0.000   0.002  0.003   0.0
+discriminator loop_filter  3,061    0.002     0.000   0.001  0.002   0.0
+discriminator power          656    0.000     0.000   0.000  0.001   0.0
+antenna diodes             2,657    0.000     0.000   0.000  0.000   0.0
+no load                        4    0.000     0.000   0.000  0.000   0.0
+total                     84,648   17.408     6.774   0.027 24.208 100.0
+========================= ====== ======== ========= ======= ====== =====
+
+Clock tree by kind of cell (area in um2, power in mW):
+
+======================= ======= =================================== ========= ======== ========= ======= ======
+kind                      cells masters                                  area internal switching leakage  total
+======================= ======= =================================== ========= ======== ========= ======= ======
+upper tree                2,105 2088 buf_16, 17 buf_4                  94,958    3.410     2.521   0.003  5.934
+clock repeaters             173 173 buf_16                              7,847    2.281     0.976   0.000  3.257
+leaf buffers              1,495 1495 buf_4                             21,700    1.617     1.610   0.001  3.228
+clock gates                  81 81 slgcp_1                              2,498    0.146     0.010   0.000  0.156
+pad clock buffers             7 7 buf_16                                  318    0.063     0.044   0.000  0.108
+other                         4 2 mux2_2, 1 buf_16, 1 dlygate4sd1_1       100    0.009     0.007   0.000  0.016
+antenna diodes            2,657 2657 antennanp                         14,463    0.000     0.000   0.000  0.000
+fill                    546,203 519857 fill_2, 26346 fill_1         1,934,259    0.000     0.000   0.000  0.000
+without fill and diodes   3,865                                       127,422    7.526     5.167   0.004 12.697
+======================= ======= =================================== ========= ======== ========= ======= ======
+
+Registers by clock-gating state, all units: total 12,138 10,622 1,516 1,984 1,717 9.372 6.273
+(registers, gated, clocked every cycle, clocked in an average cycle,
+unchanged, power, ungated power; columns as in Section 7).
+
+Hold buffers of the final layout by the kind of path:
+
+============================ ===== ====== =====
+path                         cells   area power
+============================ ===== ====== =====
+register data                3,009 49,136 0.146
+scan data                       86  1,404 0.004
+SRAM BIST input                 84  1,372 0.000
+SRAM input                      38    621 0.002
+crossing core_clk to spi_sck    33    539 0.000
+crossing core_clk to fe_clk     30    490 0.000
+reset                            2     33 0.000
+============================ ===== ====== =====
+
+Against 1.0 (Sections 2 and 4): 82.6 to 24.2 mW; the clock tree from 49.8
+to 12.7 mW, of which the leaf buffers from 27.0 to 3.2 mW (1,495
+sg13g2_buf_4 against 2,032 sg13g2_buf_16) and no dummy loads; the
+registers from 30.5 to 9.4 mW. The 173 clock repeaters of the global
+route and the ECO take 3.3 mW. The SRAM accesses are unchanged (0.75 mW by
+their counts against the power run's 0.10 mW for the memories group).

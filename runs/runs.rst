@@ -125,7 +125,9 @@ tree slack after the post-tree repair (FLW-0970), both at the slow corner
 with estimated parasitics; hold is the worse of the two corners after the
 tree. Area and cells are the placed figures (FLW-0960). cts-6, cts-7 and
 grt-10 are the fe_clk placement runs at four threads
-(runs/fe_clk_placement.rst), not taken.
+(runs/fe_clk_placement.rst), not taken. r1 is the clean-checkout make
+signoff of 7fb8de8 (runs/clean_run_7fb8de8.txt), read by its sign-off run
+and make figures; its area and cells are the routed figures.
 
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
 run     change                            stage      WNS (ns) TNS (ns)   hold    overflow DRC     area (um2) cells   util.
@@ -165,6 +167,9 @@ e7      e6's placement; fe mux at the     CTS        -0.017   -0.017     +0.005 
         far sinks moved (fe_clk 2.355 ns)
 e7      rebuffer chains removed after     global rt. +0.005   0          +0.011  0        not run n/a        n/a     n/a
         setup repair (fe_clk 2.443 ns)
+r1      clean-checkout make signoff of    routed     +0.021   0          -0.007  0        0       1,632,904  84,243  58.8%
+        7fb8de8, after three ECO rounds
+        (24.2 mW, fe_clk 2.692 ns)
 cts-6   543caae, four threads (fe_clk     CTS        -0.016   -0.016     +0.042  n/a      not run n/a        75,454  54.4%
         2.872 ns at the tree)
 cts-7   fe_clk fence, fe mux held at the  CTS        -0.789   -0.823     -0.023  n/a      not run n/a        76,244  54.5%

@@ -17,14 +17,17 @@ routing.
 
 Release 1.0 is the released layout of this design. Its sign-off reads
 SIGNOFF OPEN with one 'tool:' row open, so it is not signed off (see
-Release 1.0 below). The main line now holds the work of
-release 1.1, which takes power and area out of the same function in the
-same outline: clock gates in the RTL, logic mapped for area, a clock tree
-with leaf buffers sized to their load, scan chains walked by clock gate,
-shared tie cells and placed reset trees. Release 1.1 has not been made yet,
-since no `make signoff` of a clean checkout of it has run. Its figures so
-far come from exploration builds made stage by stage (runs/recovery.rst),
-and the targets table below remains release 1.0's.
+Release 1.0 below). The main line holds the work of release 1.1, which
+takes power and area out of the same function in the same outline: clock
+gates in the RTL, logic mapped for area, a clock tree with leaf buffers
+sized to their load and the fe_clk tree held at the sample buffers' face,
+scan chains walked by clock gate, shared tie cells and placed reset trees.
+Release 1.1 has not been made yet: its first clean-checkout `make signoff`
+(of 7fb8de8, runs/release_1.1.rst) met the power, cell and fe_clk targets
+with margin but failed the sign-off on one hold endpoint (7 ps) and two
+clock pins' slew, both made by the ECO, and the own signal-layer figure on
+11 unrouted nets. Their fixes are on the main line and have not yet been
+through a clean run. The targets table below remains release 1.0's.
 
 ## RTL freeze
 
@@ -134,38 +137,51 @@ an fe_clk insertion of 3.3 ns or less from the placement and the tree.
 Release 1.0's power and cells were placed by group, unit, clock gate and
 flow stage first (runs/power_area.rst, `make power-area`): the clock tree
 took 49.8 mW of the 82.6 mW, its 2,032 leaf buffers alone 27.0 mW, and
-about 7,000 registers were clocked in every cycle. The table gives the
-figures of the exploration run e5, which holds every change but the
-clock gates of lane_ctrl, context_io and the correlator and the reset
-trees. Its routed database was read by a partial sign-off run before its
-ECO rounds (runs/signoff_e5.txt) and after them
-(runs/signoff_e5_eco.txt), and by make figures on each run's extraction.
+about 7,000 registers were clocked in every cycle. The exploration runs
+are in runs/recovery.rst and runs/runs.rst.
 
-| target | 1.0 | e5, routed, before the ECO | e5 after the ECO |
-|---|---|---|---|
-| power at the workload, at most 70 mW | 82.6 mW | 33.3 mW (clock tree 15.1, registers 15.8) | 35.2 mW |
-| synthesized cells, at most 65,000 | 81,591 | 62,135 (size check) | 62,135 |
-| routed core cells, at most 85,000 | 102,205 | 83,027 | 84,419 |
-| utilization | 61.5% | 57.7% | 58.3% |
-| fe_clk insertion, at most 3.3 ns | 3.465 ns (with ECO repeaters) | 3.350 ns | 3.650 ns, over 3.5 |
-| setup, hold | +0.045 ns, +0.043 ns | -0.986 ns at one endpoint, -0.052 ns at five | +0.060 ns, +0.036 ns |
-| slew, capacitance, clock slew | met | 94, 79 and 23 pins over, on detoured nets | met (electrical 28 of 28, clocks 15 of 15) |
+The table gives release 1.0's clean-checkout run against the first
+clean-checkout `make signoff` of release 1.1's flow, of commit 7fb8de8
+(runs/clean_run_7fb8de8.txt, runs/release_1.1.rst): its sign-off run and
+make figures on its extraction. That run is not a release.
 
-The ECO rounds mended every timing and electrical miss of e5, but their
-clock repeaters and rerouting took the worst fe_clk branch from 3.350 to
-3.650 ns, over the specification's 3.5 ns. Run e6 holds every clock gate
-and the reset trees; its routed database before any ECO round read
-21.8 mW, 61,666 synthesized and 82,749 routed core cells, setup -0.461 ns
-at one endpoint and hold met (runs/signoff_e6.txt), and fe_clk insertion
-4.262 ns with a port skew miss on fe_capture's sample[0]. Not yet done for
-release 1.1: an fe_clk tree that meets 3.3 ns through the ECO, the ECO of
-the last RTL (run e6), the clean
-`make signoff` and `signoff run --release` of the release commit, the
-antenna probe of runs/antenna_strict.rst on its GDS, the records of
-release 1.1 (runs/release_1.1.rst, runs/signoff.csv). A fence for the
-fe_clk registers was tried and not taken (runs/fe_clk_placement.rst): it
-brought the insertion to 2.05 ns at the tree but overflowed global
-routing and lost setup and hold.
+| target | 1.0 (7f94456) | 7fb8de8 |
+|---|---|---|
+| power at the workload, at most 70 mW | 82.6 mW | 24.2 mW (clock tree 12.7, registers 9.4) |
+| synthesized cells, at most 65,000 | 81,591 | 61,666 |
+| routed core cells, at most 85,000 | 102,205 | 84,243 |
+| utilization | 61.5% | 58.8% |
+| fe_clk insertion, at most 3.3 ns | 3.465 ns | 2.692 ns (2.443 ns at global route, before the ECO) |
+| setup, every mode and corner | +0.045 ns | +0.021 ns |
+| hold, every mode and corner | +0.043 ns | -0.007 ns at one endpoint, fast corner |
+| slew, capacitance, fanout | met (28 of 28) | met (28 of 28) |
+| clock slew at the registers, typical | 83.9 ps | 281 ps at 2 of 12,138 pins |
+| sign-off verdict | OPEN, the 'tool:' row | FAIL: slack, clocks; open: the 'tool:' row |
+| own checks | pass | scan flush, xcheck, BIST (10,250 cycles) pass; figures fail (signal_layers unread on 11 nets) |
+
+Closed for release 1.1: the targets of power, cells and fe_clk insertion
+(the fe mux at the sample buffers' west face, its macro tree along that
+face, far sinks on near tree nets; runs/fe_clk_placement.rst, Section 7),
+chains of rebuffer cells removed after setup repair (runs/recovery.rst,
+Section 8), the kept-hierarchy count script (`make count-units`), the GDS
+picture (`make gds-picture`; runs/gds_7fb8de8.png is that run's GDS), and
+clock_path_slew_ns taken out.
+
+Open for release 1.1, with their fixes on the main line, each rerun on
+that run's databases but not yet through a clean run:
+
+* hold at the fast corner, u_queue held[175], -0.007 ns: the ECO now gives
+  each hold miss of its extraction a delay cell before repair (b37e0da);
+  rerun from the third round, +0.074 ns.
+* clock slew at u_sample_reader pass[98], 281 ps: the ECO now places clock
+  repeaters in every round (538b1af).
+* 11 nets without routing (buffers without loads): deleted at the tree
+  stage (2876e26).
+* the strict antenna probe reads 201.7 and 202.1 against 200 at two gates
+  (runs/antenna_strict.rst); the ECO's antenna repair now keeps a 10%
+  ratio margin (538b1af), not yet run.
+* `signoff run --release` and runs/signoff.csv of release 1.1: not made,
+  since no run has passed.
 
 ## Release 1.0
 
