@@ -235,7 +235,7 @@ insertion on its routed layout, read by a partial sign-off run, with its
 worst sink sample[0] of fe_capture. Its tree, read on the tree and routed
 databases, shows three causes:
 
-- The tree builder had moved the fe mux towards its sinks' centroid, which
+- pre_cts.tcl had moved the fe mux to its sinks' centroid, which
   lies inside the sample buffer stack; legalized, it stood at (1,075, 1,236)
   on the stack's south edge. The pad's wire took three sg13g2_buf_16 stages
   to it, and the port to the mux output took 1.85 ns at the slow corner.
@@ -251,7 +251,8 @@ The fences of the first try are not used. The changes, in commit f5deca3,
 are all at the tree stage:
 
 - pre_cts.tcl puts the fe mux on the line from its sinks' centroid to its
-  pad, at the first point 15 um clear of every macro with a row, and holds
+  pad, at the first point that is 15 um clear of every macro and lies on a
+  row, and holds
   it FIRM. In e7 that is (618.2, 1,568.7), on the stack's west face, 234 um
   from the pad side of the core; the pad's wire then takes one stage.
 - post_cts.tcl gives the mux a sg13g2_buf_16 beside it, and moves each
@@ -263,11 +264,12 @@ are all at the tree stage:
   within 100 um, up to 8 a group), fed from the net of the same ungated
   tree whose driver is nearest and has fewer than 8 loads, never from
   another such buffer. In e7 that moved 73 of the 154 register tree sinks
-  in 17 groups, which the H-tree's leaves had left up to 331 um from their
-  leaf buffer.
+  (CTS-0011) in 17 groups, which the H-tree's leaves had left up to about
+  330 um from their leaf buffer on e7's tree database.
 
-Run e7 is e6's synthesis and placement (rebuilt in a build folder of its
-own at eight threads; the databases equal e6's bit for bit) with the tree stage of
+Run e7 is e6's synthesis and placement, rebuilt in a build folder of its
+own at eight threads (1_synth.odb and 3_5_place_dp.odb have e6's SHA-1
+sums) with the tree stage of
 f5deca3 and the global-route stage of 7fb8de8, which also removes chains of
 rebuffer cells (runs/recovery.rst). The insertion delay is the own figure
 of scripts/figures/fe_clk_insertion.tcl, on global-route parasitics with
@@ -285,8 +287,8 @@ e7          final global route, estimate     2.443      1.408      fe_capture u_
 =========== ================================ ========== ========== =========================================
 
 In e7 no fe_clk net needed a clock repeater at global route, where e6 had
-two on the leaf of sample[0]. The tree stage's slack equals e6's within the
-reading (setup -0.017 ns, hold +0.005 ns at the fast corner), and the final
+two on the leaf of sample[0]. The tree stage's slack reads setup -0.017 ns
+and hold +0.049 ns at the fast corner (e6: -0.017 and +0.013 ns), and the final
 global route has no overflow, setup +0.005 ns and hold +0.011 ns.
 
 This is the second try. The clean-checkout make signoff of 7fb8de8, which

@@ -248,8 +248,8 @@ removes the chains that it strings itself. On e6's final global route,
 removing the 37 cells took the worst setup from -1.098 to -0.395 ns on
 global-route parasitics.
 
-e7 is e6's synthesis and placement, rebuilt bit for bit, with the fe_clk
-tree of
+e7 is e6's synthesis and placement, rebuilt with the same SHA-1 sums of
+1_synth.odb and 3_5_place_dp.odb, with the fe_clk tree of
 runs/fe_clk_placement.rst (Section 7) and the chain removal. Its final
 global route ended with no overflow, setup +0.005 ns and hold +0.011 ns
 (e6: -0.860 and +0.022 ns), and fe_clk insertion 2.443 ns on the global

@@ -5,15 +5,19 @@ Release 1.1
 Release 1.1 is not made yet. Its first clean-checkout run of make signoff,
 of commit 7fb8de8 (runs/clean_run_7fb8de8.txt), reads SIGNOFF FAIL: one
 endpoint misses hold by 7 ps at the fast corner, and two register clock
-pins read 281 ps of clock slew at the typical corner against 150 ps. Both
-come from the ECO rounds. The own signal-layer figure fails as unread on
-11 nets without routing. Every other check and figure passes, and the
+pins are over the 150 ps clock slew at the typical corner (281 and
+160 ps). Both
+come from the ECO rounds. The project's signal-layer figure fails as
+unread on 11 nets without routing. Every other check and figure passes, and the
 power, cell and fe_clk targets are met with margin. The fixes of the three
 misses are in commits b37e0da, 2876e26 and 538b1af; the next clean-checkout
 run is of their line.
 
 1 Runs and verdicts
 ===================
+
+The runs of the release commit's line and their verdicts are given in the
+following table.
 
 ============================================= =================================================
 run                                           verdict
@@ -32,8 +36,9 @@ make ci of 7fb8de8's line                     passed on d1a7833 (records only af
 2 Figures against the targets
 =============================
 
-From the run of 7fb8de8 (sign-off figures and make figures on its
-extraction), against release 1.0's clean-checkout run of 7f94456.
+The following table gives the figures of the run of 7fb8de8 (sign-off
+figures, and make figures on its extraction) against release 1.0's
+clean-checkout run of 7f94456.
 
 ================================== ================== ==================== ==========================
 target                             1.0                7fb8de8               bound
@@ -46,7 +51,7 @@ fe_clk insertion, slow corner      3.465 ns           2.692 ns             at mo
 setup, every mode and corner       +0.045 ns          +0.021 ns            at least 0
 hold, every mode and corner        +0.043 ns          -0.007 ns (1 pin)    at least 0
 electrical (slew, load, fanout)    28 of 28           28 of 28             all met
-clock slew at registers, typical   83.9 ps            281 ps (2 pins)      150 ps
+clock slew at registers, typical   83.9 ps            281 ps (2 pins over) 150 ps
 wire length                        7.28 m             7.49 m
 cell area                          1,763,929 um2      1,632,904 um2
 ================================== ================== ==================== ==========================
@@ -65,10 +70,11 @@ runs/fe_clk_placement.rst, Section 7).
 3.1 Hold at the fast corner
 ---------------------------
 
-lane 0's epoch[175] to the discriminator queue's held[175] (-0.007 ns in
-func, shift and bist): a direct Q to D path between two clock-gate
-domains, whose capture clock reaches held[175] about 0.55 ns after the
-launch, behind ECO clock repeaters. The ECO's third round read the miss on
+The miss (-0.007 ns in func, shift and bist) is on the path from lane 0's
+epoch[175] to the discriminator queue's held[175], a direct Q to D path
+between two clock-gate domains. Its capture clock reaches held[175] about
+0.50 ns after the launch clock reaches epoch[175], behind ECO clock
+repeaters. The ECO's third round read the miss on
 its extraction (-0.006 ns), and repair_timing -hold reported it mended on
 its estimates, but put no cell on that pin's net: the net from epoch[175]
 to its five loads was the same in the round's input, its repaired database
@@ -84,23 +90,25 @@ fourth round's extraction read hold +0.074 ns and setup +0.027 ns.
 3.2 Clock slew at the typical corner
 ------------------------------------
 
-u_sample_reader pass[98] at 281 ps and pass[87] over 150 ps: two of three
+u_sample_reader pass[98] reads 281 ps and pass[87] 160 ps. They are two of
+three
 registers that the tree builder had hung directly on a level-6 net of the
 core_clk register tree (clknet_6_10_0_core_clk_core_regs, driven from
-(1,331, 1,297) um, the register at (1,235, 1,701) um). The net read 108 ps
-at pass[98] on the first ECO round's extraction and 280 ps from the second
-round on: the first round's routing detoured it, and only the first round
-placed clock repeaters.
+(1,331, 1,297) um, the register at (1,235, 1,701) um). Read with the
+typical Liberty on each ECO round's nominal extraction (by a script that
+was not committed), pass[98] had 108 ps in the first round's input and
+280 ps from the second round's on. The first round's routing detoured the
+net, and only the first round placed clock repeaters.
 
 Fix (538b1af): every round places clock repeaters. Rerun from this run's
-second-round database, the second round gave that net two repeaters
-(pass[98] at 0.338 ns at the slow corner before). The figure of the whole
-rerun is in Section 5.
+second-round database, the second round gave that net three repeaters,
+two to pass[98] and one to four loads (pass[98] at 0.338 ns at the slow
+corner before). The result of the whole rerun is in Section 5.
 
 3.3 Nets without routing
 ------------------------
 
-The own signal-layer figure found no shape above Metal5, but failed as
+The signal-layer figure found no shape above Metal5, but failed as
 unread on 11 nets without routing: the outputs of seven fe_clk leaf buffers
 whose registers had all gone to nearer tree nets (post_cts.tcl's far-sink
 step), and of four sg13g2_buf_1 that placement's repair had left without
@@ -135,10 +143,11 @@ net; on run e7's tree database the same 11 went.
 ===================
 
 * signoff run --release: not run, since make signoff already fails.
-* The fixes of Section 3 were each rerun on this run's databases, not in a
-  clean run. The clock-repeater fix's rerun of the second and third rounds
-  from this run's second-round database had not ended when this record was
-  written.
+* None of the fixes of Section 3 has been through a clean run. The hold
+  fix was rerun from this run's third ECO round, and the clock-repeater
+  fix from its second; the fix of the unrouted nets was run on e7's tree
+  database; the antenna margin was not run. The clock-repeater rerun had
+  not ended at this record's commit.
 * The kit's extra DRC rules (decks.extra_rules is false, as at a release
   above 10,000 cells).
 * Gate-level BIST and scan with cell delays: not run.

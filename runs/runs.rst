@@ -162,7 +162,7 @@ e6      same tree                         CTS        -0.017   -0.017     +0.013 
 e6      repair after global route         global rt. -0.860   -0.919     +0.022  0        not run n/a        n/a     n/a
 e6      detailed route, read by a partial routed     -0.461   -0.461     +0.010  0        0       1,603,013  82,749  58.2%
         sign-off run (21.8 mW)
-e7      e6's placement; fe mux at the     CTS        -0.017   -0.017     +0.005  not run  not run 1,418,113  73,387  54.3%
+e7      e6's placement; fe mux at the     CTS        -0.017   -0.017     +0.049  not run  not run 1,418,113  73,387  54.3%
         stack face, macro tree along it,
         far sinks moved (fe_clk 2.355 ns)
 e7      rebuffer chains removed after     global rt. +0.005   0          +0.011  0        not run n/a        n/a     n/a

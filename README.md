@@ -24,9 +24,9 @@ sized to their load and the fe_clk tree held at the sample buffers' face,
 scan chains walked by clock gate, shared tie cells and placed reset trees.
 Release 1.1 has not been made yet: its first clean-checkout `make signoff`
 (of 7fb8de8, runs/release_1.1.rst) met the power, cell and fe_clk targets
-with margin but failed the sign-off on one hold endpoint (7 ps) and two
-clock pins' slew, both made by the ECO, and the own signal-layer figure on
-11 unrouted nets. Their fixes are on the main line and have not yet been
+with margin but failed the sign-off on one hold endpoint (7 ps) and the
+clock slew at two register pins, both made by the ECO, and the project's
+signal-layer figure on 11 unrouted nets. Their fixes are on the main line and have not yet been
 through a clean run. The targets table below remains release 1.0's.
 
 ## RTL freeze
@@ -151,15 +151,16 @@ make figures on its extraction. That run is not a release.
 | synthesized cells, at most 65,000 | 81,591 | 61,666 |
 | routed core cells, at most 85,000 | 102,205 | 84,243 |
 | utilization | 61.5% | 58.8% |
-| fe_clk insertion, at most 3.3 ns | 3.465 ns | 2.692 ns (2.443 ns at global route, before the ECO) |
+| fe_clk insertion, at most 3.3 ns | 3.465 ns | 2.692 ns (run e7: 2.443 ns at global route, before any ECO) |
 | setup, every mode and corner | +0.045 ns | +0.021 ns |
 | hold, every mode and corner | +0.043 ns | -0.007 ns at one endpoint, fast corner |
 | slew, capacitance, fanout | met (28 of 28) | met (28 of 28) |
-| clock slew at the registers, typical | 83.9 ps | 281 ps at 2 of 12,138 pins |
+| clock slew at the registers, typical | 83.9 ps | 2 of 12,138 pins over 150 ps, worst 281 ps |
 | sign-off verdict | OPEN, the 'tool:' row | FAIL: slack, clocks; open: the 'tool:' row |
 | own checks | pass | scan flush, xcheck, BIST (10,250 cycles) pass; figures fail (signal_layers unread on 11 nets) |
 
-Closed for release 1.1: the targets of power, cells and fe_clk insertion
+Met in that run, not yet in a release: the targets of power, cells
+(84,243 routed against 85,000) and fe_clk insertion
 (the fe mux at the sample buffers' west face, its macro tree along that
 face, far sinks on near tree nets; runs/fe_clk_placement.rst, Section 7),
 chains of rebuffer cells removed after setup repair (runs/recovery.rst,
@@ -167,16 +168,16 @@ Section 8), the kept-hierarchy count script (`make count-units`), the GDS
 picture (`make gds-picture`; runs/gds_7fb8de8.png is that run's GDS), and
 clock_path_slew_ns taken out.
 
-Open for release 1.1, with their fixes on the main line, each rerun on
-that run's databases but not yet through a clean run:
+Open for release 1.1, with their fixes on the main line, none of them yet
+through a clean run:
 
 * hold at the fast corner, u_queue held[175], -0.007 ns: the ECO now gives
-  each hold miss of its extraction a delay cell before repair (b37e0da);
-  rerun from the third round, +0.074 ns.
+  each hold miss of its extraction a delay cell before repair (b37e0da).
+  Rerun from that run's third ECO round, the next round read +0.074 ns.
 * clock slew at u_sample_reader pass[98], 281 ps: the ECO now places clock
-  repeaters in every round (538b1af).
+  repeaters in every round (538b1af), rerun from that run's second round.
 * 11 nets without routing (buffers without loads): deleted at the tree
-  stage (2876e26).
+  stage (2876e26), run on e7's tree database.
 * the strict antenna probe reads 201.7 and 202.1 against 200 at two gates
   (runs/antenna_strict.rst); the ECO's antenna repair now keeps a 10%
   ratio margin (538b1af), not yet run.
