@@ -4,11 +4,10 @@ Release 1.1
 
 Release 1.1 is not made yet. Its first clean-checkout run of make signoff,
 of commit 7fb8de8 (runs/clean_run_7fb8de8.txt), reads SIGNOFF FAIL: one
-endpoint misses hold by 7 ps at the fast corner, and two register clock
-pins are over the 150 ps clock slew at the typical corner (281 and
-160 ps). Both
-come from the ECO rounds. The project's signal-layer figure fails as
-unread on 11 nets without routing. Every other check and figure passes, and the
+endpoint misses hold by 7 ps at the fast corner, and two register clock pins
+are over the 150 ps clock slew at the typical corner (281 and 160 ps). Both
+come from the ECO rounds. The project's signal-layer figure fails as unread
+on 11 nets without routing. Every other check and figure passes, and the
 power, cell and fe_clk targets are met with margin. The fixes of the three
 misses are in commits b37e0da, 2876e26 and 538b1af; the next clean-checkout
 run is of their line.
