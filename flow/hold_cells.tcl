@@ -39,6 +39,39 @@ proc hold_cells {margin tag} {
       set setup 1e9
     }
     set cells [expr {min($cells, 6, int(floor(($setup - 0.05) / $setup_step)))}]
+    if {$cells < 1 && $slack < 0} {
+      # Without room for a delay cell, the largest smaller cell that keeps
+      # 0.05 ns of setup is tried, each judged by the timer
+      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+        -buffer_name ${tag}_hold_cell_$made -net_name ${tag}_hold_net_$made]]
+      set kept ""
+      foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set setup_after [get_property $pin slack_max]
+        if {$setup_after eq "" || $setup_after eq "INF" || $setup_after >= 0.05} {
+          set kept $master
+          break
+        }
+      }
+      if {$kept eq ""} {
+        # Out again: the load goes back to the buffer's input net
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm X] getNet]
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $input_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        incr skipped
+        utl::warn FLW 964 [format "Hold cells: %s at %.3f ns has no setup room (%.3f ns)" $name $slack $setup]
+        continue
+      }
+      incr made
+      incr mended
+      utl::info FLW 965 [format "Hold cells: %s at %.3f ns gets one %s (setup %.3f ns)" \
+        $name $slack $kept [get_property $pin slack_max]]
+      continue
+    }
     if {$cells < 1} {
       incr skipped
       utl::warn FLW 964 [format "Hold cells: %s at %.3f ns has no setup room (%.3f ns)" $name $slack $setup]
