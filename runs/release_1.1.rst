@@ -102,7 +102,8 @@ net, and only the first round placed clock repeaters.
 Fix (538b1af): every round places clock repeaters. Rerun from this run's
 second-round database, the second round gave that net three repeaters,
 two to pass[98] and one to four loads (pass[98] at 0.338 ns at the slow
-corner before). The result of the whole rerun is in Section 5.
+corner before). In the third round's input that net read 19 ps at
+pass[98].
 
 3.3 Nets without routing
 ------------------------
@@ -145,8 +146,17 @@ net; on run e7's tree database the same 11 went.
 * None of the fixes of Section 3 has been through a clean run. The hold
   fix was rerun from this run's third ECO round, and the clock-repeater
   fix from its second; the fix of the unrouted nets was run on e7's tree
-  database; the antenna margin was not run. The clock-repeater rerun had
-  not ended at this record's commit.
+  database; the antenna margin was not run.
+* Hold at the end of the ECO is not settled. The rerun of the second and
+  third rounds with both ECO fixes, from this run's second-round database,
+  ended its fourth round at setup +0.021 ns and hold -0.004 ns (the ECO's
+  reading), at endpoints that the third round's routing had taken below
+  zero (g_code[0]'s A_REN, reg_file response_data[21] and [19]). Two of the
+  third round's misses had been left for want of setup room; hold_cells
+  now gives such an endpoint a smaller cell (commit after 6892603), which
+  mended both in a rerun of that round, and the fourth round still read
+  -0.004 ns. A wider margin for the extraction's hold pass, or a fourth
+  round, was not tried.
 * The kit's extra DRC rules (decks.extra_rules is false, as at a release
   above 10,000 cells).
 * Gate-level BIST and scan with cell delays: not run.

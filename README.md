@@ -173,7 +173,10 @@ through a clean run:
 
 * hold at the fast corner, u_queue held[175], -0.007 ns: the ECO now gives
   each hold miss of its extraction a delay cell before repair (b37e0da).
-  Rerun from that run's third ECO round, the next round read +0.074 ns.
+  Rerun from that run's third ECO round, the next round read +0.074 ns;
+  rerun from its second round with the clock-repeater fix as well, the
+  fourth round read -0.004 ns at other endpoints, so hold at the ECO's end
+  is still open (runs/release_1.1.rst, Section 5).
 * clock slew at u_sample_reader pass[98], 281 ps: the ECO now places clock
   repeaters in every round (538b1af), rerun from that run's second round.
 * 11 nets without routing (buffers without loads): deleted at the tree
