@@ -153,7 +153,7 @@ net; on run e7's tree database the same 11 went.
   reading), at endpoints that the third round's routing had taken below
   zero (g_code[0]'s A_REN, reg_file response_data[21] and [19]). Two of the
   third round's misses had been left for want of setup room; hold_cells
-  now gives such an endpoint a smaller cell (commit after 6892603), which
+  now gives such an endpoint a smaller cell (commit 0a6aa78), which
   mended both in a rerun of that round, and the fourth round still read
   -0.004 ns. A wider margin for the extraction's hold pass, or a fourth
   round, was not tried.
