@@ -40,11 +40,12 @@ report_slack "before repair"
 # ============================================================================
 
 repair_timing_helper -setup
-# Chains of rebuffer cells go, and setup is repaired once more without them
+# Chains of rebuffer cells go. A second setup repair in the same session
+# stopped with a segmentation fault in the resizer's rebuffering once the
+# chains had been deleted (clean-checkout run of a6e8739), so the ECO
+# repairs what they leave.
 if {[remove_rebuffer_chains "grt_final setup repair"] > 0} {
   estimate_parasitics -global_routing
-  repair_timing_helper -setup
-  remove_rebuffer_chains "grt_final second setup repair"
 }
 legalize_and_route congestion_final_setup.rpt
 estimate_parasitics -global_routing
