@@ -143,6 +143,14 @@ net; on run e7's tree database the same 11 went.
 ===================
 
 * signoff run --release: not run, since make signoff already fails.
+* A second clean-checkout make signoff, of a6e8739 (the fixes of Section
+  3 but not the smaller hold cells), stopped at the final global route
+  with a segmentation fault in the resizer's rebuffering, in the second
+  setup repair after a 40-cell rebuffer chain had been deleted by odb.
+  That second repair is gone (commit a057a06, grt_final.tcl rerun on
+  that run's database without fault, setup -0.551 ns on global-route
+  parasitics left to the ECO). No clean run of the main line has been
+  made since.
 * None of the fixes of Section 3 has been through a clean run. The hold
   fix was rerun from this run's third ECO round, and the clock-repeater
   fix from its second; the fix of the unrouted nets was run on e7's tree

@@ -184,6 +184,10 @@ through a clean run:
 * the strict antenna probe reads 201.7 and 202.1 against 200 at two gates
   (runs/antenna_strict.rst); the ECO's antenna repair now keeps a 10%
   ratio margin (538b1af), not yet run.
+* a clean run of a6e8739 stopped at the final global route on a resizer
+  fault after a rebuffer chain was deleted; that stage now leaves the
+  chains' setup to the ECO, and no clean run of the main line has been
+  made since (runs/release_1.1.rst, Section 5).
 * `signoff run --release` and runs/signoff.csv of release 1.1: not made,
   since no run has passed.
 
