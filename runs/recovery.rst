@@ -242,9 +242,11 @@ repair made chains of 38 cells in the fence trial (runs/fe_clk_placement.rst)
 and of 40, 24 and 38 cells in e7, all on lane 0's code NCO or the loop
 filter. flow/rebuffer_chains.tcl removes a run of four or more rebuffer
 cells, each driving only the next, by joining the nets in the database
-(remove_buffers stopped in the global router on merging the nets); the two
-global-route repair stages then repair setup once more, and an ECO round
-removes the chains that it strings itself. On e6's final global route,
+(remove_buffers stopped in the global router on merging the nets), and an
+ECO round removes the chains that it strings itself. In 7fb8de8 the two
+global-route repair stages then repaired setup once more; a057a06 drops
+that second repair, which stopped with a segmentation fault in the clean
+run of a6e8739 (runs/release_1.1.rst, Section 5). On e6's final global route,
 removing the 37 cells took the worst setup from -1.098 to -0.395 ns on
 global-route parasitics.
 
