@@ -42,7 +42,8 @@ set channel [open $results/eco_${round}.figures w]
 puts $channel $figures
 close $channel
 utl::info FLW 985 "ECO round $round: setup [dict get $figures setup] ns, hold [dict get $figures hold] ns,\
- [dict get $figures slew] slew, [dict get $figures capacitance] capacitance, [dict get $figures fanout] fanout pins"
+ [dict get $figures slew] slew, [dict get $figures capacitance] capacitance, [dict get $figures fanout] fanout pins;\
+ output pads' bond pins [dict get $figures slew_pads] slew, [dict get $figures capacitance_pads] capacitance"
 
 # Repair goes on while a miss is left and the last round gained
 set decision repair

@@ -536,26 +536,89 @@ proc eco_tie_cells {round} {
 # Round figures
 # ============================================================================
 
-# Setup at the slow corner, hold at the worse corner, and the pins over a
-# slew, capacitance or fanout limit at either corner
-proc eco_figures {} {
-  set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-  return [dict create \
-    setup       [format %.3f [sta::worst_slack -max -corner slow]] \
-    hold        [format %.3f $hold] \
-    slew        [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout      [sta::max_fanout_violation_count]]
+# Pins over a slew or capacitance limit at either corner (check max_slew or
+# max_capacitance), as {core pad}: the bond-side pins of the output pads
+# (sg13g2_IOPad*, pin pad) count apart. Their Liberty limits lie below any
+# board load, and the sign-off judges them by their pad list, not by the
+# Liberty limit; counted with the core's pins they kept every round from
+# reading clean. The count of the violator report must equal the timer's own
+# count, and a line that does not parse stops the round.
+proc eco_limit_misses {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -digits 4
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max|min) (slew|capacitance)$} $line] ||
+        [regexp {^Pin\s+Limit\s} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin]} {
+      utl::error FLW 961 "ECO: line of the $check report not read: $line"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  if {$check eq "max_slew"} {
+    set count [sta::max_slew_violation_count]
+  } else {
+    set count [sta::max_capacitance_violation_count]
+  }
+  if {[llength $pins] != $count} {
+    utl::error FLW 960 "ECO: $check report lists [llength $pins] pins, the timer counts $count"
+  }
+  set core 0
+  set pad 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] &&
+        [[$iterm getMTerm] getName] eq "pad"} {
+      incr pad
+    } else {
+      incr core
+    }
+  }
+  return [list $core $pad]
 }
 
-# A round gained if setup or hold moved up by 10 ps or more, or fewer pins
-# are over their slew and capacitance limits
+# Setup at the slow corner, hold at the worse corner, the core's pins over
+# a slew, capacitance or fanout limit at either corner, and the output
+# pads' bond-side pins over theirs (slew_pads, capacitance_pads), which do
+# not count as a miss
+proc eco_figures {} {
+  set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+  lassign [eco_limit_misses max_slew] slew slew_pads
+  lassign [eco_limit_misses max_capacitance] capacitance capacitance_pads
+  return [dict create \
+    setup            [format %.3f [sta::worst_slack -max -corner slow]] \
+    hold             [format %.3f $hold] \
+    slew             $slew \
+    capacitance      $capacitance \
+    fanout           [sta::max_fanout_violation_count] \
+    slew_pads        $slew_pads \
+    capacitance_pads $capacitance_pads]
+}
+
+# A round gained if a negative setup or hold slack moved up by 1 ps or
+# more, or fewer core pins are over their slew and capacitance limits. In a
+# rerun of rounds 2 and 3 on the routed database of the clean-checkout run
+# of 7fb8de8, hold rose from -0.011 ns (round 3's input) to -0.004 ns
+# (round 4's), which the earlier rule (10 ps) read as no gain. ECO_ROUNDS
+# bounds the rounds.
 proc eco_gained {previous current} {
   set electrical_before [expr {[dict get $previous slew] + [dict get $previous capacitance]}]
   set electrical_after  [expr {[dict get $current slew] + [dict get $current capacitance]}]
-  return [expr {[dict get $current setup] >= [dict get $previous setup] + 0.01 ||
-                [dict get $current hold] >= [dict get $previous hold] + 0.01 ||
-                $electrical_after < $electrical_before}]
+  set gained [expr {$electrical_after < $electrical_before}]
+  foreach figure {setup hold} {
+    set before [dict get $previous $figure]
+    set after  [dict get $current $figure]
+    if {$before < 0 && $after >= $before + 0.001} {
+      set gained 1
+    }
+  }
+  return $gained
 }
 
 # ============================================================================
@@ -613,8 +676,17 @@ proc eco_well_strip {} {
 # other loads (2.0 ns edge, 1.4 ns in that leaf). Each clock net with a load
 # over limit ns at the slow corner (the sign-off limit is 150 ps at the
 # typical corner) has its loads grouped by place, and each far group with a
-# slow load gets its own chain of repeaters from the driver.
-proc eco_clock_repeaters {limit {prefix eco_clock_repeater}} {
+# slow load gets its own chain of repeaters from the driver. The sign-off
+# judges the slew at clock pins (registers, clock gates, macros) only, so a
+# tree buffer's input counts as slow only over buffer_limit ns: in a rerun
+# of rounds 2 and 3 on the routed database of the clean-checkout run of
+# 7fb8de8, round 3 put 30 repeaters on 11
+# clock nets, most of them ahead of the buf_16 inputs of the previous round's
+# repeaters (0.15 to 0.24 ns at the slow corner), and after that round's
+# routing every clock load over 0.15 ns was a buffer's input. Each such
+# repeater moves the clock edge at the registers below it, which the round's
+# hold repair, done before, does not see.
+proc eco_clock_repeaters {limit {prefix eco_clock_repeater} {buffer_limit 0.40}} {
   set block [ord::get_db_block]
   set repeaters 0
   set nets 0
@@ -640,7 +712,7 @@ proc eco_clock_repeaters {limit {prefix eco_clock_repeater}} {
       } elseif {$io eq "INPUT"} {
         lappend loads $iterm
         set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $limit} {
+        if {$slew ne "" && (($slew > $limit && [get_property $pin is_clock]) || $slew > $buffer_limit)} {
           lappend slow_loads $iterm
           utl::info FLW 973 [format "ECO: clock load %s at %.3f ns (slow) on %s" \
             [get_full_name $pin] $slew [$net getName]]

@@ -152,10 +152,13 @@ finish: route
 # run as usual. The round after the one that adds most signal repeaters
 # repairs their timing, and a third repairs after the second's few (on the
 # clean-checkout run's routed database, round 4 judged setup +0.045 ns and
-# hold +0.043 ns; runs/eco.rst). flow.mk is among the stage's inputs, so a
-# new round count remakes the ECO.
+# hold +0.043 ns; runs/eco.rst). Five rounds at most: in the clean-checkout
+# run of 7fb8de8, and in a rerun of its rounds 2 and 3, the fourth round's
+# input still missed hold by 4 to 7 ps at endpoints that the third round's
+# routing had moved, with no round left to mend them. flow.mk is among the
+# stage's inputs, so a new round count remakes the ECO.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lualaba/eco
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 ECO_RUN     = $(ORFS) FLOW_VARIANT=eco ECO_ROUNDS=$(ECO_ROUNDS) run
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco
