@@ -21,14 +21,16 @@ by odb before a repair stopped repair_design (EST-0104):
   corners, judges the input (setup at the slow corner, hold at the worse
   corner, pins over their slew, capacitance and fanout limits) and decides.
   A round repairs while a miss is left and the last round gained, up to
-  ECO_ROUNDS (3; 2 before Section 4); the judgement after the last repair
-  is kept as a record.
+  ECO_ROUNDS (5; 2 before Section 4, 3 before Section 5); the judgement
+  after the last repair is kept as a record. The output pads' bond-side
+  pins are counted apart and are no miss (Section 5).
   The repair is repair_design at a 25% slew margin, setup repair at
   0.05 ns without buffer removal, hold repair at 0.08 ns, delay cells at
   endpoints that hold repair leaves and at reset pins that miss removal,
   and repair_design again. The first round then extends the well strip by a
-  row beyond each macro end and gives each group of far clock loads over
-  0.15 ns its own repeater chain; every round splits the signal nets that
+  row beyond each macro end; every round gives each group of far clock
+  loads with a clock pin over 0.15 ns, or a buffer input over 0.40 ns, its
+  own repeater chain (Section 5), and splits the signal nets that
   are slow on the extraction with repeater chains (Section 4) and puts a
   tie cell beside each group of far tie loads. The changed nets are
   legalised and written.
@@ -187,3 +189,64 @@ setup miss was one endpoint (g_code[2]'s collar fail_flag, -0.328 ns), which
 its repair met by resizing one cell and swapping one cell's pins. Every
 routing session ended with no router violation and no antenna violation.
 Round 4 stopped, since ECO_ROUNDS is 3.
+
+5 Clock repeaters at clock pins, pads apart, five rounds
+=========================================================
+
+The clean-checkout run of 7fb8de8 ended its ECO with hold at -0.007 ns
+(runs/release_1.1.rst, Section 3.1), and a rerun of its rounds 2 and 3
+with the later ECO fixes (delay cells at the extraction's hold misses
+before repair, clock repeaters in every round, smaller hold cells without
+setup room) ended at -0.004 ns. Three causes were read in the rerun's logs:
+
+* Clock repeaters fed on themselves. Round 3 put 30 repeaters on 11 clock
+  nets (round 2: 41 on 17). The slow loads were the inputs of the previous
+  round's sg13g2_buf_16 repeaters (0.15 to 0.24 ns at the slow corner),
+  and in round 4's input every clock load over 0.15 ns was a buffer's
+  input; no register, clock gate or macro clock pin was over. Each
+  repeater moves the clock edge at the registers below it after the
+  round's hold repair, which cannot see it.
+* The output pads' bond-side pins (9 over their slew limit and 9 over
+  their capacitance limit in every round) counted as misses, so no round
+  read clean and every round up to the cap repaired, with its routing.
+* Round 4's input missed hold by 4 ps after round 3 had read -0.011 ns;
+  the gain rule (10 ps) and the cap of three repairs stopped the ECO there.
+
+Fix (commit 4d39de5, flow/eco_cells.tcl and flow/flow.mk): a clock load
+counts as slow at a clock pin over 0.15 ns at the slow corner, as the
+sign-off judges clock slew at clock pins, or at any pin over 0.40 ns; a
+tree buffer's input between the two is left. To place the first limit,
+the slew at every load pin of the clock nets was read on the rerun's
+round-4 extraction at the slow corner and, in a session of its own, at
+the typical corner (by a script that is not in the repository): the
+ratio of slow to typical slew lay between 1.20 and 2.51 (median 1.56,
+15,839 pins over 20 ps), so 0.15 ns at the slow corner is at most 125 ps
+at the typical one. The bond-side pins of the output pads are counted apart
+(slew_pads, capacitance_pads) and are not a miss; the count of the
+violator report must equal the timer's. A round gained if a negative
+setup or hold slack rose by 1 ps or more, and ECO_ROUNDS is 5.
+
+Trial (run e10): the fix's round 4 and its routing ran at eight threads
+from the rerun's round-4 input (the 7fb8de8 run's database after rounds 2
+and 3 were made again with the earlier fixes). Figures of the ECO's own
+reading (extraction scaled to the corner), and after repair on the changed
+nets' estimates:
+
+======================= ========= ========= =========
+figure                  round 4   round 4   round 5
+                        before    repaired  (judged)
+======================= ========= ========= =========
+setup WNS, slow (ns)    +0.021    +0.083    +0.080
+hold WNS, fast (ns)     -0.004    +0.080    +0.039
+core slew / cap. pins   0 / 0     (est.)    0 / 0
+clock repeaters         --        0         --
+hold cells and buffers  --        1 + 45    --
+changed nets            --        402       --
+======================= ========= ========= =========
+
+Round 5 read clean and stopped, so no further routing followed. The rerun
+of round 3 under the old rules had put 30 clock repeaters and 105 hold
+cells and buffers on 609 changed nets. The trial is not a clean run: its
+rounds 2 and 3 ran under the earlier rules, and the sign-off did not read
+its layout.
+
