@@ -170,7 +170,7 @@ e7      rebuffer chains removed after     global rt. +0.005   0          +0.011 
 r1      clean-checkout make signoff of    routed     +0.021   0          -0.007  0        0       1,632,904  84,243  58.8%
         7fb8de8, after three ECO rounds
         (24.2 mW, fe_clk 2.692 ns)
-e10     ECO round 4 with clock repeaters  routed     +0.080   0          +0.039  0        not run n/a        n/a     n/a
+e10     ECO round 4 with clock repeaters  routed     +0.080   0          +0.039  n/a      0       n/a        n/a     n/a
         at clock pins, pads apart (ECO's
         reading of round 5: clean)
 cts-6   543caae, four threads (fe_clk     CTS        -0.016   -0.016     +0.042  n/a      not run n/a        75,454  54.4%
