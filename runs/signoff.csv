@@ -2,16 +2,16 @@ name,figure,value
 lualaba,bench_bist_cycles,10250
 lualaba,bench_busy_pct,70.09
 lualaba,bench_epoch_latency_cycles,18
-lualaba,cell_area_um2,1.76393e+06
+lualaba,cell_area_um2,1.62027e+06
 lualaba,core_area_um2,4.7873e+06
 lualaba,die_area_um2,8.62667e+06
-lualaba,excepted_endpoints,46790
+lualaba,excepted_endpoints,47502
 lualaba,exceptions,28
-lualaba,hold_slack_ns,0.042653
+lualaba,hold_slack_ns,0.064346
 lualaba,max_delays_ns,8.474
 lualaba,period_ns,8.474
-lualaba,power_mw,82.6217
-lualaba,setup_slack_ns,0.045262
-lualaba,synth_cells,81591
-lualaba,timed_endpoints,110165
-lualaba,wire_length_um,7.27717e+06
+lualaba,power_mw,22.8127
+lualaba,setup_slack_ns,0.004968
+lualaba,synth_cells,61666
+lualaba,timed_endpoints,111752
+lualaba,wire_length_um,7.52135e+06
