@@ -39,3 +39,32 @@ route's antenna repair keeps a 10% ratio margin (flow/grt_final.tcl); the
 ECO's repair after each round's routing had none, and now keeps the same
 margin (flow/eco_cells.tcl, commit 538b1af). That change has not yet been
 through a run, so the probe has not been run on a layout made with it.
+
+Probe of release 1.1, the clean-checkout run of 4d39de5
+========================================================
+
+The same probe, in the same form, was run on the final GDS of
+runs/clean_run_4d39de5.txt, the release 1.1 layout (klayout in batch mode,
+one thread, 47 minutes). That layout was made with the ECO's antenna
+repair at a 10% ratio margin. Result: 34 markers at four cells' inputs,
+each a pair of gate shapes, on Metal3 or Metal4 to TopMetal2, with the
+cumulative ratio over 200:
+
+* 200.86 at (1,313.0, 2,077.3) and (1,313.2, 2,075.8) um, in
+  u_core/u_discriminator/u_queue/held[191] (sg13g2_sdfrbpq_1), from
+  Metal4 up;
+* 200.79 at (1,801.0, 947.6) and (1,801.6, 945.5) um, in
+  u_core/u_discriminator/_2077_ (sg13g2_a22oi_1), from Metal3 up;
+* 200.47 at (1,262.3, 1,818.8) and (1,263.1, 1,820.2) um, in
+  u_core/g_lane[0].u_lane/u_context_io/_3093_ (sg13g2_mux2_1), from
+  Metal4 up;
+* 200.46 at (1,694.1, 1,300.9) and (1,694.1, 1,302.8) um, in
+  u_core/u_host_if.u_reg_file/_2338_ (sg13g2_nor4_1), from Metal4 up.
+
+The cells were found from the markers' places in the final database;
+which of each cell's inputs carries the marker was not traced. The worst
+ratio fell from 202.1 (7fb8de8) to 200.86, and no gate is more than 0.5%
+over; the sign-off's antenna check passes, and the closing notes let a
+ratio up to 220 stand under this reading. The ten-percent margin of the
+flow's repair is taken on OpenROAD's own ratio, which reads these gates
+under 200 with their diodes; the nets were not repaired further.
