@@ -300,3 +300,13 @@ mux buffer to the register tree's root (u_core/fe_clock, which runs from
 the stack's west face to its east end), since its far load read 0.247 ns
 of slew at the slow corner against the ECO's 0.15 ns. The tree's own
 figure, before any ECO, is the 2.443 ns of the final global route above.
+
+In release 1.1, the clean-checkout make signoff of 4d39de5, the ECO judges
+a tree buffer's input against 0.40 ns and only clock pins against 0.15 ns
+(runs/eco.rst, Section 5), so u_core/fe_clock kept the tree's own
+buffering. make figures read 2.292 ns (worst sink u_meas_sync.q, least
+1.335 ns; runs/clean_run_4d39de5.txt), and every fe_clk port register's
+skew passed (0.484 ns against 0.916 ns at the slow corner). Two single
+ECO repeaters stand ahead of two pairs of level-5 register tree buffers
+whose inputs were over 0.40 ns; the 16 fe_capture registers below them
+arrive at 2.179 to 2.194 ns (runs/release_1.1.rst, Section 2).

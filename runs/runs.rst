@@ -173,6 +173,10 @@ r1      clean-checkout make signoff of    routed     +0.021   0          -0.007 
 e10     ECO round 4 with clock repeaters  routed     +0.080   0          +0.039  n/a      0       n/a        n/a     n/a
         at clock pins, pads apart (ECO's
         reading of round 5: clean)
+r2      clean-checkout make signoff of    routed     +0.005   0          +0.064  0        0       1,620,270  83,630  58.5%
+        4d39de5 (release 1.1), ECO clean
+        in round 4 (22.8 mW, fe_clk
+        2.292 ns)
 cts-6   543caae, four threads (fe_clk     CTS        -0.016   -0.016     +0.042  n/a      not run n/a        75,454  54.4%
         2.872 ns at the tree)
 cts-7   fe_clk fence, fe mux held at the  CTS        -0.789   -0.823     -0.023  n/a      not run n/a        76,244  54.5%

@@ -7,27 +7,25 @@ SPI host port, memory BIST on all nine SRAM macros and four scan chains, flat in
 a 56-pad ring. The design is described in doc/specification.rst and its pins and
 registers in doc/interface.rst.
 
-![Final GDS of release 1.0](runs/gds.png)
+![Final GDS of release 1.1](runs/gds_4d39de5.png)
 
-The picture is drawn by `make gds-picture` from the final GDS of release 1.0,
-made by the clean-checkout `make signoff` run of commit 7f94456
-(runs/clean_run.txt). The SRAM macros are outlined in black, and the
+The picture is drawn by `make gds-picture` from the final GDS of release 1.1,
+made by the clean-checkout `make signoff` run of commit 4d39de5
+(runs/clean_run_4d39de5.txt). The SRAM macros are outlined in black, and the
 TopMetal1 and TopMetal2 grid is hatched in orange and red over the signal
 routing.
 
-Release 1.0 is the released layout of this design. Its sign-off reads
-SIGNOFF OPEN with one 'tool:' row open, so it is not signed off (see
-Release 1.0 below). The main line holds the work of release 1.1, which
-takes power and area out of the same function in the same outline: clock
-gates in the RTL, logic mapped for area, a clock tree with leaf buffers
-sized to their load and the fe_clk tree held at the sample buffers' face,
-scan chains walked by clock gate, shared tie cells and placed reset trees.
-Release 1.1 has not been made yet: its first clean-checkout `make signoff`
-(of 7fb8de8, runs/release_1.1.rst) met the power, cell and fe_clk targets
-with margin but failed the sign-off on one hold endpoint (7 ps) and the
-clock slew at two register pins, both made by the ECO, and the project's
-signal-layer figure on 11 unrouted nets. Their fixes are on the main line and have not yet been
-through a clean run. The targets table below remains release 1.0's.
+Release 1.1 is the released layout of this design. Its sign-off reads
+SIGNOFF OPEN with one 'tool:' row open (the bond pads' TopMetal2 pins), so
+it is not signed off; every other sign-off check and every own check
+passes (see Status of release 1.1 below). Release 1.1 takes power and area
+out of release 1.0's function in the same outline: clock gates in the RTL,
+logic mapped for area, a clock tree with leaf buffers sized to their load
+and the fe_clk tree held at the sample buffers' face, scan chains walked
+by clock gate, shared tie cells and placed reset trees. It draws 22.8 mW
+at the workload against 1.0's 82.6 mW, with 61,666 synthesized and 83,630
+routed core cells against 81,591 and 102,205. Release 1.0 stays buildable
+(see Release 1.0 below).
 
 ## RTL freeze
 
@@ -51,77 +49,73 @@ core by the outline rule.
 
 ## Targets and results
 
-The targets are release 1.0's. The table gives each target of the requirements against the clean-checkout
-run of make signoff of 7f94456 (runs/clean_run.txt): the sign-off run, the
-netlist checks and make figures on its extraction.
+The table gives each target of the requirements against the clean-checkout
+run of make signoff of 4d39de5, release 1.1 (runs/clean_run_4d39de5.txt):
+the sign-off run, the netlist checks and make figures on its extraction.
+Release 1.0's figures are in the Release 1.1 section below.
 
 | target | limit | measured |
 |---|---|---|
-| setup, every mode, slow corner | no negative slack | +0.045 ns (sign-off slack passes in func, shift and bist) |
-| hold and removal, every mode and corner | no negative slack | +0.043 ns, removal met |
+| setup, every mode, slow corner | no negative slack | +0.005 ns (func and bist; shift +0.130 ns; sign-off slack passes) |
+| hold and removal, every mode and corner | no negative slack | +0.064 ns at the fast corner, removal met |
 | slew, capacitance, fanout | Liberty and SDC limits | met at slow, typ and fast in every mode (electrical, 28 of 28 items) |
-| clock slew at the registers, skew at port registers | 150 ps at typical; port skew limits | 83.9 ps; port skew met (clocks check) |
-| fe_clk insertion delay | at most 3.5 ns, slow corner | 3.465 ns (make figures) |
-| routing overflow, router DRC | none | 0 overflow at global route, 0 router violations after every routing session |
-| signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 97,292 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
+| clock slew at the registers, skew at port registers | 150 ps at typical; port skew limits | 102.3 ps; port skew met (clocks check) |
+| fe_clk insertion delay | at most 3.5 ns, slow corner | 2.292 ns (make figures) |
+| routing overflow, router DRC | none | 0 router violations after every routing session; 0 opens, shorts and rule violations (routing check) |
+| signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 81,487 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
 | DRC (kit main rules), density | clean | clean; extra rules not run |
 | LVS, antennas | clean | clean |
-| static IR drop | at most 3% per rail | 0.40% VDD, 0.30% VSS (ir check) |
-| DC electromigration of the grid | within the LEF limits | worst ratio 0.159 (Metal1) |
-| utilization over the core | 70% or less routed | 61.5% |
+| static IR drop | at most 3% per rail | 0.128% VDD, 0.125% VSS (ir check) |
+| DC electromigration of the grid | within the LEF limits | worst ratio 0.123 (Metal1) |
+| utilization over the core | 70% or less routed | 58.5% |
 | die area | at most 8,626,674 um2 | 8,626,674 um2 |
-| scan chains | 4, within one flop, flushed | 2,995/2,995/2,995/2,994, all four flush (make scan-flush) |
+| scan chains | 4, within one flop, flushed | 3,035/3,035/3,034/3,034, all four flush (make scan-flush) |
 | four-state reset check | no control output unknown | passes (make xcheck), scan_out at 0 |
 | BIST on the final netlist | all ports within 12,000 cycles, faulty macro flagged | 10,250 cycles, 15 runs pass (make bist-netlist, zero-delay) |
 | lane busy, 10 x LANES channels | at most 75% | 70.09% (bench workload) |
 | epoch loop latency | at most 20 cycles | 18 (bench workload) |
 | BIST length | at most 12,000 cycles | 10,250 (bench) |
-| cells, synthesized | size check's bound, 1.5 x 62,000 | 81,591 (runs/cell_count.rst) |
-| coverage, lines and branches | 90% | 98.7% and 98.0% |
-| mutants caught | per the limits | passes, 26 of 30 and 18 of 20 |
-| power | | 82.6 mW at the workload |
+| cells, synthesized | size check's bound, 1.5 x 62,000 | 61,666 (sign-off's synth_cells) |
+| coverage, lines and branches | 90% | 98.8% and 98.0% |
+| mutants caught | per the limits | passes; 86.7% (all) and 90.0% (control) by the design's own bench |
+| power | | 22.8 mW at the workload |
 
 The plan sized the chip at about 31,000 cells for four lanes. The first
 synthesis counted 54,995 cells with three lanes and 68,492 with four, so LANES
-is 3 and the chip tracks 30 channels (runs/first_synthesis.rst). The flow's
-synthesis of the frozen RTL counts 81,591: about 2,900 cells come from RTL
-changes after the first synthesis (most in lane_ctrl's measurement offset),
-and the rest from the flow's mapping (ABC's area script with its buffers,
-8,429 of which the floorplan stage removes, and split multiplexers),
-runs/cell_count.rst.
+is 3 and the chip tracks 30 channels (runs/first_synthesis.rst). Release
+1.0's flow synthesis counted 81,591 cells (runs/cell_count.rst); release
+1.1 maps for area and counts 61,666 (runs/power_area.rst).
 
-## Status of release 1.0
+## Status of release 1.1
 
-Closed: the specification and interface, the RTL at full size with three
-lanes, the reference model, the testbench with reset sweeps across the clock
-crossings, the BIST fault test, the constraints of the three modes, one flow
-from synthesis through the ECO rounds to the final GDS (kit seal ring, own
-fill that passes the kit's density rules), with its stages made again on a
-change of content (runs/reproducibility.rst) and its wire RC fitted to the
-sign-off extraction (runs/rc_correlation.rst), the hand-off views and the pad
-list, the project's own checks (scan flush, four-state reset, BIST on the
-netlist, the figures, the signal-layer check and the equivalence proof of
-mutant 13), each seen to fail on a bad input, and timing and electrical
-closure in every mode and corner: setup, hold, removal, slew and
-capacitance, the last two by the ECO's repeater chains on nets that are slow
-on the extraction (runs/eco.rst, Section 4). runs/closure.rst follows each
-earlier class of miss to this run.
+Closed since release 1.0: the specification and interface, the RTL at full
+size with three lanes, the reference model, the testbench with reset sweeps
+across the clock crossings, the BIST fault test, the constraints of the
+three modes, one flow from synthesis through the ECO rounds to the final
+GDS (kit seal ring, own fill that passes the kit's density rules), with its
+stages made again on a change of content (runs/reproducibility.rst), the
+hand-off views and the pad list, and the project's own checks, each seen
+to fail on a bad input. Closed in release 1.1's run: every sign-off check
+but one (28 pass) and every own check (scan flush, four-state reset, BIST
+on the netlist, the figures with the signal-layer check), with timing and electrical closure in every mode and
+corner after an ECO that ended clean in its fourth round (runs/eco.rst,
+Section 5), and the targets of power, cells and fe_clk insertion of this
+release (runs/release_1.1.rst).
 
 Open, in signoff/pending:
 
 * routing top_layer, a 'tool:' row: the check counts the 28 signal bond pads
-  on TopMetal2 as nets above Metal5 (seen again with signoff 1.6d); the own
-  signal_layers check stands in.
+  on TopMetal2 as nets above Metal5 (seen again with signoff 1.6d on this
+  layout); the own signal_layers check stands in.
 
-Weak: fe_clk insertion is 3.465 ns against 3.5 ns; the far collar of the
-second sample buffer hangs on an ECO repeater chain whose nets the router
-lengthened in this run (runs/closure.rst, class 5). A probe with the kit's
-antenna deck without its diode credit (runs/antenna_strict.rst) finds one
-cell's gates at a cumulative ratio of 200.9 against 200; the sign-off's
-antenna check passes.
+Weak: setup has 5 ps of margin at the slow corner, on a clock gate's
+enable in lane 0's code window. A probe with the kit's antenna deck
+without its diode credit (runs/antenna_strict.rst) finds four gates at
+cumulative ratios of 200.46 to 200.86 against 200; the sign-off's antenna
+check passes. Routed core cells are 1,370 under their bound of 85,000.
 
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
-release above 10,000 cells).
+release above 10,000 cells); gate-level BIST and scan with cell delays.
 
 Documents: doc/specification.rst (design, floorplan, clocks, derived figures),
 doc/interface.rst (pins, registers, SPI, memory maps, requests that meet,
@@ -131,75 +125,64 @@ board timing, start-up, modes, views).
 
 ## Release 1.1
 
-Release 1.1 aims at 70 mW or less at the workload, at most 65,000
+Release 1.1 aimed at 70 mW or less at the workload, at most 65,000
 synthesized and 85,000 routed core cells, the sign-off verdict of 1.0 and
 an fe_clk insertion of 3.3 ns or less from the placement and the tree.
 Release 1.0's power and cells were placed by group, unit, clock gate and
 flow stage first (runs/power_area.rst, `make power-area`): the clock tree
 took 49.8 mW of the 82.6 mW, its 2,032 leaf buffers alone 27.0 mW, and
 about 7,000 registers were clocked in every cycle. The exploration runs
-are in runs/recovery.rst and runs/runs.rst.
+are in runs/recovery.rst and runs/runs.rst; the release record is
+runs/release_1.1.rst.
 
-The table gives release 1.0's clean-checkout run against the first
-clean-checkout `make signoff` of release 1.1's flow, of commit 7fb8de8
-(runs/clean_run_7fb8de8.txt, runs/release_1.1.rst): its sign-off run and
-make figures on its extraction. That run is not a release.
+The table gives release 1.0's clean-checkout run against release 1.1's,
+of commit 4d39de5 (runs/clean_run_4d39de5.txt): the sign-off run and make
+figures on its extraction.
 
-| target | 1.0 (7f94456) | 7fb8de8 |
+| target | 1.0 (7f94456) | 1.1 (4d39de5) |
 |---|---|---|
-| power at the workload, at most 70 mW | 82.6 mW | 24.2 mW (clock tree 12.7, registers 9.4) |
+| power at the workload, at most 70 mW | 82.6 mW | 22.8 mW (clock tree 11.3, registers 9.4) |
 | synthesized cells, at most 65,000 | 81,591 | 61,666 |
-| routed core cells, at most 85,000 | 102,205 | 84,243 |
-| utilization | 61.5% | 58.8% |
-| fe_clk insertion, at most 3.3 ns | 3.465 ns | 2.692 ns (run e7: 2.443 ns at global route, before any ECO) |
-| setup, every mode and corner | +0.045 ns | +0.021 ns |
-| hold, every mode and corner | +0.043 ns | -0.007 ns at one endpoint, fast corner |
+| routed core cells, at most 85,000 | 102,205 | 83,630 |
+| utilization | 61.5% | 58.5% |
+| fe_clk insertion, at most 3.3 ns | 3.465 ns | 2.292 ns (from the tree; run e7: 2.443 ns at global route) |
+| setup, every mode and corner | +0.045 ns | +0.005 ns |
+| hold, every mode and corner | +0.043 ns | +0.064 ns |
 | slew, capacitance, fanout | met (28 of 28) | met (28 of 28) |
-| clock slew at the registers, typical | 83.9 ps | 2 of 12,138 pins over 150 ps, worst 281 ps |
-| sign-off verdict | OPEN, the 'tool:' row | FAIL: slack, clocks; open: the 'tool:' row |
-| own checks | pass | scan flush, xcheck, BIST (10,250 cycles) pass; figures fail (signal_layers unread on 11 nets) |
+| clock slew at the registers, typical | 83.9 ps | 102.3 ps |
+| sign-off verdict | OPEN, the 'tool:' row | OPEN, the 'tool:' row |
+| own checks | pass | pass |
 
-Met in that run, not yet in a release: the targets of power, cells
-(84,243 routed against 85,000) and fe_clk insertion
+Closed in release 1.1: the targets of power, cells and fe_clk insertion
 (the fe mux at the sample buffers' west face, its macro tree along that
 face, far sinks on near tree nets; runs/fe_clk_placement.rst, Section 7),
 chains of rebuffer cells removed after setup repair (runs/recovery.rst,
-Section 8), the kept-hierarchy count script (`make count-units`), the GDS
-picture (`make gds-picture`; runs/gds_7fb8de8.png is that run's GDS), and
-clock_path_slew_ns taken out.
+Section 8), an ECO whose rounds end clean (runs/eco.rst, Section 5), the
+kept-hierarchy count script (`make count-units`), the GDS picture (`make
+gds-picture`), and clock_path_slew_ns taken out. The first clean run of
+this flow, of 7fb8de8, failed on ECO-made hold and clock-slew misses; their
+fixes are recorded in runs/release_1.1.rst, Section 3.
 
-Open for release 1.1, with their fixes on the main line, none of them yet
-through a clean run:
+Open or weak in release 1.1: the 'tool:' row of the bond pads; setup
+margin of 5 ps; four gates at 200.46 to 200.86 under the strict antenna
+probe (release 1.0's mux2 at 200.9 is not in this layout, and no repair at
+its cause was made); `signoff run --release` fails on the open 'tool:'
+row, since the release bars admit no open item (runs/release_1.1.rst).
 
-* hold at the fast corner, u_queue held[175], -0.007 ns: the ECO now gives
-  each hold miss of its extraction a delay cell before repair (b37e0da).
-  Rerun from that run's third ECO round, the next round read +0.074 ns;
-  rerun from its second round with the clock-repeater fix as well, the
-  fourth round read -0.004 ns at other endpoints, so hold at the ECO's end
-  is still open (runs/release_1.1.rst, Section 5).
-* clock slew at u_sample_reader pass[98], 281 ps: the ECO now places clock
-  repeaters in every round (538b1af), rerun from that run's second round.
-* 11 nets without routing (buffers without loads): deleted at the tree
-  stage (2876e26), run on e7's tree database.
-* the strict antenna probe reads 201.7 and 202.1 against 200 at two gates
-  (runs/antenna_strict.rst); the ECO's antenna repair now keeps a 10%
-  ratio margin (538b1af), not yet run.
-* a clean run of a6e8739 stopped at the final global route on a resizer
-  fault after a rebuffer chain was deleted; that stage now leaves the
-  chains' setup to the ECO, and no clean run of the main line has been
-  made since (runs/release_1.1.rst, Section 5).
-* `signoff run --release` and runs/signoff.csv of release 1.1: not made,
-  since no run has passed.
+Release 1.1 is rebuilt from a clean checkout of commit 4d39de5, or of any
+later commit that changes records only, by `make signoff`.
 
 ## Release 1.0
 
 Release 1.0 is the layout of the clean-checkout make signoff run of commit
-7f94456 (runs/clean_run.txt, runs/release_1.0.rst); the targets table above
-is that run's. Closed: every sign-off check but one (28 pass) and every own
-check. Open: the routing check's top_layer, a 'tool:' row (the bond pads'
-TopMetal2 pins). `signoff run signoff/lualaba.toml --release` on the same
-database reads SIGNOFF FAIL (29 checks pass; routing fails on that row),
-since the release bars admit no open item.
+7f94456 (runs/clean_run.txt, runs/release_1.0.rst; picture runs/gds.png).
+Closed: every sign-off check but one (28 pass) and every own check. Open:
+the routing check's top_layer, a 'tool:' row (the bond pads' TopMetal2
+pins). `signoff run signoff/lualaba.toml --release` on the same database
+reads SIGNOFF FAIL (29 checks pass; routing fails on that row), since the
+release bars admit no open item. Weak: fe_clk insertion was 3.465 ns
+against 3.5 ns, its far collar on an ECO repeater chain (runs/closure.rst,
+class 5); the strict antenna probe found one mux2 at 200.9.
 
 Release 1.0 is rebuilt from a clean checkout of commit 178ab72 (the layout
 of 7f94456 with its records) by `make signoff`, which makes its flow, ECO,
