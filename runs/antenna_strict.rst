@@ -64,8 +64,9 @@ cumulative ratio over 200:
 The cells were found from the markers' places in the final database;
 which of each cell's inputs carries the marker was not traced. The worst
 ratio fell from 202.1 (7fb8de8) to 200.86, and no gate is more than 0.5%
-over; the sign-off's antenna check passes, and the closing notes let a
-ratio up to 220 stand under this reading. The flow's repair and its
+over; the sign-off's antenna check passes, and the sign-off command's
+notes for the kit (signoff help closing, ihp-sg13g2) let a ratio up to 220
+stand under this reading. The flow's repair and its
 ten-percent margin act on OpenROAD's own antenna check, which read no
 violation after the ECO's last routing; how its ratio for these nets
 differs from the deck's was not traced, and the nets were not repaired

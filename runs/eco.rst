@@ -194,7 +194,7 @@ Round 4 stopped, since ECO_ROUNDS is 3.
 =========================================================
 
 The clean-checkout run of 7fb8de8 ended its ECO with hold at -0.007 ns
-(runs/release_1.1.rst, Section 3.1), and a rerun of its rounds 2 and 3
+(runs/clean_run_7fb8de8.txt), and a rerun of its rounds 2 and 3
 with the later ECO fixes (delay cells at the extraction's hold misses
 before repair, clock repeaters in every round, smaller hold cells without
 setup room) ended at -0.004 ns. Three causes were read in the rerun's logs:
@@ -250,3 +250,23 @@ cells and buffers on 609 changed nets. The trial is not a clean run: its
 rounds 2 and 3 ran under the earlier rules, and the sign-off did not read
 its layout.
 
+
+Release run. In the clean-checkout make signoff of 4d39de5
+(runs/clean_run_4d39de5.txt), the first whole run under these rules, the
+ECO's own reading of each round was as follows.
+
+======================= ========= ========= ========= ========= ========= ========= =========
+figure                  round 1   round 1   round 2   round 2   round 3   round 3   round 4
+                        before    repaired  before    repaired  before    repaired  (judged)
+======================= ========= ========= ========= ========= ========= ========= =========
+setup WNS, slow (ns)    -0.757    +0.078    -0.443    +0.055    -0.305    +0.094    +0.005
+hold WNS, fast (ns)     +0.041    +0.080    -0.094    +0.080    +0.057    +0.080    +0.064
+core slew / cap. pins   168 / 68  (est.)    9 / 5     (est.)    0 / 1     (est.)    0 / 0
+clock repeaters         --        80        --        2         --        0         --
+signal repeaters        --        424       --        4         --        3         --
+hold cells and buffers  --        0 + 81    --        101 + 93  --        0 + 10    --
+changed nets            --        1,543     --        985       --        218       --
+======================= ========= ========= ========= ========= ========= ========= =========
+
+Round 4 read clean and ended the ECO, and the sign-off read the same
+layout at setup +0.004968 ns and hold +0.064346 ns.

@@ -16,8 +16,8 @@ against 81,591 and 102,205. It is rebuilt from a clean checkout of
 1 Runs and verdicts
 ===================
 
-The runs of the release commit and their verdicts are given in the
-following table.
+The runs of the release commit, and the CI run of its records, are given
+with their verdicts in the following table.
 
 ============================================= =================================================
 run                                           verdict
@@ -108,8 +108,8 @@ signal-layer figure on 11 unrouted nets. The fixes and what this run read:
   miss; any gain on a negative slack continues the ECO, up to five rounds
   (4d39de5, runs/eco.rst, Section 5). In this run the ECO placed 80
   clock repeaters in round 1, 2 in round 2 and none in round 3, and
-  round 4's input read clean (setup +0.005 ns, hold +0.064 ns), which the
-  sign-off read to the picosecond.
+  round 4's input read clean (setup +0.005 ns, hold +0.064 ns), as did the
+  sign-off (+0.004968 and +0.064346 ns).
 * Clock slew at the registers. Every round places clock repeaters
   (538b1af); worst clock pin 102.3 ps, none over 150 ps.
 * Unrouted nets. post_cts.tcl deletes buffers without loads (2876e26);
@@ -145,8 +145,8 @@ signal-layer figure on 11 unrouted nets. The fixes and what this run read:
 * Setup has 5 ps of margin at the slow corner (Section 2). It is met, on
   the sign-off's extraction scaled by 1.12 to the slow corner.
 * The strict antenna probe's four gates (Section 4) were not repaired;
-  release 1.0's mux2 at 200.9, which the release review named, is not in
-  this layout, and no repair at its cause was made.
+  release 1.0's mux2 at 200.9 is not in this layout, and no repair at
+  its cause was made.
 * The kit's extra DRC rules (decks.extra_rules is false, as at a release
   above 10,000 cells).
 * Gate-level BIST and scan with cell delays: not run; static timing covers

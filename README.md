@@ -49,7 +49,7 @@ core by the outline rule.
 
 ## Targets and results
 
-The table gives each target of the requirements against the clean-checkout
+The table gives each target of the specification against the clean-checkout
 run of make signoff of 4d39de5, release 1.1 (runs/clean_run_4d39de5.txt):
 the sign-off run, the netlist checks and make figures on its extraction.
 Release 1.0's figures are in the Release 1.1 section below.
@@ -64,7 +64,7 @@ Release 1.0's figures are in the Release 1.1 section below.
 | routing overflow, router DRC | none | 0 router violations after every routing session; 0 opens, shorts and rule violations (routing check) |
 | signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 81,487 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
 | DRC (kit main rules), density | clean | clean; extra rules not run |
-| LVS, antennas | clean | clean |
+| LVS, antennas | clean | clean; the pad cells' inputs carry no antenna data and are not checked, and a stricter probe finds four gates at up to 200.86 against 200 (runs/antenna_strict.rst) |
 | static IR drop | at most 3% per rail | 0.128% VDD, 0.125% VSS (ir check) |
 | DC electromigration of the grid | within the LEF limits | worst ratio 0.123 (Metal1) |
 | utilization over the core | 70% or less routed | 58.5% |
@@ -75,7 +75,7 @@ Release 1.0's figures are in the Release 1.1 section below.
 | lane busy, 10 x LANES channels | at most 75% | 70.09% (bench workload) |
 | epoch loop latency | at most 20 cycles | 18 (bench workload) |
 | BIST length | at most 12,000 cycles | 10,250 (bench) |
-| cells, synthesized | size check's bound, 1.5 x 62,000 | 61,666 (sign-off's synth_cells) |
+| cells, synthesized | size check's bound, 1.5 x 62,000 | 60,719 without buffers and ties (size check); 61,666 in all (synth_cells) |
 | coverage, lines and branches | 90% | 98.8% and 98.0% |
 | mutants caught | per the limits | passes; 86.7% (all) and 90.0% (control) by the design's own bench |
 | power | | 22.8 mW at the workload |
@@ -160,7 +160,8 @@ chains of rebuffer cells removed after setup repair (runs/recovery.rst,
 Section 8), an ECO whose rounds end clean (runs/eco.rst, Section 5), the
 kept-hierarchy count script (`make count-units`), the GDS picture (`make
 gds-picture`), and clock_path_slew_ns taken out. The first clean run of
-this flow, of 7fb8de8, failed on ECO-made hold and clock-slew misses; their
+this flow, of 7fb8de8, failed on ECO-made hold and clock-slew misses and
+on 11 unrouted nets in the signal-layer figure; their
 fixes are recorded in runs/release_1.1.rst, Section 3.
 
 Open or weak in release 1.1: the 'tool:' row of the bond pads; setup
