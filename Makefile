@@ -50,7 +50,7 @@ ci:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory check-design > $(BUILD)/ci_design.log 2>&1 & design=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory model-test equiv equiv-selftest unit-benches bist-fault place early floorplan-check || status=1; \
+	$(MAKE) --no-print-directory model-test equiv equiv-selftest spef-split-selftest unit-benches bist-fault place early floorplan-check || status=1; \
 	wait $$design || status=1; \
 	cat $(BUILD)/ci_design.log; \
 	exit $$status

@@ -440,15 +440,16 @@ the last beside the group.
 
 Spare cells allow a fix after tape-out to be made in the metal layers alone.
 They stand in clusters on a grid over the core, each cluster with the same mix
-of gates and flops and its own pair of tie cells. Every spare input is on one
-of the two tie nets, so an ECO takes a spare by moving its inputs from the tie
-net to the logic and joining its output, which is wiring only. The cells are
-named spare_<cluster>_<kind>_<n>, where the cluster is x<column>y<line> on the
-grid (spare_x4y6_nand2_0, for example), and their tie nets
-spare_<cluster>_low and spare_<cluster>_high.
+of gates and flops and its own tie cells. Every spare input is on a tie net,
+so an ECO takes a spare by moving its inputs from the tie net to the logic and
+joining its output, which is wiring only. Each tie cell drives a net of its
+own with at most 8 inputs, the Liberty fanout limit, taken from the nearest
+spares. The cells are named spare_<cluster>_<kind>_<n>, where the cluster is
+x<column>y<line> on the grid (spare_x4y6_nand2_0, for example), and their tie
+nets spare_<cluster>_low_<n> and spare_<cluster>_high_<n> after their tie
+cells.
 
-Each cluster holds the cells in the following table, in four rows of 19.2 um
-(272 um2 of cells).
+Each cluster holds the cells in the following table, in four rows.
 
 ========== ================ ============ ========================================
 kind       cell             per cluster  tied
@@ -463,7 +464,7 @@ xor2       sg13g2_xor2_1    1            inputs low
 xnor2      sg13g2_xnor2_1   1            inputs low
 dfrbpq     sg13g2_dfrbpq_1  2            core_clk, data low, RESET_B high
 buf        sg13g2_buf_4     1            input low
-tielo      sg13g2_tielo     1            drives the low net (30 pins)
+tielo      sg13g2_tielo     4            each drives a low net (30 pins in all)
 tiehi      sg13g2_tiehi     1            drives the high net (2 pins)
 ========== ================ ============ ========================================
 
@@ -475,9 +476,10 @@ where the cost is the share of the place's area that global placement filled
 with cells, plus 1 for every 50 um off the point. A point on a code memory row
 thus moves to the row's halo edge. The three points inside the sample buffer
 stack find no place and carry no cluster. With release 1.2's placement this
-gives 78 clusters, 1,248 spare cells and 156 tie cells (1,404 cells,
-21,228 um2, 0.44% of the core area), 2.3% of the 60,719 logic cells of
-synthesis.
+gives 78 clusters, 1,248 spare cells and 390 tie cells. In the clean-checkout
+run of 1f2adb1, with one tielo for all 30 low inputs of a cluster, the
+extraction split two of those nets in two (the release 1.2 record,
+Section 3.2); the tie cells have served at most 8 inputs each since.
 
 A cluster keeps out of every macro and its 40 um halo, and lies whole on rows
 on free sites, at least 10 um from the next cluster. It also keeps 50 um plus
@@ -492,7 +494,7 @@ instance name.
 The clusters are placed in the session of global placement, after the scan
 chains, the scan enable tree and the tie cells, so no spare flop is in a chain
 or on scan_en. Their cells are held FIRM, and detailed placement legalizes the
-logic around them. Every spare gate, both tie cells and both tie nets are
+logic around them. Every spare gate, tie cell and tie net is
 dont_touch, so that repair never resizes, buffers or removes them. The spare
 flops take core_clk at the root net of its tree and are sinks of the tree like
 any register, so they are not dont_touch, since a dont_touch sink stops the
@@ -503,7 +505,8 @@ scan chains, so they are not scan tested.
 
 `make spare-list` writes runs/spare_clusters.txt from the placed database with
 each cluster's place and mix and the farthest point of the standard-cell area,
-and fails on a cluster that lacks part of the mix, an input off its tie net, a
+and fails on a cluster that lacks part of the mix, an input off its cluster's
+tie nets, a tie net with more than 8 inputs, a
 spare gate that is not FIRM or not dont_touch, a spare flop without a clock or
 with scan pins, or a point more than 200 um from every cluster centre. `make spare-picture` draws
 runs/spares.png from the same database.

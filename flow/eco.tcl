@@ -29,6 +29,10 @@ read_sdc $::env(CONSTRAINTS_SDC)
 # as the source stopped it with RSZ-0074.
 eco_read_spef $results/eco_${round}.spef
 est::set_parasitics_src placement
+set split_nets [eco_split_nets $results/eco_${round}.spef]
+if {[llength $split_nets] > 0} {
+  utl::warn FLW 989 "ECO round $round: [llength $split_nets] nets with split extraction: [join [lrange $split_nets 0 9] {, }]"
+}
 
 # ============================================================================
 # Judge the round's input
@@ -50,6 +54,9 @@ utl::info FLW 985 "ECO round $round: setup [dict get $figures setup] ns, hold [d
 # setup and hold that release 1.2 holds at sign-off: in release 1.1 this
 # judgement and the sign-off read the same worst setup (+0.005 ns).
 set slack_target 0.045
+# A round judged again after the antenna diodes (flow.mk) repairs what the
+# diodes' routing cost, without the test of gain against the round before
+set rejudge [expr {[info exists ::env(ECO_REJUDGE)] && $::env(ECO_REJUDGE)}]
 set decision repair
 if {[dict get $figures setup] >= $slack_target && [dict get $figures hold] >= $slack_target &&
     [dict get $figures slew] == 0 &&
@@ -57,13 +64,22 @@ if {[dict get $figures setup] >= $slack_target && [dict get $figures hold] >= $s
   set decision clean
 } elseif {$round > $::env(ECO_ROUNDS)} {
   set decision stop
-} elseif {$round > 1} {
+} elseif {$round > 1 && !$rejudge} {
   set channel [open $results/eco_[expr {$round - 1}].figures]
   set previous [read $channel]
   close $channel
   if {![eco_gained $previous $figures $slack_target]} {
     set decision stop
   }
+}
+# A split extraction is rerouted in a round of its own, without the
+# timing repairs when these are done
+set split_only 0
+if {$decision ne "repair" && [llength $split_nets] > 0 && $round <= $::env(ECO_ROUNDS)} {
+  set decision repair
+  set split_only 1
+} elseif {$decision ne "repair" && [llength $split_nets] > 0} {
+  utl::warn FLW 989 "ECO round $round: no round left; the layout keeps [llength $split_nets] nets with split extraction"
 }
 utl::info FLW 986 "ECO round $round: $decision"
 # A round that does not repair ends the session here; return would stop
@@ -77,70 +93,78 @@ if {$decision ne "repair"} {
 
 set before [eco_snapshot]
 
-# Endpoints that miss hold on the extraction get delay cells of their own
-# before any repair, while every net still has its extracted parasitics.
-# In the clean-checkout run of 7fb8de8, repair_timing -hold read the third
-# round's one miss (u_queue held[175], -0.006 ns at the fast corner) as
-# mended on its estimates without touching that pin's net, and the
-# extraction after the round's routing read -0.007 ns again; the ECO then
-# stopped with it.
-hold_cells 0.02 eco${round}_extracted
+if {!$split_only} {
+  # Endpoints that miss hold on the extraction get delay cells of their own
+  # before any repair, while every net still has its extracted parasitics.
+  # In the clean-checkout run of 7fb8de8, repair_timing -hold read the third
+  # round's one miss (u_queue held[175], -0.006 ns at the fast corner) as
+  # mended on its estimates without touching that pin's net, and the
+  # extraction after the round's routing read -0.007 ns again; the ECO then
+  # stopped with it.
+  hold_cells 0.02 eco${round}_extracted
 
-# ============================================================================
-# Timing and electrical repair
-# ============================================================================
+  # ============================================================================
+  # Timing and electrical repair
+  # ============================================================================
 
-# A 25% slew margin at the slow corner keeps the SRAM inputs under their
-# typical (0.476 ns) and fast (0.38 ns) limits, which the flow does not
-# load. Setup repair removes no buffer: on the changed nets' estimates it
-# took out buffers that the extraction then needed. The hold margin of
-# 0.08 ns covers the SRAM inputs' hold at the slow corner and the rerouting
-# of the changed nets.
-repair_design -slew_margin 25 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-# Chains of rebuffer cells that this round strung are taken out again
-remove_rebuffer_chains "ECO round $round" 4 $before
-repair_timing -hold -hold_margin 0.08 -verbose
-repair_design -slew_margin 25 -cap_margin 10 -verbose
+  # A 25% slew margin at the slow corner keeps the SRAM inputs under their
+  # typical (0.476 ns) and fast (0.38 ns) limits, which the flow does not
+  # load. Setup repair removes no buffer: on the changed nets' estimates it
+  # took out buffers that the extraction then needed. The hold margin of
+  # 0.08 ns covers the SRAM inputs' hold at the slow corner and the rerouting
+  # of the changed nets.
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  # Chains of rebuffer cells that this round strung are taken out again
+  remove_rebuffer_chains "ECO round $round" 4 $before
+  repair_timing -hold -hold_margin 0.08 -verbose
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
 
-# repair_timing can leave a few hold endpoints (RSZ-0064), and mends data
-# pins only; each of those, and each reset pin that misses removal, gets
-# delay cells of its own
-hold_cells 0.08 eco${round}
-report_slack "round $round, after repair (changed nets estimated)"
+  # repair_timing can leave a few hold endpoints (RSZ-0064), and mends data
+  # pins only; each of those, and each reset pin that misses removal, gets
+  # delay cells of its own
+  hold_cells 0.08 eco${round}
+  report_slack "round $round, after repair (changed nets estimated)"
 
-# ============================================================================
-# Layout fixes
-# ============================================================================
+  # ============================================================================
+  # Layout fixes
+  # ============================================================================
 
-# Cells made in the database come after the repairs (EST-0104)
-if {$round == 1} {
-  set strip_cells [eco_well_strip]
-  foreach name $strip_cells {
-    dict set before $name moved
+  # Cells made in the database come after the repairs (EST-0104)
+  if {$round == 1} {
+    set strip_cells [eco_well_strip]
+    foreach name $strip_cells {
+      dict set before $name moved
+    }
   }
+  # Clock nets whose extracted slew is over 0.15 ns, each round: in the
+  # clean-checkout run of 7fb8de8 the first round's routing took a level-6
+  # net of the core_clk register tree from 108 to 280 ps at the typical
+  # corner at u_sample_reader pass[98], and the clock check failed on it.
+  # Later rounds name their repeaters after the round.
+  if {$round == 1} {
+    eco_clock_repeaters 0.15
+  } else {
+    eco_clock_repeaters 0.15 eco${round}_clock_repeater
+  }
+  # Signal nets whose extracted slew or load the resizer's estimate does not
+  # see, with the margins of repair_design above (slew 25%, capacitance 10%);
+  # each round, since a rerouted net can detour anew
+  eco_signal_repeaters 0.75 0.9 $round
+  eco_tie_cells $round
+
 }
-# Clock nets whose extracted slew is over 0.15 ns, each round: in the
-# clean-checkout run of 7fb8de8 the first round's routing took a level-6
-# net of the core_clk register tree from 108 to 280 ps at the typical
-# corner at u_sample_reader pass[98], and the clock check failed on it.
-# Later rounds name their repeaters after the round.
-if {$round == 1} {
-  eco_clock_repeaters 0.15
-} else {
-  eco_clock_repeaters 0.15 eco${round}_clock_repeater
-}
-# Signal nets whose extracted slew or load the resizer's estimate does not
-# see, with the margins of repair_design above (slew 25%, capacitance 10%);
-# each round, since a rerouted net can detour anew
-eco_signal_repeaters 0.75 0.9 $round
-eco_tie_cells $round
 
 # ============================================================================
 # Legalise and write
 # ============================================================================
 
 set changed [eco_legalise_nets $before]
+foreach name $split_nets {
+  if {$name ni $changed} {
+    lappend changed $name
+  }
+}
 set channel [open $results/eco_${round}_changed_nets.txt w]
 puts $channel [join $changed "\n"]
 close $channel

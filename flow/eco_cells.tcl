@@ -253,6 +253,20 @@ proc eco_extract {spef} {
   write_spef $spef
 }
 
+# Nets of an extraction whose pins do not form one resistor network
+# (flow/spef_split.py), which the sign-off's parasitics check fails as
+# partial parasitics. In the clean-checkout run of 1f2adb1 the routed
+# database had two, both spare tie nets of 31 pins, where a via landed in
+# the middle of a Metal2 segment and the extraction joined it to one half
+# only; the layout's own wires were whole, the extracted network was not.
+set ::eco_spef_split [file join [file dirname [info script]] spef_split.py]
+proc eco_split_nets {raw} {
+  if {[catch {exec python3 $::eco_spef_split $raw 2>@ stderr} output]} {
+    utl::error FLW 990 "ECO: spef_split.py failed on $raw: $output"
+  }
+  return [split [string trim $output] "\n"]
+}
+
 proc eco_read_spef {raw} {
   dict for {corner scale} $::eco_cap_scale {
     set spef "[file rootname $raw]_${corner}.spef"

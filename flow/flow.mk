@@ -23,7 +23,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place floorplan-check clean-flow flow-stamps
 .PHONY: cts global-route route finish eco
-.PHONY: cts-report global-route-report route-report eco-report
+.PHONY: cts-report global-route-report route-report eco-report spef-split-selftest
 
 # ============================================================================
 # Stage stamps
@@ -49,7 +49,7 @@ STAGE_INPUTS_grt       = $(addprefix $(FLOW_MK_DIR)/,pre_global_route.tcl grt_fi
                            grt_repair.tcl grt_final.tcl layer_reserves.tcl rebuffer_chains.tcl)
 STAGE_INPUTS_route     = $(FLOW_MK_DIR)/config.mk
 STAGE_INPUTS_eco       = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_route.tcl eco_extract.tcl eco_cells.tcl hold_cells.tcl \
-                           rebuffer_chains.tcl decap_fill.tcl flow.mk)
+                           rebuffer_chains.tcl decap_fill.tcl spef_split.py antenna_diodes.tcl flow.mk)
 STAGE_INPUTS_gds       = $(sort $(wildcard $(FLOW_ROOT)/scripts/gds/*.py)) $(FLOW_MK_DIR)/gds.mk
 
 STAGE_RESULTS_synth     = base/1_*
@@ -148,9 +148,16 @@ finish: route
 # round's input, judgement and repair (eco.tcl), and routing of the changed
 # nets (eco_route.tcl), whose result is the next round's input. The rounds
 # go on while a slack is under its target or a miss is left and the last
-# round gained, up to ECO_ROUNDS repairs; the last input takes the decap
-# fill (decap_fill.tcl) and is the final layout, whose report and stream
-# then run as usual. The round after the one that adds most signal repeaters
+# round gained, up to ECO_ROUNDS repairs. The first round that does not
+# repair is followed by the antenna diodes (antenna_diodes.tcl: a diode
+# beside each gate input at 95% of the cumulative limit or more, on the
+# strict probe's four gates of release 1.1 at their cause), and its input
+# is then extracted and judged again, since the diodes' routing moves
+# neighbouring wires: on release 1.1's layout it cost the worst path 6 ps
+# (runs/antenna_strict.rst, Section 6). A repair after it goes on as a
+# round, whatever the round before it gained; the diodes are placed once. The last input takes the decap fill
+# (decap_fill.tcl) and is the final layout, whose report and stream then
+# run as usual. The round after the one that adds most signal repeaters
 # repairs their timing, and a third repairs after the second's few (on the
 # clean-checkout run's routed database, round 4 judged setup +0.045 ns and
 # hold +0.043 ns; runs/eco.rst). Five rounds at most: in the clean-checkout
@@ -167,17 +174,23 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco
 	rm -f $(ECO_RESULTS)/eco_*
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_1_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_1_in.sdc
-	round=1; \
+	round=1; diodes=0; rejudge=0; stem=; \
 	while :; do \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl ECO_ROUND=$$round \
-	      RUN_LOG_NAME_STEM=7_eco_$${round}_extract || exit 1; \
-	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round \
-	      RUN_LOG_NAME_STEM=7_eco_$${round}_repair || exit 1; \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_extract || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round ECO_REJUDGE=$$rejudge \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_repair || exit 1; \
+	  rejudge=0; \
 	  decision=$$(cat $(ECO_RESULTS)/eco_$$round.decision) || exit 1; \
-	  echo "ECO round $$round: $$decision"; \
-	  [ "$$decision" = repair ] || break; \
+	  echo "ECO round $$round$$stem: $$decision"; \
+	  if [ "$$decision" != repair ]; then \
+	    [ $$diodes = 0 ] || break; \
+	    $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/antenna_diodes.tcl ECO_ROUND=$$round \
+	        RUN_LOG_NAME_STEM=7_antenna_diodes || exit 1; \
+	    diodes=1; rejudge=1; stem=_diodes; continue; \
+	  fi; \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_route.tcl ECO_ROUND=$$round \
-	      RUN_LOG_NAME_STEM=7_eco_$${round}_route || exit 1; \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_route || exit 1; \
 	  round=$$((round + 1)); \
 	done; \
 	$(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/decap_fill.tcl ECO_ROUND=$$round \
@@ -188,6 +201,19 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# The ECO rounds' test for split extractions, on a hand-written SPEF: it
+# must list exactly the split net and the net without resistors, and fail
+# on a resistor line that it cannot read
+SPEF_SPLIT_TESTS = $(FLOW_ROOT)/tests/spef_split
+spef-split-selftest:
+	@mkdir -p $(BUILD)
+	python3 $(FLOW_MK_DIR)/spef_split.py $(SPEF_SPLIT_TESTS)/nets.spef | sort \
+	    | diff - $(SPEF_SPLIT_TESTS)/expected.txt
+	sed 's/^3 \*2:5 \*12:A 4.0$$/3 *2:5 *12:A/' $(SPEF_SPLIT_TESTS)/nets.spef > $(BUILD)/spef_split_bad.spef
+	@if python3 $(FLOW_MK_DIR)/spef_split.py $(BUILD)/spef_split_bad.spef; then \
+	  echo "spef-split-selftest: an unread resistor line passed"; exit 1; fi
+	@echo "spef-split-selftest: split and bare listed, whole not; an unread line fails"
 
 floorplan-check: place
 	env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(FLOW_MK_DIR)/config.mk \

@@ -27,9 +27,36 @@ set spare_mix {
 }
 set spare_rows 4
 
+# Tie cells for at most 8 loads each, the Liberty fanout limit: in the
+# clean-checkout run of 1f2adb1 one tielo held all 30 low inputs of its
+# cluster, and the extraction split two of those nets (Section 3.2 of the
+# release 1.2 record). Reset pins are tied high, every other input but the
+# clock low.
+set tie_fanout 8
+set low_loads  0
+set high_loads 0
+foreach {kind master_name count} $spare_mix {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 956 "Spare cells: no master $master_name"
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} {
+      continue
+    }
+    if {[$mterm getName] eq "RESET_B"} {
+      incr high_loads $count
+    } else {
+      incr low_loads $count
+    }
+  }
+}
+set tielo_count [expr {($low_loads + $tie_fanout - 1) / $tie_fanout}]
+set tiehi_count [expr {max(1, ($high_loads + $tie_fanout - 1) / $tie_fanout)}]
+
 set cluster_cells {}
 set cluster_width 0
-foreach {kind master_name count} [concat $spare_mix {tielo sg13g2_tielo 1 tiehi sg13g2_tiehi 1}] {
+foreach {kind master_name count} [concat $spare_mix [list tielo sg13g2_tielo $tielo_count tiehi sg13g2_tiehi $tiehi_count]] {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 956 "Spare cells: no master $master_name"
@@ -302,13 +329,15 @@ for {set column 0} {$column < $columns} {incr column} {
 # Cells, ties and dont_touch
 # ============================================================================
 
-# Every spare gate, both tie cells and both tie nets are dont_touch. The
-# flops take core_clk at the tree's root net, with data low and reset
-# high. With the clock tied too, the sign-off's constrained check read 156
-# register clock pins without a clock in every mode (check_setup), and case
-# analysis on those pins did not clear it. On the clock they are sinks of
-# the tree, which the tree builder reconnects, so they are not dont_touch
-# (a dont_touch sink stops it with ODB-0370). They stay out of the scan
+# Every spare gate, the tie cells and the tie nets are dont_touch; each
+# tie cell drives its own net (spare_<cluster>_low_<n> or _high_<n>) with
+# at most 8 inputs, the nearest free ones in the cluster. The flops take
+# core_clk at the tree's root net, with data low and reset high. With the
+# clock tied too, the sign-off's constrained check read 156 register clock
+# pins without a clock in every mode (check_setup), and case analysis on
+# those pins did not clear it. On the clock they are sinks of the tree,
+# which the tree builder reconnects, so they are not dont_touch (a
+# dont_touch sink stops it with ODB-0370). They stay out of the scan
 # chains, which are stitched before this.
 
 set vdd [$block findNet VDD]
@@ -317,11 +346,77 @@ set clock_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 if {$clock_net eq "NULL"} {
   utl::error FLW 958 "Spare cells: the core_clk pad drives no net"
 }
+
+# Centre of a cell of the layout, from the cluster's lower-left corner
+proc layout_centre {cell} {
+  upvar 1 row_h row_h
+  lassign $cell kind n master row x
+  return [list [expr {$x + [$master getWidth] / 2.0}] [expr {($row + 0.5) * $row_h}]]
+}
+
+# Each input of the layout goes to the nearest tie cell of its value that
+# has room, inputs taken from left to right
+proc tie_plan {layout tie_kind value tie_fanout} {
+  upvar 1 row_h row_h
+  set ties {}
+  foreach cell $layout {
+    if {[lindex $cell 0] eq $tie_kind} {
+      lappend ties [list [lindex $cell 1] {*}[layout_centre $cell]]
+    }
+  }
+  set pins {}
+  foreach cell $layout {
+    lassign $cell kind n master
+    if {$kind in {tielo tiehi}} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} {
+        continue
+      }
+      if {([$mterm getName] eq "RESET_B") == ($value eq "high")} {
+        lappend pins [list $kind $n [$mterm getName] {*}[layout_centre $cell]]
+      }
+    }
+  }
+  set used [dict create]
+  set plan [dict create]
+  foreach pin [lsort -real -index 3 $pins] {
+    lassign $pin kind n pin_name x y
+    set best {}
+    foreach tie $ties {
+      lassign $tie tie_n tie_x tie_y
+      if {[dict exists $used $tie_n] && [dict get $used $tie_n] >= $tie_fanout} {
+        continue
+      }
+      set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $tie_n $distance]
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 956 "Spare cells: no $tie_kind cell with room for ${kind}_$n/$pin_name"
+    }
+    dict incr used [lindex $best 0]
+    dict set plan "${kind}_$n/$pin_name" [lindex $best 0]
+  }
+  return $plan
+}
+set low_plan  [tie_plan $layout tielo low  $tie_fanout]
+set high_plan [tie_plan $layout tiehi high $tie_fanout]
+
 set counts [dict create]
 foreach cluster $clusters {
   lassign $cluster name x0 y0
-  set low  [odb::dbNet_create $block spare_${name}_low]
-  set high [odb::dbNet_create $block spare_${name}_high]
+  set tie_nets {}
+  for {set n 0} {$n < $tielo_count} {incr n} {
+    set net [odb::dbNet_create $block spare_${name}_low_$n]
+    dict set tie_nets tielo_$n $net
+  }
+  for {set n 0} {$n < $tiehi_count} {incr n} {
+    set net [odb::dbNet_create $block spare_${name}_high_$n]
+    dict set tie_nets tiehi_$n $net
+  }
   foreach cell $layout {
     lassign $cell kind n master row x
     set inst [odb::dbInst_create $block $master spare_${name}_${kind}_$n]
@@ -342,18 +437,16 @@ foreach cluster $clusters {
       } elseif {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
-      if {$kind eq "tielo" && [$mterm getIoType] eq "OUTPUT"} {
-        $iterm connect $low
-      } elseif {$kind eq "tiehi" && [$mterm getIoType] eq "OUTPUT"} {
-        $iterm connect $high
+      set pin "${kind}_$n/[$mterm getName]"
+      if {$kind in {tielo tiehi} && [$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect [dict get $tie_nets ${kind}_$n]
       } elseif {[$mterm getIoType] eq "INPUT"} {
-        # Clock from the root, reset inactive, every other input low
         if {[$mterm getName] eq "CLK"} {
           $iterm connect $clock_net
-        } elseif {[$mterm getName] eq "RESET_B"} {
-          $iterm connect $high
+        } elseif {[dict exists $high_plan $pin]} {
+          $iterm connect [dict get $tie_nets tiehi_[dict get $high_plan $pin]]
         } else {
-          $iterm connect $low
+          $iterm connect [dict get $tie_nets tielo_[dict get $low_plan $pin]]
         }
       }
     }
@@ -362,8 +455,9 @@ foreach cluster $clusters {
     }
     $inst setDoNotTouch 1
   }
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
+  dict for {key net} $tie_nets {
+    $net setDoNotTouch 1
+  }
 }
 global_connect
 

@@ -58,12 +58,38 @@ foreach inst [$block getInsts] {
     if {$kind eq "dfrbpq" && [$mterm getName] eq "CLK"} {
       continue
     }
-    if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]]} {
-      lappend failures "[$inst getName]/[$mterm getName] is not on its cluster's tie net"
+    if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)_\\d+\$" [$net getName]]} {
+      lappend failures "[$inst getName]/[$mterm getName] is not on its cluster's tie nets"
     }
   }
   if {$kind ne "dfrbpq" && ![$inst isDoNotTouch]} {
     lappend failures "[$inst getName] is not dont_touch"
+  }
+}
+# Each tie net: one tie cell of its kind and at most 8 inputs, the
+# Liberty fanout limit
+foreach net [$block getNets] {
+  if {![regexp {^spare_[^_]+_(low|high)_\d+$} [$net getName] -> value]} {
+    continue
+  }
+  set drivers 0
+  set loads   0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      incr drivers
+      set tie_master [expr {$value eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+      if {[[[$iterm getInst] getMaster] getName] ne $tie_master} {
+        lappend failures "[$net getName] is driven by [[$iterm getInst] getName], not a $tie_master"
+      }
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1} {
+    lappend failures "[$net getName] has $drivers drivers"
+  }
+  if {$loads > 8} {
+    lappend failures "[$net getName] has $loads inputs, over 8"
   }
 }
 if {[llength $spares] == 0} {
