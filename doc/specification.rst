@@ -435,6 +435,13 @@ driver over 90% of its capacitance limit, gets a chain of sg13g2_buf_8
 repeaters, one every 250 um from its driver to each far group of slow loads,
 the last beside the group.
 
+Each ECO round also lists the nets of its extraction whose pins do not form
+one resistor network, which the sign-off reads as partial parasitics, and
+routes them again. After the first round that does not repair, every gate
+input whose cumulative antenna ratio on the routed wires is at or over 95%
+of the limit gets an sg13g2_antennanp beside it, and that round's input is
+judged again, since the diodes' routing moves neighbouring wires.
+
 5.4 Spare cells
 ---------------
 

@@ -239,3 +239,45 @@ The fast-corner hold endpoint of Section 3 was not traced; the flow's hold
 repair after global route and the ECO's rounds run on it in the release
 run. Detailed routing, the ECO, DRC and LVS of a layout with spares are in
 the release run's record (runs/release_1.2.rst).
+
+7 Tie nets of at most 8 inputs
+==============================
+
+In the clean-checkout run of 1f2adb1 each cluster had one tielo for its 30
+low inputs, and the sign-off's parasitics check read two of those nets,
+spare_x4y3_low and spare_x0y6_low, with partial parasitics (the release
+1.2 record, Section 3.2). The routed database's own wires of
+spare_x4y3_low were read by a scratch OpenROAD session (dbWireDecoder on
+5_2_route.odb of that run): a Via2 from the tielo's Metal3 run lands at
+(1474.08, 1229.34) um in the middle of a Metal2 segment from y = 1226.82 to
+1230.18 um, and the extraction's resistor network joins the via to the
+segment's upper half only. Its network then holds the tie cell and the
+a21oi's two inputs at the top end, and the other 28 inputs apart. The
+drawn wires are whole; the network that the timer reads is not.
+
+Two changes followed (7534514):
+
+* Each cluster has four tielo cells, each on a net of its own with at most
+  8 inputs, the Liberty fanout limit, taken from the nearest spares
+  (spare_<cluster>_low_<n>); the tiehi keeps the two reset pins
+  (spare_<cluster>_high_0). make spare-list fails on a tie net with more
+  than 8 inputs or with a driver that is not a tie cell of its value.
+* Each ECO round lists the nets of its extraction whose pins do not form
+  one resistor network (flow/spef_split.py) and routes them again; when
+  timing needs no repair, in a round of their own. On the ECO input of
+  1f2adb1's fifth round the script lists exactly the two nets above, and
+  make spef-split-selftest checks it on a hand-written SPEF and sees it fail
+  on an unread resistor line.
+
+The hook was run on a scratch copy of 1f2adb1's 3_3_place_gp.odb with its
+spares removed. It placed the same 78 clusters, now of 21 cells (294 um2),
+1,638 cells in all (1,248 spare gates and flops and 390 tie cells), and
+left out the same three grid points. Cluster x0y0's low nets took 8, 8, 6
+and 8 inputs. make spare-list's script passed on it, farthest point
+195 um, and failed on a copy whose four low nets of x0y0 were merged into
+one::
+
+    FAIL  spare_x0y0_low_0 has 30 inputs, over 8
+
+The routing of the new tie nets is judged in the release run
+(runs/release_1.2.rst).

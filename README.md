@@ -243,7 +243,9 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the model's own tests, the proofs of mutants 6, 13 and 103 with
-their self-tests (make equiv, make equiv-selftest), the unit benches of the
+their self-tests (make equiv, make equiv-selftest), the ECO rounds' test
+for split extractions on a hand-written SPEF (make spef-split-selftest),
+the unit benches of the
 discriminator's counter limits and the code store's host wait (make
 unit-benches), the BIST fault bench (make bist-fault), the flow to a placed
 database, the sign-off command's early check on that database, and the
@@ -252,8 +254,9 @@ floorplan and scan check.
 `make signoff` rebuilds everything from a clean checkout: the flow (synth,
 floorplan, place with the spare cells, cts, global-route with its layout
 fixes and repair stages, route, finish), the ECO stage in rounds on the
-routed database and the decap fill after its last round (make eco,
-runs/eco.rst, runs/decap.rst), the final GDS with seal ring and fill (make
+routed database, with the antenna diodes after its first round that does
+not repair and the decap fill after its last round (make eco, runs/eco.rst,
+runs/antenna_strict.rst, runs/decap.rst), the final GDS with seal ring and fill (make
 final-gds), `signoff run signoff/lualaba.toml --record`, the own checks
 (scan-flush, xcheck, bist-netlist and the strict antenna probe beside the
 sign-off run, figures after it), the hand-off views and the pad list. It
