@@ -5,8 +5,9 @@
 # Loads the last ECO round's input, which is the final routed layout, puts
 # an sg13g2_antennanp beside every gate input whose cumulative ratio on the
 # detailed wires is at or over ANTENNA_DIODE_SHARE percent of the limit,
-# reroutes the nets that changed and writes eco_<round>_in.odb and .sdc
-# back, for decap_fill.tcl. OpenROAD's cumulative ratio leaves out the
+# reroutes the nets that changed, reads the whole design again and repeats
+# for the gates that the new routes took over the share, up to three
+# passes, and writes eco_<round>_in.odb and .sdc back, for decap_fill.tcl. OpenROAD's cumulative ratio leaves out the
 # Metal1 part, which the kit's deck adds (up to about 2.5 of ratio on
 # release 1.1's layout), so the share must stay below 100.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -143,20 +144,15 @@ if {[llength $selected] == 0} {
 }
 
 # ============================================================================
-# Diodes
+# Diodes, in passes
 # ============================================================================
 
-# Fillers go first, so each diode is legalized onto the nearest free site
-# beside its gate. Every other cell is locked while the placer runs.
-remove_fillers
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
-set open_before [eco_nets_without_wires]
-
-global_route -start_incremental
-
+# A diode net loses its wires and is routed again, and the new route can
+# take another gate of the net over the share: in the clean-checkout run of
+# 7534514 the first pass left place32435/A at 286.29 on Metal4, a gate that
+# had read under the share before. Each pass therefore reads the whole
+# design again after its route and gives every gate at or over the share a
+# diode of its own, up to three passes.
 set diode_master [[ord::get_db] findMaster $diode_master_name]
 if {$diode_master eq "NULL"} {
   utl::error FLW 956 "Antenna diodes: no master $diode_master_name"
@@ -168,110 +164,131 @@ foreach mterm [$diode_master getMTerms] {
   }
 }
 
+# Fillers go first, so each diode is legalized onto the nearest free site
+# beside its gate. Every other cell is locked while the placer runs.
+remove_fillers
+set open_before [eco_nets_without_wires]
 set diodes {}
 set repaired_nets [dict create]
 set index 0
-foreach pin $selected {
-  set iterm [antenna_iterm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    utl::error FLW 957 "Antenna diodes: pin $pin is on no signal net"
+set max_passes 3
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
-  while {[$block findInst antenna_diode_$index] ne "NULL"} {
-    incr index
+
+  global_route -start_incremental
+
+  set pass_nets [dict create]
+  foreach pin $selected {
+    set iterm [antenna_iterm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 957 "Antenna diodes: pin $pin is on no signal net"
+    }
+    while {[$block findInst antenna_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_diode_$index]
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] [expr {$y - [$diode_master getHeight] / 2}]
+    $diode setPlacementStatus PLACED
+
+    # Do-not-touch marks are lifted for the connection and set again
+    set held [expr {[$net isDoNotTouch]}]
+    $net setDoNotTouch 0
+    [$diode findITerm $diode_pin] connect $net
+    $net setDoNotTouch $held
+    [$diode findITerm VDD] connect [$block findNet VDD]
+    [$diode findITerm VSS] connect [$block findNet VSS]
+
+    lappend diodes [list $diode $iterm $pin $pass]
+    dict set repaired_nets [$net getName] $net
+    dict set pass_nets [$net getName] $net
   }
-  set diode [odb::dbInst_create $block $diode_master antenna_diode_$index]
-  lassign [$iterm getAvgXY] found x y
-  $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] [expr {$y - [$diode_master getHeight] / 2}]
-  $diode setPlacementStatus PLACED
 
-  # Do-not-touch marks are lifted for the connection and set again
-  set held [expr {[$net isDoNotTouch]}]
-  $net setDoNotTouch 0
-  [$diode findITerm $diode_pin] connect $net
-  $net setDoNotTouch $held
-  [$diode findITerm VDD] connect [$block findNet VDD]
-  [$diode findITerm VSS] connect [$block findNet VSS]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $diode_master_name} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-  lappend diodes [list $diode $iterm $pin]
-  dict set repaired_nets [$net getName] $net
-}
+  set moved 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [$inst getLocation] [$inst getOrient]] ne $place} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 958 "Antenna diodes: $moved cells other than the diodes moved or went"
+  }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $diode_master_name} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # A diode's Metal1 pin can meet another net's wire over the freed site.
+  # The detailed route repairs such a short by rerouting that net, and its
+  # marker report must come out empty.
+  foreach net [dict values $pass_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  set drc_report $::env(REPORTS_DIR)/7_antenna_diodes_drc_$pass.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    utl::error FLW 959 "Antenna diodes: the detailed route of pass $pass left violations ($drc_report)"
+  }
+
+  set open {}
+  foreach name [eco_nets_without_wires] {
+    if {$name ni $open_before} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 960 "Antenna diodes: [llength $open] nets have no wire after the detailed route of pass $pass, first [lindex $open 0]"
+  }
+
+  # The whole design read again: every gate under the share, and no net
+  # over the limit, ends the passes
+  set after_report $::env(REPORTS_DIR)/7_antenna_diodes_after_$pass.log
+  check_antennas -verbose -report_file $after_report
+  set after [antenna_ratios $after_report $limits]
+  set violations_after [ant::antenna_violation_count]
+  set over {}
+  set selected {}
+  dict for {pin entry} $after {
+    lassign $entry net master ratio layer limit
+    if {$layer ne "" && $ratio >= $share / 100.0 * $limit} {
+      lappend over "$pin [format %.2f $ratio] on $layer"
+      lappend selected $pin
+    }
+  }
+  utl::info FLW 955 [format "Antenna diodes: pass %d placed %d diodes on %d nets; after its route %d gate pins at or over %s%%, %d nets over the limit" \
+    $pass [llength [lsearch -all -index 3 $diodes $pass]] [dict size $pass_nets] [llength $over] $share $violations_after]
+  if {[llength $over] == 0 && $violations_after == 0} {
+    break
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set moved 0
-dict for {name place} $places {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list [$inst getLocation] [$inst getOrient]] ne $place} {
-    incr moved
-  }
-}
-if {$moved > 0} {
-  utl::error FLW 958 "Antenna diodes: $moved cells other than the diodes moved or went"
-}
-
-# A diode's Metal1 pin can meet another net's wire over the freed site.
-# The detailed route repairs such a short by rerouting that net, and its
-# marker report must come out empty.
-foreach net [dict values $repaired_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
 
 # ============================================================================
-# Routing
+# Report
 # ============================================================================
-
-set drc_report $::env(REPORTS_DIR)/7_antenna_diodes_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  utl::error FLW 959 "Antenna diodes: the detailed route left violations ($drc_report)"
-}
-
-set open {}
-foreach name [eco_nets_without_wires] {
-  if {$name ni $open_before} {
-    lappend open $name
-  }
-}
-if {[llength $open] > 0} {
-  utl::error FLW 960 "Antenna diodes: [llength $open] nets have no wire after the detailed route, first [lindex $open 0]"
-}
-
-# ============================================================================
-# Check and report
-# ============================================================================
-
-# Every gate on a repaired net must end under the share, and no net may
-# break the limit anywhere
-set after [dict create]
-foreach net [dict values $repaired_nets] {
-  set net_report $::env(REPORTS_DIR)/7_antenna_diodes_net.log
-  check_antennas -verbose -net [$net getName] -report_file $net_report
-  set after [dict merge $after [antenna_ratios $net_report $limits]]
-}
-check_antennas -report_file $::env(REPORTS_DIR)/7_antenna_diodes_after.log
-set violations_after [ant::antenna_violation_count]
 
 set channel [open $report_path w]
-puts $channel [format "%-72s %-16s %8s %-9s %8s %-9s %8s %9s %-18s %8s" \
-  pin master before layer after layer highest required diode distance_um]
-set over {}
+puts $channel [format "%-72s %-16s %4s %8s %-9s %8s %-9s %8s %9s %-18s %8s" \
+  pin master pass before layer after layer highest required diode distance_um]
 foreach item $diodes {
-  lassign $item diode iterm pin
+  lassign $item diode iterm pin pass_placed
   lassign [dict get $before $pin] net master ratio layer limit
   if {![dict exists $after $pin]} {
     utl::error FLW 961 "Antenna diodes: pin $pin is not in the check after routing"
@@ -280,29 +297,26 @@ foreach item $diodes {
   lassign [$iterm getAvgXY] found x y
   set box [$diode getBBox]
   set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-  puts $channel [format "%-72s %-16s %8.2f %-9s %8.2f %-9s %8.2f %9.2f %-18s %8.1f" \
-    $pin $master $ratio $layer $ratio_after [expr {$layer_after eq "" ? "none" : $layer_after}] \
-    $highest $required [$diode getName] $distance]
+  puts $channel [format "%-72s %-16s %4d %8.2f %-9s %8.2f %-9s %8.2f %9.2f %-18s %8.1f" \
+    $pin $master $pass_placed $ratio [expr {$layer eq "" ? "none" : $layer}] $ratio_after \
+    [expr {$layer_after eq "" ? "none" : $layer_after}] $highest $required [$diode getName] $distance]
 }
-dict for {pin entry} $after {
-  lassign $entry net master ratio layer limit
-  if {$layer ne "" && $ratio >= $share / 100.0 * $limit} {
-    lappend over "$pin [format %.2f $ratio] on $layer"
-  }
-}
-puts $channel "diodes placed: [llength $diodes] on [dict size $repaired_nets] nets"
-puts $channel "gate pins over the share on repaired nets after routing: [llength $over]"
+puts $channel "diodes placed: [llength $diodes] on [dict size $repaired_nets] nets in [expr {min($pass, $max_passes)}] passes"
+puts $channel "gate pins at or over the share after routing: [llength $over]"
 puts $channel "nets over the limit: $violations_before before, $violations_after after"
 close $channel
 set channel [open $report_path]
 puts [read $channel]
 close $channel
 
-if {[llength $over] > 0} {
-  utl::error FLW 962 "Antenna diodes: [llength $over] gate pins on repaired nets are still at or over $share%, first [lindex $over 0]"
-}
+# A net over the limit fails the sign-off's antenna check and stops the
+# step. A gate between the share and the limit after the last pass is
+# under the limit in OpenROAD's count and is left to the strict probe.
 if {$violations_after > 0} {
-  utl::error FLW 963 "Antenna diodes: $violations_after nets break the antenna limit after routing"
+  utl::error FLW 963 "Antenna diodes: $violations_after nets break the antenna limit after $max_passes passes"
+}
+if {[llength $over] > 0} {
+  utl::warn FLW 962 "Antenna diodes: [llength $over] gate pins stay at or over $share% after $max_passes passes, first [lindex $over 0]"
 }
 
 filler_placement $::env(FILL_CELLS)

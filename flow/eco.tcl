@@ -55,14 +55,15 @@ utl::info FLW 985 "ECO round $round: setup [dict get $figures setup] ns, hold [d
 # judgement and the sign-off read the same worst setup (+0.005 ns).
 set slack_target 0.045
 # A round judged again after the antenna diodes (flow.mk) repairs what the
-# diodes' routing cost, without the test of gain against the round before
+# diodes' routing cost, without the test of gain against the round before,
+# and may take one round past ECO_ROUNDS for it
 set rejudge [expr {[info exists ::env(ECO_REJUDGE)] && $::env(ECO_REJUDGE)}]
 set decision repair
 if {[dict get $figures setup] >= $slack_target && [dict get $figures hold] >= $slack_target &&
     [dict get $figures slew] == 0 &&
     [dict get $figures capacitance] == 0 && [dict get $figures fanout] == 0} {
   set decision clean
-} elseif {$round > $::env(ECO_ROUNDS)} {
+} elseif {$round > $::env(ECO_ROUNDS) && !$rejudge} {
   set decision stop
 } elseif {$round > 1 && !$rejudge} {
   set channel [open $results/eco_[expr {$round - 1}].figures]

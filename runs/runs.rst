@@ -202,4 +202,10 @@ r3      clean-checkout make signoff of    routed     +0.127   0          +0.071 
         ECO stopped at round 5; sign-off
         fails grid and parasitics on the
         spares (runs/release_1.2.rst)
+r4      clean-checkout make signoff of    routed     +0.062   0          +0.044  0        0       n/a        n/a     n/a
+        7534514: tie nets of 8 inputs,
+        no split extraction; ECO round 6
+        stop; the antenna diode step then
+        stopped the run (FLW-0962); ECO's
+        own reading (runs/release_1.2.rst)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
