@@ -486,7 +486,7 @@ stack find no place and carry no cluster. With release 1.2's placement this
 gives 78 clusters, 1,248 spare cells and 390 tie cells. In the clean-checkout
 run of 1f2adb1, with one tielo for all 30 low inputs of a cluster, the
 extraction split two of those nets in two (the release 1.2 record,
-Section 3.2); the tie cells have served at most 8 inputs each since.
+Section 6.2); the tie cells have served at most 8 inputs each since.
 
 A cluster keeps out of every macro and its 40 um halo, and lies whole on rows
 on free sites, at least 10 um from the next cluster. It also keeps 50 um plus

@@ -29,7 +29,7 @@ set spare_rows 4
 
 # Tie cells for at most 8 loads each, the Liberty fanout limit: in the
 # clean-checkout run of 1f2adb1 one tielo held all 30 low inputs of its
-# cluster, and the extraction split two of those nets (Section 3.2 of the
+# cluster, and the extraction split two of those nets (Section 6.2 of the
 # release 1.2 record). Reset pins are tied high, every other input but the
 # clock low.
 set tie_fanout 8

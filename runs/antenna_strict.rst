@@ -272,3 +272,28 @@ Not run: the step within make eco (flow/flow.mk does not call it yet), the
 decap fill after it, an ECO round that judges and repairs timing after it,
 another share than 95%, and the sign-off command's routing check and whole
 run on the trial's layout.
+
+The step in the flow (release 1.2 runs)
+=======================================
+
+7534514 put the step into make eco after the first ECO round that does
+not repair, with that round's input extracted and judged again after it.
+In the clean-checkout run of 7534514 it read 35 gate pins at or over 95%
+of the limit on round 6's input, placed 35 diodes on 34 nets, and stopped
+the run with FLW-0962: the reroute of a repaired net had taken another of
+its gates, place32435/A, from 7.56 to 286.29 on Metal4, a net over the
+limit. This is the error path "a repaired gate still over the share" of
+the list above, seen on a real input.
+
+8469fa7 runs the step in up to three passes, each reading the whole design
+after its route; a net over the limit after the last pass stops it, and a
+gate between the share and the limit is left to the strict probe with a
+warning. On a scratch copy of that run's round 6 input it placed 35
+diodes in pass 1 and one more in pass 2, beside place32435/A, and ended
+with no gate at or over 95% and no net over the limit (runs/release_1.2.rst,
+Section 4). The ECO's judgement of that database after the step read
+setup +0.052 ns and hold +0.042 ns, against +0.062 ns and +0.044 ns before
+it, and repaired (release 1.2 record, Section 4).
+
+Not run: the strict probe on a layout with the step's diodes from the
+flow, and the whole flow with 8469fa7.

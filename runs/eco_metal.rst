@@ -309,4 +309,4 @@ The sign-off's frozen check passes on base_layers (cells_added 0,
 cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 63), and
 the irq bench passes on the patched netlist and fails on the start. The
 figures, the routing and antenna verdicts and what was not run are in
-runs/release_1.2.rst, Section 5.
+runs/release_1.2.rst, Section 8.

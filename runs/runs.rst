@@ -208,4 +208,9 @@ r4      clean-checkout make signoff of    routed     +0.062   0          +0.044 
         stop; the antenna diode step then
         stopped the run (FLW-0962); ECO's
         own reading (runs/release_1.2.rst)
+x2      7534514's round 6 input without   routed     +0.062   0          +0.044  0        0       1,650,846  85,769  59.2%
+        diodes, decap fill, GDS and
+        sign-off by hand (exploration):
+        all pass but record; 24.9 mW,
+        fe_clk 1.925 ns
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

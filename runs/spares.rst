@@ -246,7 +246,7 @@ the release run's record (runs/release_1.2.rst).
 In the clean-checkout run of 1f2adb1 each cluster had one tielo for its 30
 low inputs, and the sign-off's parasitics check read two of those nets,
 spare_x4y3_low and spare_x0y6_low, with partial parasitics (the release
-1.2 record, Section 3.2). The routed database's own wires of
+1.2 record, Section 6.2). The routed database's own wires of
 spare_x4y3_low were read by a scratch OpenROAD session (dbWireDecoder on
 5_2_route.odb of that run): a Via2 from the tielo's Metal3 run lands at
 (1474.08, 1229.34) um in the middle of a Metal2 segment from y = 1226.82 to
@@ -279,5 +279,9 @@ one::
 
     FAIL  spare_x0y0_low_0 has 30 inputs, over 8
 
-The routing of the new tie nets is judged in the release run
-(runs/release_1.2.rst).
+In the clean-checkout run of 7534514 the hook placed the same 78 clusters
+of 21 cells, and no ECO round's extraction split a net (the release 1.2
+record, Section 2). runs/spare_clusters.txt and runs/spares.png are made
+by make spare-list's script and make spare-picture's script from that
+run's 3_place.odb: 78 clusters, 1,638 cells (22,927 um2), farthest point
+of the standard-cell area 195 um from a cluster centre, at (0, 274) um.

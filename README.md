@@ -128,45 +128,51 @@ board timing, start-up, modes, views).
 ## Release 1.2
 
 Release 1.2 keeps release 1.1's function, outline and die and makes it a
-base for changes in metal alone: 1,404 spare cells in 78 clusters within
-about 200 um of every point of the logic (specification, Section 5.4;
-runs/spares.rst, runs/spares.png, runs/spare_clusters.txt), decap cells in
-every free site that keeps its spacing to the routed wires (runs/decap.rst),
-and a scripted metal-only ECO stage (make eco-metal, runs/eco_metal.rst).
-The clock gates take their clock from leaves beside them, which removes
-the cause of release 1.1's 5 ps setup margin (runs/clock_gates.rst), and
-the ECO rounds aim at 45 ps of slack. Every survivor of release 1.1's
-mutants check has a test or a proof (runs/mutants.rst), and the strict
-antenna probe runs in make signoff as an own check.
+base for changes in metal alone: 1,248 spare cells with 390 tie cells in
+78 clusters within about 200 um of every point of the logic (specification,
+Section 5.4; runs/spares.rst, runs/spares.png, runs/spare_clusters.txt),
+decap cells in every free site that keeps its spacing to the routed wires
+(runs/decap.rst), and a scripted metal-only ECO stage (make eco-metal,
+runs/eco_metal.rst). The clock gates take their clock from leaves beside
+them, which removes the cause of release 1.1's 5 ps setup margin
+(runs/clock_gates.rst), and the ECO rounds aim at 45 ps of slack, reroute
+any net whose extraction splits, and end with antenna diodes at the gates
+near the limit. Every survivor of release 1.1's mutants check has a test or
+a proof (runs/mutants.rst), and the strict antenna probe runs in make
+signoff as an own check.
 
-The first clean-checkout make signoff run of this flow, of 1f2adb1
-(runs/release_1.2.rst), gives the figures in the following table against
-release 1.1's. Its sign-off fails on the spare cells, so release 1.2 is not
-made: the grid check reads the supply pins of the 1,248 dont_touch spares
-on no net (global_connect passes over dont_touch cells; fixed in bb8a166),
-and the parasitics check reads two spare tie nets open.
+Release 1.2 is not yet made (runs/release_1.2.rst). The clean-checkout
+make signoff run of 1f2adb1 failed the sign-off on the spares (supply pins
+on no net, two tie nets whose extraction split). The run of 7534514, with
+both fixed, routed with no split net and ended the ECO rounds at +0.062 ns
+setup and +0.044 ns hold, but its antenna diode step stopped it, since the
+reroute of a diode's net took another gate over the limit; the step now
+works in passes (8469fa7) and was tried on that run's database only. That
+run's last ECO input, taken on by hand without diodes through the decap
+fill, GDS and sign-off, passes every sign-off check but the bond pads'
+'tool:' row and the record comparison (no --record); it is an exploration,
+not a release, and its figures stand against 1.1's in the following table.
 
-| figure | 1.1 (4d39de5) | 1f2adb1 | target of 1.2 |
-|---|---|---|---|
-| setup, every mode and corner | +0.005 ns | +0.127 ns | at least +0.040 ns |
-| hold, every mode and corner | +0.064 ns | +0.071 ns | at least +0.040 ns |
-| routed core cells | 83,630 | 83,130, and 1,404 spares | at most 85,000, spares apart |
-| utilization | 58.5% | 58.8% | 70% or less |
-| power at the workload | 22.8 mW | 24.5 mW (sum of the power check's instances), decaps 0.112 mW | at most 70 mW |
-| DRC | clean | clean, with the decaps and spares | clean |
-| decap cells in the fill | none | 150,232 (132,524 decap_8, 17,708 decap_4), 93.7% of the free area | in every free site that keeps spacing |
-| spare cells | none | 78 clusters, 1,404 cells, farthest point 195 um | about 1,000 to 1,500, within about 200 um |
-| sign-off verdict | OPEN, the 'tool:' row | FAIL: grid, IR drop and parasitics on the spares (other checks still running at the close) | OPEN with the 'tool:' row only |
+| figure | 1.1 (4d39de5) | 1f2adb1 | 7534514, round 6 input (exploration) | target of 1.2 |
+|---|---|---|---|---|
+| setup, every mode and corner | +0.005 ns | +0.127 ns | +0.062 ns | at least +0.040 ns |
+| hold, every mode and corner | +0.064 ns | +0.071 ns | +0.044 ns | at least +0.040 ns |
+| synthesized cells | 61,666 | 61,666 | 61,666 | at most 65,000 |
+| routed core cells | 83,630 | 83,130, and 1,404 spares | 84,131, and 1,638 spares | at most 85,000, spares apart |
+| utilization | 58.5% | 58.8% | 59.2% | 70% or less |
+| power at the workload | 22.8 mW | 24.5 mW (sum of the power check's instances) | 24.9 mW | at most 70 mW |
+| fe_clk insertion, slow corner | 2.292 ns | not recorded | 1.925 ns | at most 3.3 ns |
+| DRC, LVS | clean | DRC clean, LVS not reported | clean | clean |
+| decap cells in the fill | none | 150,232, 93.7% of the free area | 148,786, 93.6% of the free area | in every free site that keeps spacing |
+| spare cells | none | 78 clusters, farthest point 195 um | 78 clusters, farthest point 195 um | about 1,000 to 1,500, within about 200 um |
+| sign-off verdict | OPEN, the 'tool:' row | FAIL: grid, IR drop, parasitics | FAIL: record only (no --record); OPEN: the 'tool:' row | OPEN with the 'tool:' row only |
 
-Open for release 1.2: a clean-checkout run of a commit that carries the
-supply fix, and the cause of the two open tie nets, which are already open
-in the flow's routed database before the ECO. The metal-only ECO trial ran
-on a scratch copy of 1f2adb1's database: it used one spare inverter, added
-and moved no cell (the sign-off's frozen check passes on base_layers), and
-the patched netlist drives irq inverted; its DRC and LVS were not run. The
-strict antenna probe's gates are repaired at their cause by a step that was
-tried on release 1.1's layout and is not yet in the flow, since its
-rerouting cost 6 ps of setup there (runs/antenna_strict.rst, Section 6).
+Open for release 1.2: one clean-checkout make signoff run with the diode
+step of 8469fa7, signoff run --release on it, and the metal-only ECO trial
+on its database (tried so far on 1f2adb1's database only: one spare
+inverter, no cell added or moved, irq inverted on the netlist; DRC and LVS
+not run). One fast-corner hold endpoint stays at +0.042 to +0.044 ns
+through the ECO rounds, under their 45 ps target.
 
 ## Release 1.1
 
