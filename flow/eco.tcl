@@ -101,8 +101,11 @@ if {!$split_only} {
   # round's one miss (u_queue held[175], -0.006 ns at the fast corner) as
   # mended on its estimates without touching that pin's net, and the
   # extraction after the round's routing read -0.007 ns again; the ECO then
-  # stopped with it.
-  hold_cells 0.02 eco${round}_extracted
+  # stopped with it. The margin is the round's 45 ps target plus 5 ps: in
+  # the clean-checkout run of 7534514 the code store's g_dout[2]
+  # dout_word[60] read +0.042 to +0.044 ns from round 5 on, repair_timing
+  # estimated it at +0.081 ns each round, and the extraction read it back.
+  hold_cells 0.05 eco${round}_extracted
 
   # ============================================================================
   # Timing and electrical repair
