@@ -418,8 +418,12 @@ results were set with -D to the scratch copy.
   code store's g_dout[2] dout_word[60], Section 3), under the ECO's 45 ps
   target and 2 to 4 ps over the release's 40 ps. The ECO's repair estimates
   that endpoint at +0.081 ns each round, and the extraction after routing
-  reads it back; the cause was not traced. The ECO's own delay cells go to
-  extracted misses under 20 ps only.
+  reads it back; the cause was not traced. The pin is the scan input
+  (SCD) of that register. The ECO's own delay cells went to extracted
+  misses under 20 ps only; since the commit after 8469fa7 they go to those
+  under 50 ps. On round 7's extraction of the diode trial (Section 4) that
+  gives this pin one delay cell and no other endpoint one, and the estimate
+  reads +0.056 ns; it was not routed, and no flow run has it yet.
 * The diode step of 8469fa7 ran on one database (Section 4); its rounds
   after it ran by hand there, not within make eco. Its three-pass bound
   and its warning path (a gate left between the share and the limit) were
