@@ -310,3 +310,18 @@ cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 63), and
 the irq bench passes on the patched netlist and fails on the start. The
 figures, the routing and antenna verdicts and what was not run are in
 runs/release_1.2.rst, Section 8.
+
+9 Trial on 7534514's exploration layout, not finished
+=====================================================
+
+The stage ran again at four threads in a clone of 7534514, on a scratch
+copy of the exploration layout of runs/release_1.2.rst, Section 3 (the
+run's round 6 input with its decap fill, no antenna diodes). It took the
+same spare, spare_x6y3_inv_1, now 154.0 um from the irq register, whose
+input came off its tie net spare_x6y3_low_2; the patch changed three nets
+and added, removed or moved no cell. Its detailed route was still in its
+first optimization iteration (184 markers at 80%) after 12 minutes when
+the session ended, so the stage wrote no database, and the irq bench and
+the frozen, routing and antenna checks had nothing to read. The irq bench
+on the start netlist failed as it must (IRQ FAIL at every step, make
+eco-metal-irq-selftest: PASS).

@@ -432,8 +432,10 @@ results were set with -D to the scratch copy.
   its gate (1f2adb1's round 1, and 7534514's round 1 on the BIST
   sequencer, lane 0's context store and sample buffer 0's port B); the
   later rounds mended the paths with delay cells, and no change was made.
-* The metal-only ECO trial ran on 1f2adb1's database only (Section 8); its
-  DRC and LVS were not run. It was not run on 7534514's layout.
+* The metal-only ECO trial ran to its end on 1f2adb1's database only
+  (Section 8); its DRC and LVS were not run. Its run on 7534514's
+  exploration layout had not finished its detailed route when the session
+  ended (runs/eco_metal.rst, Section 9).
 * The strict antenna probe ran on no layout of this record to its end.
 * Not run: the kit's extra DRC rules; gate-level BIST and scan with cell
   delays; signoff run --release, since no run of this record made a
