@@ -434,8 +434,8 @@ results were set with -D to the scratch copy.
   later rounds mended the paths with delay cells, and no change was made.
 * The metal-only ECO trial ran to its end on 1f2adb1's database only
   (Section 8); its DRC and LVS were not run. Its run on 7534514's
-  exploration layout had not finished its detailed route when the session
-  ended (runs/eco_metal.rst, Section 9).
+  exploration layout was stopped in its detailed route, unfinished
+  (runs/eco_metal.rst, Section 9).
 * The strict antenna probe ran on no layout of this record to its end.
 * Not run: the kit's extra DRC rules; gate-level BIST and scan with cell
   delays; signoff run --release, since no run of this record made a
