@@ -320,7 +320,7 @@ run's round 6 input with its decap fill, no antenna diodes). It took the
 same spare, spare_x6y3_inv_1, now 154.0 um from the irq register, whose
 input came off its tie net spare_x6y3_low_2; the patch changed three nets
 and added, removed or moved no cell. Its detailed route was still in its
-first optimization iteration (184 markers at 80%), 23 minutes into the
+first optimization iteration (184 markers at 80%), 34 minutes into the
 stage, when the trial was stopped to land the session's work, so the
 stage wrote no database, and the irq bench and the frozen, routing and
 antenna checks were not run on a patched layout. An earlier attempt of the
