@@ -310,8 +310,54 @@ global_route -end_incremental
 # Routing
 # ============================================================================
 
+# The fill leaves the database for the route and comes back after it at
+# the same sites. With it in, about 150,000 decaps whose Metal1 covers most
+# of their sites, the router's first pass over the die took 14 minutes on
+# four threads on a 1.2 exploration layout and its markers fell from 202
+# to 184 in the next pass. The router's own check then runs with the fill
+# back in, and a marker there fails the stage.
+set fill_masters [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+set held_fill {}
+foreach inst [$::metal_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_masters} {
+    lappend held_fill [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
+utl::info FLW 904 "ECO metal: [llength $held_fill] fill and decap cells held out of the route"
+
 # No diode can be added, so an antenna miss fails the stage
 detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_metal_drc.rpt -verbose 1
+
+foreach cell $held_fill {
+  lassign $cell name master location orient status
+  set inst [odb::dbInst_create $::metal_block $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 905 "ECO metal: fill cell $name could not be placed again"
+  }
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
+global_connect
+
+# The router's check over the core with the fill in
+set core [$::metal_block getCoreArea]
+drt::check_drc -box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+    -output_file $::env(REPORTS_DIR)/8_eco_metal_check.rpt -marker_name eco_metal_check
+set markers 0
+set pending [list [$::metal_block findMarkerCategory eco_metal_check]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending top]
+  incr markers [llength [$top getMarkers]]
+  lappend pending {*}[$top getMarkerCategories]
+}
+odb::dbMarkerCategory_destroy [$::metal_block findMarkerCategory eco_metal_check]
+utl::info FLW 906 "ECO metal: router check with the fill back in, $markers markers"
+if {$markers > 0} {
+  utl::error FLW 907 "ECO metal: $markers router markers with the fill back in ($::env(REPORTS_DIR)/8_eco_metal_check.rpt)"
+}
 write_db $::env(RESULTS_DIR)/eco_metal_routed.odb
 
 check_antennas -report_file $::env(REPORTS_DIR)/8_eco_metal_antennas.log
