@@ -29,7 +29,13 @@ a copy of the final layout (ECO_METAL_START, by default the ECO variant's
   pins on a net that the patch did not name, a net with two drivers, and
   a patch that changes nothing.
 * The changed nets lose their wires (odb::dbWire_destroy), then
-  global_route -end_incremental and detailed_route.
+  global_route -end_incremental.
+* The fill and decap cells leave the database with their names, masters,
+  places, orientations and status (since e59eda5), detailed_route runs,
+  and they are placed again as they were. The router's check over the
+  core (drt::check_drc) then runs with them in; a marker stops the stage.
+  With the fill in, the route of the trial of Section 9 had not ended its
+  second pass after 34 minutes (Section 10).
 * check_antennas. A miss stops the stage, since a diode is a new cell.
 * The cell and net comparisons run again on the routed layout, and every
   net that had a wire must still have one.
@@ -327,3 +333,44 @@ antenna checks were not run on a patched layout. An earlier attempt of the
 same session, whose stage stopped on a wrong make target, ran the irq
 bench on that layout's start netlist, which failed as it must (IRQ FAIL at
 every step; make eco-metal-irq-selftest: PASS).
+
+10 Trial on the exploration layout, fill held out of the route
+==============================================================
+
+The stage of e59eda5 ran on a scratch copy of the same exploration layout
+as Section 9, in a clone of 8bdf543 with e59eda5's flow/eco_metal.tcl, at
+six threads, from 23:33 to 23:57 UTC on 2026-12-26. The trial's checks
+followed in the same clone (the sign-off's, four threads each).
+
+* Patch: eco/irq_invert.tcl. Spare used: spare_x6y3_inv_1 (sg13g2_inv_2),
+  154.0 um from the irq register's output; its input came off its tie
+  net spare_x6y3_low_2.
+* Nets patched: irq_core (register to spare input, and the scan input it
+  already fed), eco_metal_irq_inverted (spare output to the irq pad's
+  c2p), spare_x6y3_low_2 (one input fewer).
+* 194,755 fill and decap cells left for the route and were placed back.
+  The detailed route ran four passes (201, 183, 183, 0 markers) and
+  the router's check over the core read 0 markers with them back in.
+* cells_added 0, cells_moved 0 (the stage's comparison after routing and
+  the frozen check); nets_rerouted 39: nets whose wire changed size in
+  the route, the three patched nets among them.
+
+=================================== ==========================================
+check                               verdict
+=================================== ==========================================
+stage (make eco-metal's target)     exit 0, 6_final.odb and sealed lualaba.gds
+make eco-metal-irq                  IRQ PASS: idle high, low while an enabled
+                                    status bit is set
+make eco-metal-irq-selftest         PASS: the start netlist fails with IRQ
+                                    FAIL at every step
+frozen (keep base_layers)           PASS, 1 of 1
+routing                             OPEN, 4 of 5: top_layer, the bond pads'
+                                    'tool:' row (signoff/pending)
+antenna                             PASS, 1 of 1
+drc                                 PASS, 3 of 3 (2,023 s)
+lvs                                 PASS, 25 of 25 (2,833 s)
+=================================== ==========================================
+
+This layout is an exploration (no antenna diodes, built stage by stage), so
+the trial shows the stage on a layout of the release flow, not on the
+release database.
