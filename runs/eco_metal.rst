@@ -339,7 +339,8 @@ every step; make eco-metal-irq-selftest: PASS).
 
 The stage of e59eda5 ran on a scratch copy of the same exploration layout
 as Section 9, in a clone of 8bdf543 with e59eda5's flow/eco_metal.tcl, at
-six threads, from 23:33 to 23:57 UTC on 2026-12-26. The trial's checks
+six threads, from 23:33 UTC on 2026-12-26 (routed database at 23:56) to
+00:11 on 2026-12-27 with the sealed GDS. The trial's checks
 followed in the same clone (the sign-off's, four threads each).
 
 * Patch: eco/irq_invert.tcl. Spare used: spare_x6y3_inv_1 (sg13g2_inv_2),
