@@ -9,7 +9,7 @@
 # run time in the build folder, and no kit file is kept here.
 ANTENNA_GDS      ?= $(GDS_OUT)
 ANTENNA_TOPCELL  ?= lualaba_chip
-ANTENNA_BUILD    ?= build/antenna_strict
+ANTENNA_BUILD    ?= $(abspath build/antenna_strict)
 ANTENNA_THREADS  ?= 4
 ANTENNA_ODB      ?= $(FIGURES_ODB)
 
