@@ -375,3 +375,43 @@ lvs                                 PASS, 25 of 25 (2,833 s)
 This layout is an exploration (no antenna diodes, built stage by stage), so
 the trial shows the stage on a layout of the release flow, not on the
 release database.
+
+11 Trial on the layout of 8bdf543's make signoff run
+====================================================
+
+The stage of e59eda5 ran in a clone of e59eda5 on a scratch copy of the
+final layout of the clean-checkout make signoff run of 8bdf543
+(runs/release_1.2.rst, Section 9: the ECO variant's 6_1_fill.odb and .sdc,
+with 6_final.odb as the frozen check's start), at four threads, from 03:34
+to 04:42 UTC on 2026-12-27, beside that run's sign-off and signoff run
+--release. That run's sign-off was stopped by the out-of-memory killer, so
+this layout is not a release; it is the final layout that the release flow
+made in one uninterrupted flow run.
+
+* Patch: eco/irq_invert.tcl. Spare used: spare_x6y3_inv_1 (sg13g2_inv_2),
+  154.0 um from the irq register's output; its input came off its tie
+  net spare_x6y3_low_2.
+* Nets patched: irq_core, eco_metal_irq_inverted and spare_x6y3_low_2, as
+  in Section 10.
+* 194,955 fill and decap cells left for the route and were placed back.
+  The detailed route ran four passes (203, 179, 179, 0 markers), and the
+  router's check over the core read 0 markers with them back in.
+* cells_added 0, cells_moved 0 (the stage's comparison after routing and
+  the frozen check); nets_rerouted 45: nets whose wire changed size in
+  the route, the three patched nets among them.
+
+=================================== ==========================================
+check                               verdict
+=================================== ==========================================
+stage (make eco-metal's target)     exit 0, 6_final.odb and sealed lualaba.gds
+make eco-metal-irq                  IRQ PASS: idle high, low while an enabled
+                                    status bit is set
+make eco-metal-irq-selftest         PASS: the start netlist fails with IRQ
+                                    FAIL at every step
+frozen (keep base_layers)           PASS, 1 of 1
+antenna                             PASS, 1 of 1
+routing                             OPEN, 4 of 5: top_layer, the bond pads'
+                                    'tool:' row (signoff/pending)
+drc, lvs                            still running when this record was
+                                    written; no verdict
+=================================== ==========================================

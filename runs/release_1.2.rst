@@ -8,7 +8,7 @@ decap cells in the fill, and a scripted metal-only ECO stage. The clock
 gates take their clock from leaves beside them, and the ECO rounds aim at
 45 ps of slack. No RTL changed.
 
-Release 1.2 is not made. Two clean-checkout make signoff runs of the
+Release 1.2 is not made. Three clean-checkout make signoff runs of the
 release flow were made:
 
 * 1f2adb1 (Sections 5 to 8) met the timing margins of this release (setup
@@ -19,11 +19,24 @@ release flow were made:
   extraction and ended the ECO rounds at +0.062 ns setup and +0.044 ns hold
   in the ECO's own reading, but the antenna diode step after the rounds
   stopped it (FLW-0962), so it made no final layout of its own.
+* 8bdf543 (Section 9) made its final layout in one uninterrupted flow run:
+  the ECO read clean at its third round, the diode step ended in two
+  passes, and the sign-off read +0.075 ns setup and +0.051 ns hold. But
+  the kernel's out-of-memory killer stopped the sign-off run of make
+  signoff at 04:17, after 16 checks had passed, because signoff run
+  --release, the metal-only ECO trial and the strict antenna probe ran
+  beside it on the same machine. signoff run --release on the same layout
+  ran to its end (Section 10).
 
-The database of 7534514's last ECO round was taken on by hand, without the
-diode step, through the decap fill, GDS and a whole sign-off run (Section
-3); that is an exploration, not a release. The diode step now works in
-passes (8469fa7, Section 4). Release 1.1 stays the released layout.
+The layout of 8bdf543 meets every target of this release that was
+measured (Section 12), and the metal-only ECO trial ran on it (Section
+11); what it lacks is an uninterrupted make signoff, whose verdict and
+record the release needs. Release 1.1 stays the released layout.
+
+The database of 7534514's last ECO round was also taken on by hand,
+without the diode step, through the decap fill, GDS and a whole sign-off
+run (Section 3); that is an exploration, not a release. The diode step in
+passes (8469fa7) was tried on that run's database (Section 4).
 
 1 Changes from release 1.1
 ==========================
@@ -70,7 +83,13 @@ antenna diodes in the flow      7534514: flow/antenna_diodes.tcl after the first
 =============================== ==============================================================
 
 After 7534514, 8469fa7 runs the diode step in up to three passes and lets
-the round judged after it repair one round past ECO_ROUNDS (Section 4).
+the round judged after it repair one round past ECO_ROUNDS (Section 4),
+and d584b9f gives ECO delay cells to extracted hold misses under 50 ps
+(was 20 ps). 8bdf543, the commit of Section 9's run, changes only records
+after d584b9f. After it came e59eda5 (the metal-only ECO stage holds the
+fill out of its route, runs/eco_metal.rst Section 1) and dca5bcb (make
+antenna-strict with an absolute report path); neither is read by the
+flow's stages up to the final GDS.
 
 2 The clean-checkout run of 7534514
 ===================================
@@ -402,45 +421,242 @@ The trial was judged with signoff/lualaba_eco_metal.toml, whose start and
 results were set with -D to the scratch copy.
 
 
-9 Open, not run, and weak
-=========================
+9 The clean-checkout run of 8bdf543
+===================================
+
+A fresh clone of 8bdf543 with an empty build folder ran make signoff at
+eight threads from 23:31 UTC on 2026-12-26 (runs/clean_run_8bdf543.txt).
+Its flow ran without a stop to the final GDS; its sign-off run was
+stopped (below). Up to detailed routing it read as the run of
+7534514 did (Section 2), since nothing that those stages read had
+changed. The flow read as follows at each stage, in its own view (both
+corners, estimates until the ECO, which reads its own extraction).
+
+=============================== ============ ============ ==========================================
+stage                           setup (ns)   hold (ns)    note
+=============================== ============ ============ ==========================================
+placement (3_5_place_dp)        -2.825       n/a          75,025 cells, utilization 54.8%, 78 spare
+                                (ideal)                   clusters of 21 cells (1,638 in all)
+tree (4_1_cts)                  +0.003       +0.027
+global route, after repair      -0.015       -0.019       no overflow
+detailed route                  n/a          n/a          0 violations, at 00:56
+ECO round 1, input              -0.122       -0.034       78 slew, 69 capacitance pins; 64 delay
+                                                          cells; 1,894 changed nets
+ECO round 2, input              -0.118       -0.182       1 capacitance pin; 95 delay cells at 85
+                                                          endpoints; 584 changed nets
+ECO round 3, input              +0.050       +0.056       clean, at 02:07
+antenna diodes                  n/a          n/a          pass 1: 35 diodes on 34 nets; pass 2: 1
+round 3 judged again            +0.052       +0.051       clean, at 02:47
+decap fill                      n/a          n/a          0 markers, 0 decaps swapped, at 03:15
+=============================== ============ ============ ==========================================
+
+No round's extraction split a net (flow/spef_split.py read 0 split nets in
+each). Round 1 gave delay cells to 64 endpoints whose extracted hold was
+under 50 ps (d584b9f; the run of 7534514 gave them to those under 20 ps),
+and round 2's input differs from that run's from there on: it missed hold
+by up to 0.182 ns (0.379 ns in 7534514's run), at the memory BIST
+sequencer, lane 0's context store and sample buffer 0's port B, behind
+the clock repeaters that round 1 put on gated branches (Section 13).
+Round 2 mended them, and round 3 read clean at +0.050
+ns setup and +0.056 ns hold, over the ECO's 45 ps target.
+
+The antenna diode step then read 207,358 gate pins, 35 at or over 95% of
+the cumulative limit and no net over it. Pass 1 placed 35 diodes on 34
+nets; after their reroute one gate was at or over 95% and one net over
+the limit. Pass 2 placed one diode, and after its reroute no gate was at
+or over 95% and no net over the limit. The round judged again on a new
+extraction read +0.052 ns and +0.051 ns and stayed clean, so the ECO ended
+there.
+
+The decap fill then placed the following cells (7_decap_fill.rpt), with
+no router marker in its spacing checks.
+
+================ ========= ============== ==========
+cell             count     area (um2)     free area
+================ ========= ============== ==========
+sg13g2_decap_8   131,347   1,668,212.0    86.90%
+sg13g2_decap_4   17,682    128,328.9      6.69%
+sg13g2_fill_1    24,022    43,585.5       2.27%
+sg13g2_fill_2    21,904    79,485.2       4.14%
+================ ========= ============== ==========
+
+The GDS with seal ring and fill was written at 03:31, and the sign-off run
+of make signoff (signoff run signoff/lualaba.toml -j 8 --record) started
+at 03:32, with the netlist checks and the strict antenna probe beside it.
+From 03:32 signoff run --release (Section 10) and from 03:34 the
+metal-only ECO trial (Section 11) ran beside them, started by hand. At
+04:17 the kernel's out-of-memory killer stopped the sign-off run (python3,
+11.3 GB resident); the machine has 47 GB and the jobs together asked for
+more. Before that, these checks had passed, in this order (lines cut,
+notes left out; runs/clean_run_8bdf543.txt)::
+
+    N/A   frozen, rebuilt
+    PASS  lock, design, size, structure, antenna, bench, placement, crossings, equiv, coverage
+    PASS  parasitics   3 of 3 items passed, 1025 s
+    PASS  electrical   28 of 28 items passed, 1033 s
+    PASS  slack        60 of 60 items passed, 1053 s
+    PASS  corners      15 of 15 items passed, 1096 s
+    PASS  grid         11 of 11 items passed, 1261 s
+    PASS  power        5 of 5 items passed, 2269 s
+
+The run wrote no verdict line and no record (runs/signoff.csv stays
+release 1.1's). The worst paths of each mode and corner, from that run's
+timing reports, are in runs/paths_8bdf543.txt: setup +0.0752 ns at the
+slow corner in func and bist, from sample buffer 0's read data to the
+sample reader's dout_pins[23] (the path of Section 3's exploration, at
++0.0616 ns there); hold +0.0513 ns at the fast corner in all three modes,
+from lane 0's lane_ctrl update_held[73] to its code NCO's quad_sum[2]. The
+code store's dout_word[60] scan input, stuck at +0.042 to +0.044 ns in
+7534514's run, is no longer the worst hold endpoint.
+
+The rest of make signoff then ran on: the netlist checks passed (scan
+trace and flush of the four chains of 3,035, 3,035, 3,034 and 3,034
+flops, the four-state check of the outputs after reset, and BIST on the
+final netlist, 15 runs of 10,250 cycles against 12,000). make figures
+read utilization 59.1% (83,947 core cells and 1,638 spares, 1,647,551
+um2), fe_clk insertion 2.387 ns at the slow corner, scan chains within one
+flop, and no signal shape above Metal5 on 82,271 nets; it failed on the
+supply grid's electromigration figure, which reads the killed run's IR
+drop currents. The strict antenna probe ran its whole deck on the final
+GDS and then could not write its report: the report's path was relative,
+and klayout took it from the GDS's folder (fixed in dca5bcb, after which
+make antenna-strict-selftest passes); so no strict antenna figure exists
+for this layout. The views and the pad list were written; the pad list
+came out unchanged. make signoff ended with exit status 2 at 04:47.
+
+10 signoff run --release on the layout of 8bdf543
+=================================================
+
+signoff run signoff/lualaba.toml --release -j 6 --out build/signoff_release
+ran in the same checkout from 03:32 to 05:16, beside the sign-off run
+of make signoff until that was stopped. The release bars admit no open
+item. Its verdicts (lines cut, notes left out)::
+
+    N/A   frozen, rebuilt, levels
+    PASS  lock, design, size, structure, placement, antenna, crossings, equiv, coverage, bench
+    PASS  grid, power, parasitics, electrical, slack (60 of 60), corners
+    FAIL  routing      4 of 5 items passed, 3311 s
+            fail top_layer: 28 nets above Metal5: bist_done on TopMetal2 at 1715.000 2832.000 um, ...
+    PASS  clocks, constrained, exceptions, sdc
+    PASS  ir           2 of 2 items passed, 4363 s
+    PASS  rtl, macros, gatesim
+    PASS  drc          3 of 3 items passed, 5536 s
+    PASS  mutants      2 of 2 items passed, 5976 s
+    PASS  lvs          25 of 25 items passed, 6163 s
+    PASS  goals, faults (1 of 1)
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 47530, recorded as 47502 (within 0.02)
+            fail power_mw: 24.907, recorded as 22.813 (within 0.456)
+    SIGNOFF FAIL lualaba (not signed off): 29 passed; failed: routing, record; not applicable: frozen, rebuilt, levels
+
+Every electrical and layout check passed: slack 60 of 60 (setup +0.075
+ns, hold +0.051 ns), electrical 28 of 28, clocks (clock slew at the
+registers 115.3 ps at the typical corner), IR drop 0.144%, DRC and LVS
+with the 1,638 spare cells, 36 antenna diodes and 149,029 decaps, and the
+faults check's [[fault]] entry for mutant 22. Routing fails on top_layer,
+the bond pads' 'tool:' row of signoff/pending, which the release bars
+count as a failure, as they did for release 1.1. The record check fails
+because it compares with the committed record, which is still release
+1.1's: make signoff's run, which would have written this layout's record
+with --record, was stopped (Section 9). Its two misses are this layout's
+own figures: 24.9 mW with the decaps against 1.1's 22.8 mW, and 28 more
+endpoints under the SDC's exceptions, as in Section 3's exploration.
+
+11 Metal-only ECO trial on the layout of 8bdf543
+================================================
+
+The stage with the fill held out of its route (e59eda5) ran on a scratch
+copy of this layout with eco/irq_invert.tcl (runs/eco_metal.rst, Section
+11): one spare inverter (spare_x6y3_inv_1) between the irq register and
+the irq pad, three nets patched, cells_added 0, cells_moved 0,
+nets_rerouted 45, and the router's check with the fill back in read 0
+markers. The irq bench on the patched netlist passed (irq idle high, low
+while an enabled status bit is set), and failed on the start netlist as
+it must. The sign-off's frozen check (keep base_layers, started from this
+layout's 6_final.odb) and antenna check passed, and routing was open on the bond pads' 'tool:'
+row alone. Its DRC and LVS were still running when this record was
+written.
+
+The same trial on Section 3's exploration layout ran every check to its
+end: frozen, antenna, DRC and LVS passed, and routing was open on the
+bond pads' 'tool:' row alone (runs/eco_metal.rst, Section 10).
+
+12 Figures of 8bdf543 against the targets
+=========================================
+
+The following table gives the layout of 8bdf543's run against release 1.1
+and the targets of this release. Timing is the sign-off run of make
+signoff (slack passed before it was stopped); power, clock slew, IR drop,
+DRC and LVS are signoff run --release's (report.json of
+build/signoff_release); cells, utilization and fe_clk are make figures'.
+
+================================== ==================== ==================== ==========================
+figure                             1.1 (4d39de5)        8bdf543              target of 1.2
+================================== ==================== ==================== ==========================
+setup, every mode and corner       +0.005 ns            +0.075 ns            at least +0.040 ns
+hold, every mode and corner        +0.064 ns            +0.051 ns            at least +0.040 ns
+synthesized cells                  61,666               61,666               at most 65,000
+routed core cells                  83,630               83,947 and 1,638     at most 85,000, spares
+                                                        spares               counted apart
+utilization                        58.5%                59.1%                70% or less
+power at the workload              22.8 mW              24.9 mW, decap       at most 70 mW, decap
+                                                        leakage included     leakage included
+fe_clk insertion, slow corner      2.292 ns             2.387 ns             at most 3.3 ns
+clock slew at the registers        102.3 ps             115.3 ps             at most 150 ps (typical)
+static IR drop                     0.128%               0.144%               3%
+decap cells in the fill            none                 131,347 decap_8 and  in every free site that
+                                                        17,682 decap_4,      keeps spacing
+                                                        93.6% of the free
+                                                        area
+spare cells                        none                 1,638 (1,248 spares, about 1,000 to 1,500,
+                                                        390 ties), 78        within about 200 um
+                                                        clusters
+DRC, LVS, antenna (sign-off)       clean                clean                clean
+strict antenna probe               four gates at up to  not measured (no     repaired at the cause,
+                                   200.86               report, Section 9)   probe run again
+BIST on the final netlist          10,250 cycles        10,250 cycles        within 12,000
+sign-off verdict of make signoff   OPEN, the 'tool:'    none: the run was    OPEN with the 'tool:' row
+                                   row                  stopped (Section 9)  only
+================================== ==================== ==================== ==========================
+
+13 Open, not run, and weak
+==========================
 
 * Open: release 1.2 itself. It needs one uninterrupted clean-checkout
-  make signoff run of a commit with 8469fa7's diode step, then signoff run
-  --release, the metal-only ECO trial on its database and this record's
-  figures from that run. Neither run of this record made a final layout
-  with the flow's own diode step.
+  make signoff run, with nothing else on the machine beside it: the run
+  of 8bdf543 made its layout but lost its sign-off run to the
+  out-of-memory killer (Section 9), so it has no verdict line of its own
+  and wrote no record. A run of a commit after dca5bcb also gives the
+  strict antenna probe its report. signoff run --release and the ECO
+  trial then follow that run, one after the other.
+* The figures of Section 12 are those of a layout whose make signoff did
+  not end; the power, clock slew, IR drop, DRC and LVS figures are
+  signoff run --release's, on the same files.
 * The exploration of Section 3 carries no antenna diodes and was made
-  stage by stage; its figures show that the spare fixes pass the sign-off
-  (grid, IR drop, parasitics, DRC, LVS), not what the release run will
-  read. Its record check fails because it was run without --record.
-* Hold at the fast corner stays at +0.042 to +0.044 ns at one endpoint (the
-  code store's g_dout[2] dout_word[60], Section 3), under the ECO's 45 ps
-  target and 2 to 4 ps over the release's 40 ps. The ECO's repair estimates
-  that endpoint at +0.081 ns each round, and the extraction after routing
-  reads it back; the cause was not traced. The pin is the scan input
-  (SCD) of that register. The ECO's own delay cells went to extracted
-  misses under 20 ps only; since the commit after 8469fa7 they go to those
-  under 50 ps. On round 7's extraction of the diode trial (Section 4) that
-  gives this pin one delay cell and no other endpoint one, and the estimate
-  reads +0.056 ns; it was not routed, and no flow run has it yet.
-* The diode step of 8469fa7 ran on one database (Section 4); its rounds
-  after it ran by hand there, not within make eco. Its three-pass bound
-  and its warning path (a gate left between the share and the limit) were
-  not reached.
+  stage by stage; its record check fails because it was run without
+  --record.
+* Hold: in 8bdf543's run the ECO's delay cells at extracted misses under
+  50 ps (d584b9f) took the code store's dout_word[60] scan input off the
+  worst list; the worst hold is +0.051 ns. In 7534514's run that endpoint
+  stayed at +0.042 to +0.044 ns, where each round's repair estimated
+  +0.081 ns and the extraction read it back; the cause of that gap
+  between estimate and extraction was not traced.
+* The diode step's three-pass bound and its warning path (a gate left
+  between the share and the limit) were not reached: both runs that ran
+  it ended in two passes.
 * The ECO's clock repeaters delay a gated domain when they go in front of
-  its gate (1f2adb1's round 1, and 7534514's round 1 on the BIST
-  sequencer, lane 0's context store and sample buffer 0's port B); the
-  later rounds mended the paths with delay cells, and no change was made.
-* The metal-only ECO trial ran to its end on 1f2adb1's database only
-  (Section 8); its DRC and LVS were not run. Its run on 7534514's
-  exploration layout was stopped in its detailed route, unfinished
-  (runs/eco_metal.rst, Section 9).
-* The strict antenna probe ran on no layout of this record to its end.
+  its gate (1f2adb1's round 1, and round 1 of 7534514 and 8bdf543 on the
+  BIST sequencer, lane 0's context store and sample buffer 0's port B);
+  the next round mends the paths with delay cells (95 at 85 endpoints in
+  8bdf543's round 2), and no change was made.
+* The metal-only ECO trial on 8bdf543's layout has no DRC or LVS verdict
+  (runs/eco_metal.rst, Section 11); on the exploration layout of Section 3
+  both passed.
+* The strict antenna probe ran on no layout of this record to its end;
+  its four gates of release 1.1 (200.46 to 200.86) are not measured again.
 * Not run: the kit's extra DRC rules; gate-level BIST and scan with cell
-  delays; signoff run --release, since no run of this record made a
-  release candidate.
+  delays.
 * The mutants check still lists survivors 6, 9, 13, 22, 103 and 107: their
   answers are proofs, unit benches and the fault bench, which the check
   does not read (runs/mutants.rst); the faults check runs the [[fault]]
-  entry for 22 and passed in Section 3.
+  entry for 22.

@@ -213,4 +213,11 @@ x2      7534514's round 6 input without   routed     +0.062   0          +0.044 
         sign-off by hand (exploration):
         all pass but record; 24.9 mW,
         fe_clk 1.925 ns
+r5      clean-checkout make signoff of    routed     +0.075   0          +0.051  0        0       1,647,551  85,585  59.1%
+        8bdf543: ECO clean at round 3,
+        diodes in two passes; sign-off
+        run killed by the out-of-memory
+        killer after slack; --release
+        29 pass; FAIL routing (the tool
+        row) and record (1.1's); 24.9 mW
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

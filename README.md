@@ -141,38 +141,51 @@ near the limit. Every survivor of release 1.1's mutants check has a test or
 a proof (runs/mutants.rst), and the strict antenna probe runs in make
 signoff as an own check.
 
-Release 1.2 is not yet made (runs/release_1.2.rst). The clean-checkout
-make signoff run of 1f2adb1 failed the sign-off on the spares (supply pins
-on no net, two tie nets whose extraction split). The run of 7534514, with
-both fixed, routed with no split net and ended the ECO rounds at +0.062 ns
-setup and +0.044 ns hold, but its antenna diode step stopped it, since the
-reroute of a diode's net took another gate over the limit; the step now
-works in passes (8469fa7) and was tried on that run's database only. That
-run's last ECO input, taken on by hand without diodes through the decap
-fill, GDS and sign-off, passes every sign-off check but the bond pads'
-'tool:' row and the record comparison (no --record); it is an exploration,
-not a release, and its figures stand against 1.1's in the following table.
+Release 1.2 is not yet made (runs/release_1.2.rst). Three clean-checkout
+make signoff runs were made. The run of 1f2adb1 failed the sign-off on the
+spares (supply pins on no net, two tie nets whose extraction split). The
+run of 7534514, with both fixed, was stopped by its antenna diode step; the
+step now works in passes (8469fa7). The run of 8bdf543 made its final
+layout in one uninterrupted flow run (ECO clean at its third round, 36
+diodes in two passes, decap fill, GDS), and its sign-off read +0.075 ns
+setup and +0.051 ns hold; but the kernel's out-of-memory killer stopped the
+sign-off run of make signoff at 04:17, after 16 checks had passed, since
+signoff run --release, the metal-only ECO trial and the strict antenna
+probe ran beside it. So that run has no verdict line and wrote no record,
+and release 1.2 waits for one uninterrupted make signoff. signoff run
+--release on the same layout ran to its end: 29 checks passed, DRC and LVS among them, and it failed
+on routing (the bond pads' 'tool:' row, which the release bars count) and
+on record (compared with release 1.1's, since no new record was written). The following
+table gives that layout against release 1.1 (figures: runs/release_1.2.rst,
+Section 12).
 
-| figure | 1.1 (4d39de5) | 1f2adb1 | 7534514, round 6 input (exploration) | target of 1.2 |
-|---|---|---|---|---|
-| setup, every mode and corner | +0.005 ns | +0.127 ns | +0.062 ns | at least +0.040 ns |
-| hold, every mode and corner | +0.064 ns | +0.071 ns | +0.044 ns | at least +0.040 ns |
-| synthesized cells | 61,666 | 61,666 | 61,666 | at most 65,000 |
-| routed core cells | 83,630 | 83,130, and 1,404 spares | 84,131, and 1,638 spares | at most 85,000, spares apart |
-| utilization | 58.5% | 58.8% | 59.2% | 70% or less |
-| power at the workload | 22.8 mW | 24.5 mW (sum of the power check's instances) | 24.9 mW | at most 70 mW |
-| fe_clk insertion, slow corner | 2.292 ns | not recorded | 1.925 ns | at most 3.3 ns |
-| DRC, LVS | clean | DRC clean, LVS not reported | clean | clean |
-| decap cells in the fill | none | 150,232, 93.7% of the free area | 148,786, 93.6% of the free area | in every free site that keeps spacing |
-| spare cells | none | 78 clusters, farthest point 195 um | 78 clusters, farthest point 195 um | about 1,000 to 1,500, within about 200 um |
-| sign-off verdict | OPEN, the 'tool:' row | FAIL: grid, IR drop, parasitics | FAIL: record only (no --record); OPEN: the 'tool:' row | OPEN with the 'tool:' row only |
+![Final GDS of the make signoff run of 8bdf543](runs/gds_8bdf543.png)
 
-Open for release 1.2: one clean-checkout make signoff run with the diode
-step of 8469fa7, signoff run --release on it, and the metal-only ECO trial
-on its database (tried so far on 1f2adb1's database only: one spare
-inverter, no cell added or moved, irq inverted on the netlist; DRC and LVS
-not run). One fast-corner hold endpoint stays at +0.042 to +0.044 ns
-through the ECO rounds, under their 45 ps target.
+| figure | 1.1 (4d39de5) | 8bdf543 (flow run whole, sign-off run stopped) | target of 1.2 |
+|---|---|---|---|
+| setup, every mode and corner | +0.005 ns | +0.075 ns | at least +0.040 ns |
+| hold, every mode and corner | +0.064 ns | +0.051 ns | at least +0.040 ns |
+| synthesized cells | 61,666 | 61,666 | at most 65,000 |
+| routed core cells | 83,630 | 83,947, and 1,638 spares | at most 85,000, spares apart |
+| utilization | 58.5% | 59.1% | 70% or less |
+| power at the workload | 22.8 mW | 24.9 mW (signoff run --release) | at most 70 mW |
+| fe_clk insertion, slow corner | 2.292 ns | 2.387 ns | at most 3.3 ns |
+| clock slew at the registers | 102.3 ps | 115.3 ps (signoff run --release) | at most 150 ps |
+| DRC, LVS | clean | clean (signoff run --release) | clean |
+| decap cells in the fill | none | 149,029, 93.6% of the free area | in every free site that keeps spacing |
+| spare cells | none | 78 clusters, farthest point 195 um | about 1,000 to 1,500, within about 200 um |
+| strict antenna probe | four gates at up to 200.86 | no report (relative path, fixed in dca5bcb) | repaired, run again |
+| BIST on the final netlist | 10,250 cycles | 10,250 cycles | within 12,000 |
+| verdict of make signoff | OPEN, the 'tool:' row | none: its sign-off run was stopped | OPEN with the 'tool:' row only |
+
+Open for release 1.2: one clean-checkout make signoff run with nothing
+beside it, then signoff run --release and the metal-only ECO trial one
+after the other. The trial ran on 8bdf543's layout: one spare inverter, no
+cell added or moved, 45 nets rerouted, irq inverted on the netlist, frozen
+and antenna checks passed, routing open on the bond pads' row alone, DRC
+and LVS without a verdict yet; on the exploration layout of
+7534514's run it passed frozen, antenna, DRC and LVS, with routing open on
+the bond pads' row alone (runs/eco_metal.rst, Sections 10 and 11).
 
 ## Release 1.1
 
