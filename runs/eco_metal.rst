@@ -412,6 +412,7 @@ frozen (keep base_layers)           PASS, 1 of 1
 antenna                             PASS, 1 of 1
 routing                             OPEN, 4 of 5: top_layer, the bond pads'
                                     'tool:' row (signoff/pending)
-drc, lvs                            still running when this record was
+drc                                 PASS, 3 of 3 (2,252 s)
+lvs                                 still running when this record was
                                     written; no verdict
 =================================== ==========================================
