@@ -153,10 +153,10 @@ sign-off run of make signoff at 04:17, after 16 checks had passed, since
 signoff run --release, the metal-only ECO trial and the strict antenna
 probe ran beside it. So that run has no verdict line and wrote no record,
 and release 1.2 waits for one uninterrupted make signoff. signoff run
---release on the same layout ran to its end: 29 checks passed, DRC and LVS among them, and it failed
-on routing (the bond pads' 'tool:' row, which the release bars count) and
-on record (compared with release 1.1's, since no new record was written). The following
-table gives that layout against release 1.1 (figures: runs/release_1.2.rst,
+--release on the same layout ran to its end: 29 checks passed, DRC and
+LVS among them, and it failed on routing (the bond pads' 'tool:' row,
+which the release bars count) and on record (compared with release 1.1's,
+since no new record was written). The following table gives that layout against release 1.1 (figures: runs/release_1.2.rst,
 Section 12).
 
 ![Final GDS of the make signoff run of 8bdf543](runs/gds_8bdf543.png)
