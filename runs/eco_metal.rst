@@ -413,6 +413,5 @@ antenna                             PASS, 1 of 1
 routing                             OPEN, 4 of 5: top_layer, the bond pads'
                                     'tool:' row (signoff/pending)
 drc                                 PASS, 3 of 3 (2,252 s)
-lvs                                 still running when this record was
-                                    written; no verdict
+lvs                                 PASS, 25 of 25 (2,866 s)
 =================================== ==========================================

@@ -574,8 +574,7 @@ markers. The irq bench on the patched netlist passed (irq idle high, low
 while an enabled status bit is set), and failed on the start netlist as
 it must. The sign-off's frozen check (keep base_layers, started from this
 layout's 6_final.odb) and antenna check passed, and routing was open on the bond pads' 'tool:'
-row alone. Its DRC passed; its LVS was still running when this record
-was written.
+row alone. Its DRC (3 of 3) and LVS (25 of 25) passed.
 
 The same trial on Section 3's exploration layout ran every check to its
 end: frozen, antenna, DRC and LVS passed, and routing was open on the
@@ -649,9 +648,9 @@ sign-off verdict of make signoff   OPEN, the 'tool:'    none: the run was    OPE
   BIST sequencer, lane 0's context store and sample buffer 0's port B);
   the next round mends the paths with delay cells (95 at 85 endpoints in
   8bdf543's round 2), and no change was made.
-* The metal-only ECO trial on 8bdf543's layout has no LVS verdict
-  (runs/eco_metal.rst, Section 11); its DRC passed. On the exploration
-  layout of Section 3 both passed.
+* The metal-only ECO trial ran on 8bdf543's layout, which is not a
+  release, and with the stage of e59eda5, a commit after 8bdf543; its
+  make eco-metal-selftest (five bad patches) was not run on it.
 * The strict antenna probe ran on no layout of this record to its end;
   its four gates of release 1.1 (200.46 to 200.86) are not measured again.
 * Not run: the kit's extra DRC rules; gate-level BIST and scan with cell

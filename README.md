@@ -183,7 +183,7 @@ beside it, then signoff run --release and the metal-only ECO trial one
 after the other. The trial ran on 8bdf543's layout: one spare inverter, no
 cell added or moved, 45 nets rerouted, irq inverted on the netlist, frozen
 and antenna checks passed, routing open on the bond pads' row alone, DRC
-passed and LVS without a verdict yet; on the exploration layout of
+and LVS passed; on the exploration layout of
 7534514's run it passed frozen, antenna, DRC and LVS, with routing open on
 the bond pads' row alone (runs/eco_metal.rst, Sections 10 and 11).
 
