@@ -110,7 +110,9 @@ eco-metal-irq-selftest:
 
 # Bad patches are made from the good one, each run in a variant of its
 # own from the stage's input, or for a used spare from the stage's result.
-# Each must stop before routing with its message.
+# Each must stop before routing with its message. The spares are FIRM, and
+# the database itself refuses to move a FIRM cell (ODB-0359), so the moved
+# patch takes the spare's status to PLACED before it moves it.
 ECO_METAL_SELFTEST = $(BUILD)/eco_metal_selftest
 ECO_METAL_CASES    = missing taken moved added unlisted
 
@@ -120,7 +122,8 @@ ECO_METAL_EXPECT_missing = "FLW-0933.*no instance for pin spare_none_inv_0/A"
 ECO_METAL_SED_taken    = -e "s/^set spare .*/set spare $$(sed -n 's/^spare \([^ ]*\) .*/\1/p' $(ECO_METAL_RESULTS)/eco_metal_changes.txt | head -1)/"
 ECO_METAL_START_taken  = $(ECO_METAL_RESULTS)/6_1_fill
 ECO_METAL_EXPECT_taken = "FLW-0934.*is in use"
-ECO_METAL_SED_moved    = -e '$$a [[ord::get_db_block] findInst $$spare] setLocation 0 0'
+ECO_METAL_SED_moved    = -e '$$a [[ord::get_db_block] findInst $$spare] setPlacementStatus PLACED' \
+                         -e '$$a [[ord::get_db_block] findInst $$spare] setLocation 0 0'
 ECO_METAL_START_moved  = $(ECO_METAL_START)
 ECO_METAL_EXPECT_moved = "FLW-0924.*the cells changed"
 ECO_METAL_SED_added    = -e '$$a odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_inv_1] eco_metal_added'

@@ -415,3 +415,42 @@ routing                             OPEN, 4 of 5: top_layer, the bond pads'
 drc                                 PASS, 3 of 3 (2,252 s)
 lvs                                 PASS, 25 of 25 (2,866 s)
 =================================== ==========================================
+
+12 Self-test on the layout of 8bdf543
+=====================================
+
+make eco-metal-selftest ran in the trial's clone of e59eda5 on the same
+scratch copy as Section 11 (start 6_1_fill of that layout, the taken case
+on the trial's own result), at four threads, from 06:05 UTC on
+2026-12-27. Five cases passed; the moved case did not:
+
+::
+
+  ECO METAL SELFTEST FAIL moved exited 2 without FLW-0924.*the cells changed
+
+The stage did stop, but before its own check: the spares of release 1.2
+are FIRM, and the database refused the move itself ([ERROR ODB-0359]
+Attempt to change the origin of FIRM instance spare_x6y3_inv_1). So that
+bad patch no longer reached the stage's cell comparison, which the case is
+there to show failing. The case now takes the spare to PLACED before it
+moves it (flow/eco_metal.mk), as a patch that means to move a spare must.
+With that change the whole self-test ran again from 06:21 to 06:23 on the
+same copy and every case gave its message:
+
+=========== ======================================== ==================================
+case        bad patch                                stage's message
+=========== ======================================== ==================================
+missing     names spare_none_inv_0                   FLW-0933, no instance for pin
+                                                     spare_none_inv_0/A
+taken       names the spare already used, on the     FLW-0934, spare spare_x6y3_inv_1
+            stage's own result                       is in use (Y drives
+                                                     eco_metal_irq_inverted)
+moved       takes the spare to PLACED and moves it   FLW-0924, the cells changed
+            to (0, 0)                                (spare_x6y3_inv_1 from FIRM at
+                                                     1930080 1232280 to PLACED at 0 0)
+added       creates an sg13g2_inv_1                  FLW-0924, cells added or removed
+unlisted    takes u_pad_epoch_stb/c2p off its net    FLW-0926, nets changed outside the
+            with odb                                 patch: net35193
+irq         the start netlist in eco-metal-irq       IRQ FAIL, irq 0 after reset,
+                                                     expected 1
+=========== ======================================== ==================================
