@@ -454,3 +454,15 @@ unlisted    takes u_pad_epoch_stb/c2p off its net    FLW-0926, nets changed outs
 irq         the start netlist in eco-metal-irq       IRQ FAIL, irq 0 after reset,
                                                      expected 1
 =========== ======================================== ==================================
+
+13 The trial's start and the release database
+=============================================
+
+The release 1.2 run of 72698c0 (runs/release_1.2.rst, Section 13) made a
+final database whose MD5 sums equal those of the trial's start copy of
+Sections 11 and 12: eco/6_1_fill.odb and eco/6_final.odb
+(6bc53db74769...), and the same sealed GDS as 8bdf543's run. Its
+6_1_fill.sdc differs from the copy only in its date line. The stage of
+72698c0 is that of e59eda5. So the trial of Section 11 and the self-test
+of Section 12 ran on a scratch copy of the release 1.2 database, and were
+not run again on the release run's own files.

@@ -8,8 +8,13 @@ decap cells in the fill, and a scripted metal-only ECO stage. The clock
 gates take their clock from leaves beside them, and the ECO rounds aim at
 45 ps of slack. No RTL changed.
 
-Release 1.2 is not made. Three clean-checkout make signoff runs of the
-release flow were made:
+Release 1.2 is the layout of the clean-checkout make signoff run of
+72698c0 (Section 13, runs/clean_run_72698c0.txt): SIGNOFF OPEN with only
+the bond pads' 'tool:' row open, 29 checks passed, every own check passed
+and make signoff ended with exit status 0. Its figures against the
+targets are in Section 16.
+
+Four clean-checkout make signoff runs of the release flow were made:
 
 * 1f2adb1 (Sections 5 to 8) met the timing margins of this release (setup
   +0.127 ns, hold +0.071 ns) but failed the sign-off on the spare cells:
@@ -19,19 +24,17 @@ release flow were made:
   extraction and ended the ECO rounds at +0.062 ns setup and +0.044 ns hold
   in the ECO's own reading, but the antenna diode step after the rounds
   stopped it (FLW-0962), so it made no final layout of its own.
-* 8bdf543 (Section 9) made its final layout in one uninterrupted flow run:
-  the ECO read clean at its third round, the diode step ended in two
-  passes, and the sign-off read +0.075 ns setup and +0.051 ns hold. But
-  the kernel's out-of-memory killer stopped the sign-off run of make
-  signoff at 04:17, after 16 checks had passed, because signoff run
-  --release, the metal-only ECO trial and the strict antenna probe ran
-  beside it on the same machine. signoff run --release on the same layout
-  ran to its end (Section 10).
-
-The layout of 8bdf543 meets every target of this release that was
-measured (Section 12), and the metal-only ECO trial ran on it (Section
-11); what it lacks is an uninterrupted make signoff, whose verdict and
-record the release needs. Release 1.1 stays the released layout.
+* 8bdf543 (Section 9) made its final layout in one uninterrupted flow run,
+  but the kernel's out-of-memory killer stopped its sign-off run at 04:17,
+  because signoff run --release, the metal-only ECO trial and the strict
+  antenna probe ran beside it. signoff run --release on the same layout
+  ran to its end (Section 10), and the ECO trial ran on it (Section 11).
+* 72698c0 (Section 13), the release, ran with no other run beside it but
+  a short self-test in its first 20 minutes. Its commits
+  after 8bdf543 change the metal-only ECO stage, the strict antenna
+  probe's report path and the records, none of which the flow to the GDS
+  reads, and its final database, netlist and GDS are byte for byte those
+  of 8bdf543's run.
 
 The database of 7534514's last ECO round was also taken on by hand,
 without the diode step, through the decap fill, GDS and a whole sign-off
@@ -456,7 +459,7 @@ under 50 ps (d584b9f; the run of 7534514 gave them to those under 20 ps),
 and round 2's input differs from that run's from there on: it missed hold
 by up to 0.182 ns (0.379 ns in 7534514's run), at the memory BIST
 sequencer, lane 0's context store and sample buffer 0's port B, behind
-the clock repeaters that round 1 put on gated branches (Section 13).
+the clock repeaters that round 1 put on gated branches (Section 17).
 Round 2 mended them, and round 3 read clean at +0.050
 ns setup and +0.056 ns hold, over the ECO's 45 ps target.
 
@@ -618,43 +621,176 @@ sign-off verdict of make signoff   OPEN, the 'tool:'    none: the run was    OPE
                                    row                  stopped (Section 9)  only
 ================================== ==================== ==================== ==========================
 
-13 Open, not run, and weak
+13 The release run: clean-checkout make signoff of 72698c0
+==========================================================
+
+A fresh clone of 72698c0 with an empty build folder ran make signoff at
+eight threads from 06:04 to 11:34 UTC on 2026-12-27
+(runs/clean_run_72698c0.txt), and ended with exit status 0. Beside it ran
+only the ECO stage's self-test (runs/eco_metal.rst, Section 12), twice for
+about three minutes in the run's first 20 minutes. The commits after 8bdf543 change the metal-only ECO
+stage (e59eda5), the strict antenna probe's report path (dca5bcb) and
+records; the flow to the GDS reads none of them. Each stage's database
+came out byte for byte as in the run of 8bdf543 (MD5 sums of
+2_floorplan.odb, 3_place.odb, 4_cts.odb, 5_1_grt.odb, 5_2_route.odb and,
+of the ECO variant, 6_1_fill.odb, 6_final.odb, 6_final.v, 6_final.def and
+lualaba.gds compared), so the stage table of Section 9 stands for this run:
+ECO clean at round 3 (+0.050 ns setup, +0.056 ns hold), 35 and then 1
+antenna diodes in two passes, the round judged again at +0.052 ns and
++0.051 ns, and the decap fill with 0 markers.
+
+The sign-off run (signoff run signoff/lualaba.toml -j 8 --record) started
+at 10:16 and gave (lines cut, notes left out)::
+
+    N/A   frozen, rebuilt
+    PASS  lock, design, size, structure, placement, bench, crossings, equiv
+    PASS  grid, antenna, parasitics, electrical, slack (60 of 60), corners
+    PASS  coverage, constrained, clocks, exceptions, sdc, power, macros, rtl
+    PASS  drc          3 of 3 items passed, 3388 s
+    OPEN  routing      4 of 5 items passed, 3406 s
+            fail top_layer: 28 nets above Metal5: bist_done on TopMetal2 at 1715.000 2832.000 um, ...
+    PASS  lvs          25 of 25 items passed, 3552 s
+    PASS  ir, gatesim, mutants, goals, faults (1 of 1)
+    N/A   levels, record
+    SIGNOFF OPEN lualaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
+
+The one open item is routing's top_layer, the bond pads' 'tool:' row of
+signoff/pending: the check counts the 28 signal bond pads' TopMetal2 pins
+as nets above Metal5, as on every layout of this design under signoff
+1.6d; the own signal-layer figure stands in (0 shapes above Metal5 on
+82,271 nets). The record check wrote the run's 16 figures to
+runs/signoff.csv, which is committed as the record of release 1.2.
+
+The own checks all passed:
+
+* netlist checks beside the sign-off run: scan trace and flush of the four
+  chains (3,035, 3,035, 3,034 and 3,034 flops, 12,138 scan flops, flush in
+  268 s), the four-state check of the outputs after reset, and BIST on the
+  final netlist (15 runs of 10,250 cycles against 12,000);
+* make figures: utilization 59.1% (85,585 placed cells, 83,947 core cells
+  and 1,638 spares), fe_clk insertion 2.387 ns at the slow corner, scan
+  chains within one flop, grid electromigration at most 0.121 of the LEF
+  limit (Metal1), no signal shape above Metal5;
+* the strict antenna probe on the final GDS: 0 markers, so no gate over
+  the limit of 200 under the kit's deck without its diode credit.
+  Release 1.1's four gates at 200.46 to 200.86 are gone: the ECO's diode
+  step gives a diode to every gate at or over 95% of the cumulative limit
+  (Section 4).
+
+The hand-off views were written, and doc/pad_list.rst came out unchanged.
+
+14 signoff run --release on the release layout
+==============================================
+
+signoff run --release on the byte-identical layout of 8bdf543 gave 29
+passes and failed on routing (the bond pads' 'tool:' row, which the release
+bars count as a failure) and on record, which compared with release 1.1's
+record (Section 10). signoff run signoff/lualaba.toml --release -j 8
+--out build/signoff_release started in the release run's checkout at 11:34,
+after make signoff had ended, so that it compares with the record that run
+wrote. It had not ended when this record was written.
+
+15 The metal-only ECO trial on the release layout
+=================================================
+
+The trial of Section 11 started from a scratch copy of 8bdf543's final
+database, whose MD5 sums equal the release run's (eco/6_1_fill.odb and
+6_final.odb; the 6_1_fill.sdc differs only in its date line). It is
+therefore the trial on the release 1.2 database that the job asks for,
+made with the stage of e59eda5, which is the stage of 72698c0. Its record
+is runs/eco_metal.rst, Section 11: one spare inverter (spare_x6y3_inv_1),
+cells_added 0, cells_moved 0, nets_rerouted 45, irq inverted on the
+patched netlist, frozen, antenna, DRC (3 of 3) and LVS (25 of 25) passed,
+and routing open on the bond pads' 'tool:' row alone.
+
+make eco-metal-selftest then ran on the same copy (runs/eco_metal.rst,
+Section 12). Its moved case had become a bad test: the spares are FIRM, and
+the database refused the move before the stage's own check could see it.
+The case now takes the spare to PLACED first (697a370); with it, all five
+bad patches stop the stage with their message and the irq bench fails on
+the start netlist.
+
+16 Figures of release 1.2 against the targets
+=============================================
+
+From the release run of 72698c0 alone: the sign-off run's report and
+record, make figures and the netlist checks (runs/clean_run_72698c0.txt,
+runs/paths_72698c0.txt, runs/signoff.csv).
+
+================================== ==================== ==================== ==========================
+figure                             1.1 (4d39de5)        1.2 (72698c0)        target of 1.2
+================================== ==================== ==================== ==========================
+sign-off verdict of make signoff   OPEN, the 'tool:'    OPEN, the 'tool:'    OPEN with the 'tool:' row
+                                   row                  row only             only, or PASS
+setup, every mode and corner       +0.005 ns            +0.075 ns            at least +0.040 ns
+hold, every mode and corner        +0.064 ns            +0.051 ns            at least +0.040 ns
+synthesized cells                  61,666               61,666               at most 65,000
+routed core cells                  83,630               83,947 and 1,638     at most 85,000, spares
+                                                        spares               counted apart
+utilization                        58.5%                59.1%                70% or less
+die area                           8,626,674 um2        8,626,674 um2        same outline and die
+power at the workload              22.8 mW              24.9 mW, decap       at most 70 mW, decap
+                                                        leakage 0.111 mW     leakage included
+fe_clk insertion, slow corner      2.292 ns             2.387 ns             at most 3.3 ns
+clock slew at the registers        102.3 ps             115.3 ps             at most 150 ps (typical)
+static IR drop                     0.128%               0.144%               3%
+decap cells in the fill            none                 131,347 decap_8 and  in every free site that
+                                                        17,682 decap_4,      keeps spacing
+                                                        93.6% of the free
+                                                        area
+spare cells                        none                 1,638 (1,248 spares, about 1,000 to 1,500,
+                                                        390 ties), 78        within about 200 um
+                                                        clusters, farthest
+                                                        point 195 um
+DRC, LVS, antenna (sign-off)       clean                clean                clean
+strict antenna probe               four gates at up to  0 markers            repaired at the cause,
+                                   200.86                                    probe run again
+BIST on the final netlist          10,250 cycles        10,250 cycles        within 12,000
+mutants check                      passes, six          passes; survivors    passing, survivors
+                                   survivors            answered             answered
+                                   unanswered           (runs/mutants.rst)
+================================== ==================== ==================== ==========================
+
+The worst setup path runs from sample buffer 0's read data to the sample
+reader's dout_pins[23] at the slow corner in func and bist (+0.0752 ns);
+the worst hold path from lane 0's lane_ctrl update_held[73] to its code
+NCO's quad_sum[2] at the fast corner in all three modes (+0.0513 ns). The
+decap leakage is the sum over the decaps of the power check's table of
+instances (0.104 mW of decap_8 and 0.007 mW of decap_4, typical corner).
+The spare cells draw 0.976 mW of the 24.9 mW, all of it internal power of
+the 156 spare flops' clock pins on core_clk (Section 17).
+
+17 Open, not run, and weak
 ==========================
 
-* Open: release 1.2 itself. It needs one uninterrupted clean-checkout
-  make signoff run, with nothing else on the machine beside it: the run
-  of 8bdf543 made its layout but lost its sign-off run to the
-  out-of-memory killer (Section 9), so it has no verdict line of its own
-  and wrote no record. A run of a commit after dca5bcb also gives the
-  strict antenna probe its report. signoff run --release and the ECO
-  trial then follow that run, one after the other.
-* The figures of Section 12 are those of a layout whose make signoff did
-  not end; the power, clock slew, IR drop, DRC and LVS figures are
-  signoff run --release's, on the same files.
+* Open: routing's top_layer, the bond pads' 'tool:' row (signoff/pending),
+  as in releases 1.0 and 1.1; the own signal-layer figure stands in. Run
+  again with signoff 1.6d on this layout: the same 28 ports.
+* signoff run --release of the release run's checkout had not ended when
+  this record was written (Section 14); the verdicts of Section 10 are
+  those of the same files against release 1.1's record.
+* The 156 spare flops take core_clk at its root (runs/spares.rst, Section
+  6) so that the timer sees them clocked, and their clock pins draw 0.976
+  mW at the workload, 3.9% of the chip's power, for flops that hold a
+  constant. A gated branch of their own, held off, would keep them clocked
+  for the timer at almost no power; it was not built.
+* Hold: the worst hold is +0.051 ns. In 7534514's run the code store's
+  dout_word[60] scan input stayed at +0.042 to +0.044 ns, where each
+  round's repair estimated +0.081 ns and the extraction read it back; the
+  cause of that gap between estimate and extraction was not traced.
+* The diode step's three-pass bound and its warning path (a gate left
+  between the share and the limit) were not reached: every run that ran
+  it ended in two passes.
+* The ECO's clock repeaters delay a gated domain when they go in front of
+  its gate (round 1 of 1f2adb1, 7534514, 8bdf543 and 72698c0 on the BIST
+  sequencer, lane 0's context store and sample buffer 0's port B); the
+  next round mends the paths with delay cells (95 at 85 endpoints in round
+  2), and no change was made.
 * The exploration of Section 3 carries no antenna diodes and was made
   stage by stage; its record check fails because it was run without
   --record.
-* Hold: in 8bdf543's run the ECO's delay cells at extracted misses under
-  50 ps (d584b9f) took the code store's dout_word[60] scan input off the
-  worst list; the worst hold is +0.051 ns. In 7534514's run that endpoint
-  stayed at +0.042 to +0.044 ns, where each round's repair estimated
-  +0.081 ns and the extraction read it back; the cause of that gap
-  between estimate and extraction was not traced.
-* The diode step's three-pass bound and its warning path (a gate left
-  between the share and the limit) were not reached: both runs that ran
-  it ended in two passes.
-* The ECO's clock repeaters delay a gated domain when they go in front of
-  its gate (1f2adb1's round 1, and round 1 of 7534514 and 8bdf543 on the
-  BIST sequencer, lane 0's context store and sample buffer 0's port B);
-  the next round mends the paths with delay cells (95 at 85 endpoints in
-  8bdf543's round 2), and no change was made.
-* The metal-only ECO trial ran on 8bdf543's layout, which is not a
-  release, and with the stage of e59eda5, a commit after 8bdf543; its
-  make eco-metal-selftest (five bad patches) was not run on it.
-* The strict antenna probe ran on no layout of this record to its end;
-  its four gates of release 1.1 (200.46 to 200.86) are not measured again.
-* Not run: the kit's extra DRC rules; gate-level BIST and scan with cell
-  delays.
+* Not run: the kit's extra DRC rules (decks.extra_rules is false in a
+  design of over 10,000 cells); gate-level BIST and scan with cell delays.
 * The mutants check still lists survivors 6, 9, 13, 22, 103 and 107: their
   answers are proofs, unit benches and the fault bench, which the check
   does not read (runs/mutants.rst); the faults check runs the [[fault]]

@@ -182,19 +182,19 @@ cts-6   543caae, four threads (fe_clk     CTS        -0.016   -0.016     +0.042 
 cts-7   fe_clk fence, fe mux held at the  CTS        -0.789   -0.823     -0.023  n/a      not run n/a        76,244  54.5%
         pad side (fe_clk 2.054 ns)
 grt-10  cts-7's stock global route        global rt. not run  not run    not run 11       not run n/a        n/a     n/a
-c0      release 1.1's tree stage on its  CTS        -0.323   -1.869     +0.089  n/a      not run n/a        n/a     n/a
+c0      release 1.1's tree stage on its   CTS        -0.323   -1.869     +0.089  n/a      not run n/a        n/a     n/a
         placement, read again (gate
         enable 0.000 ns, slow corner)
-c1      macro-tree clusters within 100   CTS        -0.323   -1.878     +0.099  n/a      not run n/a        n/a     n/a
+c1      macro-tree clusters within 100    CTS        -0.323   -1.878     +0.099  n/a      not run n/a        n/a     n/a
         um (gate enable +0.321 ns)
-c2      as c1, upper tree of buf_8       CTS        -0.322   -3.347     +0.117  n/a      not run n/a        n/a     n/a
+c2      as c1, upper tree of buf_8        CTS        -0.322   -3.347     +0.117  n/a      not run n/a        n/a     n/a
         (gate enable -0.101 ns)
-c3      as c0, -balance_levels (same     CTS        -0.323   -1.869     +0.089  n/a      not run n/a        n/a     n/a
+c3      as c0, -balance_levels (same      CTS        -0.323   -1.869     +0.089  n/a      not run n/a        n/a     n/a
         tree as c0)
-x1      705146f with spares (clock       CTS        -0.277   -2.124     +0.108  n/a      not run n/a        78,006  n/a
+x1      705146f with spares (clock        CTS        -0.277   -2.124     +0.108  n/a      not run n/a        78,006  n/a
         unconnected), macro clusters;
         gate enable -0.001 ns
-x1      same, after the final repair     global rt. -0.483   -3.637     -0.022  0        not run n/a        81,918  n/a
+x1      same, after the final repair      global rt. -0.483   -3.637     -0.022  0        not run n/a        81,918  n/a
         (1,404 spares among the cells)
 r3      clean-checkout make signoff of    routed     +0.127   0          +0.071  0        0       1,632,706  84,534  58.8%
         1f2adb1 (release 1.2 flow):
@@ -206,8 +206,9 @@ r4      clean-checkout make signoff of    routed     +0.062   0          +0.044 
         7534514: tie nets of 8 inputs,
         no split extraction; ECO round 6
         stop; the antenna diode step then
-        stopped the run (FLW-0962); ECO's
-        own reading (runs/release_1.2.rst)
+        stopped the run (FLW-0962); the
+        ECO's own reading
+        (runs/release_1.2.rst)
 x2      7534514's round 6 input without   routed     +0.062   0          +0.044  0        0       1,650,846  85,769  59.2%
         diodes, decap fill, GDS and
         sign-off by hand (exploration):
@@ -220,4 +221,10 @@ r5      clean-checkout make signoff of    routed     +0.075   0          +0.051 
         killer after slack; --release
         29 pass; FAIL routing (the tool
         row) and record (1.1's); 24.9 mW
+r6      clean-checkout make signoff of    routed     +0.075   0          +0.051  0        0       1,647,551  85,585  59.1%
+        72698c0, release 1.2: the same
+        bytes as r5 at every stage;
+        SIGNOFF OPEN, the tool row only;
+        own checks pass, strict antenna
+        probe 0 markers; 24.9 mW
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

@@ -7,27 +7,24 @@ SPI host port, memory BIST on all nine SRAM macros and four scan chains, flat in
 a 56-pad ring. The design is described in doc/specification.rst and its pins and
 registers in doc/interface.rst.
 
-![Final GDS of release 1.1](runs/gds_4d39de5.png)
+![Final GDS of release 1.2](runs/gds_72698c0.png)
 
-The picture is drawn by `make gds-picture` from the final GDS of release 1.1,
-made by the clean-checkout `make signoff` run of commit 4d39de5
-(runs/clean_run_4d39de5.txt). The SRAM macros are outlined in black, and the
+The picture is drawn by `make gds-picture` from the final GDS of release 1.2,
+made by the clean-checkout `make signoff` run of commit 72698c0
+(runs/clean_run_72698c0.txt). The SRAM macros are outlined in black, and the
 TopMetal1 and TopMetal2 grid is hatched in orange and red over the signal
 routing.
 
-Release 1.1 is the released layout of this design; release 1.2, a base
-for metal-only changes, is built but not yet made (see Release 1.2
-below). Release 1.1's sign-off reads
-SIGNOFF OPEN with one 'tool:' row open (the bond pads' TopMetal2 pins), so
-it is not signed off; every other sign-off check and every own check
-passes (see Status of release 1.1 below). Release 1.1 takes power and area
-out of release 1.0's function in the same outline: clock gates in the RTL,
-logic mapped for area, a clock tree with leaf buffers sized to their load
-and the fe_clk tree held at the sample buffers' face, scan chains walked
-by clock gate, shared tie cells and placed reset trees. It draws 22.8 mW
-at the workload against 1.0's 82.6 mW, with 61,666 synthesized and 83,630
-routed core cells against 81,591 and 102,205. Release 1.0 stays buildable
-(see Release 1.0 below).
+Release 1.2 is the released layout of this design: release 1.1's function
+in the same outline, made a base for changes in metal alone, with spare
+cells, decap cells in the fill and a scripted metal-only ECO stage (see
+Release 1.2 below). Its sign-off reads SIGNOFF OPEN with one 'tool:' row
+open (the bond pads' TopMetal2 pins), so it is not signed off; every
+other sign-off check and every own check passes. It holds +0.075 ns of
+setup and +0.051 ns of hold slack in every mode and corner and draws 24.9
+mW at the workload, with 61,666 synthesized and 83,947 routed core cells
+and 1,638 spare cells. Releases 1.1 and 1.0 stay buildable (see Release
+1.1 and Release 1.0 below).
 
 ## RTL freeze
 
@@ -52,24 +49,25 @@ core by the outline rule.
 ## Targets and results
 
 The table gives each target of the specification against the clean-checkout
-run of make signoff of 4d39de5, release 1.1 (runs/clean_run_4d39de5.txt):
-the sign-off run, the netlist checks and make figures on its extraction.
-Release 1.0's figures are in the Release 1.1 section below.
+run of make signoff of 72698c0, release 1.2 (runs/clean_run_72698c0.txt):
+the sign-off run, the netlist checks, the strict antenna probe and make
+figures on its extraction. Release 1.1's figures are in the Release 1.2
+section below, and release 1.0's in the Release 1.1 section.
 
 | target | limit | measured |
 |---|---|---|
-| setup, every mode, slow corner | no negative slack | +0.005 ns (func and bist; shift +0.130 ns; sign-off slack passes) |
-| hold and removal, every mode and corner | no negative slack | +0.064 ns at the fast corner, removal met |
+| setup, every mode, slow corner | no negative slack | +0.075 ns (func and bist; shift +0.343 ns; sign-off slack passes) |
+| hold and removal, every mode and corner | no negative slack | +0.051 ns at the fast corner, removal met |
 | slew, capacitance, fanout | Liberty and SDC limits | met at slow, typ and fast in every mode (electrical, 28 of 28 items) |
-| clock slew at the registers, skew at port registers | 150 ps at typical; port skew limits | 102.3 ps; port skew met (clocks check) |
-| fe_clk insertion delay | at most 3.5 ns, slow corner | 2.292 ns (make figures) |
-| routing overflow, router DRC | none | 0 router violations after every routing session; 0 opens, shorts and rule violations (routing check) |
-| signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 81,487 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
+| clock slew at the registers, skew at port registers | 150 ps at typical; port skew limits | 115.3 ps; port skew met (clocks check) |
+| fe_clk insertion delay | at most 3.5 ns, slow corner | 2.387 ns (make figures) |
+| routing overflow, router DRC | none | 0 router violations; 0 opens, shorts and rule violations (routing check) |
+| signal layers | Metal1 to Metal5 | 0 shapes above Metal5 on 82,271 nets (own check); the sign-off counts the 28 bond pads' TopMetal2 pins |
 | DRC (kit main rules), density | clean | clean; extra rules not run |
-| LVS, antennas | clean | clean; the pad cells' inputs carry no antenna data and are not checked, and a stricter probe finds four gates at up to 200.86 against 200 (runs/antenna_strict.rst) |
-| static IR drop | at most 3% per rail | 0.128% VDD, 0.125% VSS (ir check) |
-| DC electromigration of the grid | within the LEF limits | worst ratio 0.123 (Metal1) |
-| utilization over the core | 70% or less routed | 58.5% |
+| LVS, antennas | clean | clean; the pad cells' inputs carry no antenna data and are not checked; the strict probe without the diode credit finds 0 markers |
+| static IR drop | at most 3% per rail | 0.144% VDD, 0.113% VSS (ir check) |
+| DC electromigration of the grid | within the LEF limits | worst ratio 0.121 (Metal1) |
+| utilization over the core | 70% or less routed | 59.1% |
 | die area | at most 8,626,674 um2 | 8,626,674 um2 |
 | scan chains | 4, within one flop, flushed | 3,035/3,035/3,034/3,034, all four flush (make scan-flush) |
 | four-state reset check | no control output unknown | passes (make xcheck), scan_out at 0 |
@@ -80,7 +78,7 @@ Release 1.0's figures are in the Release 1.1 section below.
 | cells, synthesized | size check's bound, 1.5 x 62,000 | 60,719 without buffers and ties (size check); 61,666 in all (synth_cells) |
 | coverage, lines and branches | 90% | 98.8% and 98.0% |
 | mutants caught | per the limits | passes; 86.7% (all) and 90.0% (control) by the design's own bench |
-| power | | 22.8 mW at the workload |
+| power | | 24.9 mW at the workload, decap leakage 0.111 mW included |
 
 The plan sized the chip at about 31,000 cells for four lanes. The first
 synthesis counted 54,995 cells with three lanes and 68,492 with four, so LANES
@@ -88,7 +86,7 @@ is 3 and the chip tracks 30 channels (runs/first_synthesis.rst). Release
 1.0's flow synthesis counted 81,591 cells (runs/cell_count.rst); release
 1.1 maps for area and counts 61,666 (runs/power_area.rst).
 
-## Status of release 1.1
+## Status of release 1.2
 
 Closed since release 1.0: the specification and interface, the RTL at full
 size with three lanes, the reference model, the testbench with reset sweeps
@@ -97,12 +95,13 @@ three modes, one flow from synthesis through the ECO rounds to the final
 GDS (kit seal ring, own fill that passes the kit's density rules), with its
 stages made again on a change of content (runs/reproducibility.rst), the
 hand-off views and the pad list, and the project's own checks, each seen
-to fail on a bad input. Closed in release 1.1's run: every sign-off check
-but one (28 pass) and every own check (scan flush, four-state reset, BIST
-on the netlist, the figures with the signal-layer check), with timing and electrical closure in every mode and
-corner after an ECO that ended clean in its fourth round (runs/eco.rst,
-Section 5), and the targets of power, cells and fe_clk insertion of this
-release (runs/release_1.1.rst).
+to fail on a bad input. Closed in release 1.2's run: every sign-off check
+but one (29 pass) and every own check (scan flush, four-state reset, BIST
+on the netlist, the figures with the signal-layer check, the strict
+antenna probe), with timing and electrical closure in every mode and
+corner at 40 ps or more of margin after an ECO that ended clean in its
+third round, and the targets of release 1.2 (runs/release_1.2.rst,
+Section 16).
 
 Open, in signoff/pending:
 
@@ -110,11 +109,13 @@ Open, in signoff/pending:
   on TopMetal2 as nets above Metal5 (seen again with signoff 1.6d on this
   layout); the own signal_layers check stands in.
 
-Weak: setup has 5 ps of margin at the slow corner, on a clock gate's
-enable in lane 0's code window. A probe with the kit's antenna deck
-without its diode credit (runs/antenna_strict.rst) finds four gates at
-cumulative ratios of 200.46 to 200.86 against 200; the sign-off's antenna
-check passes. Routed core cells are 1,370 under their bound of 85,000.
+Weak: the 156 spare flops take core_clk at its root so that the timer sees
+them clocked, and draw 0.976 mW at the workload for flops that hold a
+constant. Each ECO's first round puts clock repeaters in front of some
+clock gates and its second mends the paths behind them with delay cells.
+The survivors of the mutants check are answered by proofs, unit benches
+and the fault bench, which the check does not read (runs/mutants.rst).
+runs/release_1.2.rst, Section 17, lists the rest.
 
 Not run: the kit's extra DRC rules (decks.extra_rules is false, as at a
 release above 10,000 cells); gate-level BIST and scan with cell delays.
@@ -141,51 +142,55 @@ near the limit. Every survivor of release 1.1's mutants check has a test or
 a proof (runs/mutants.rst), and the strict antenna probe runs in make
 signoff as an own check.
 
-Release 1.2 is not yet made (runs/release_1.2.rst). Three clean-checkout
-make signoff runs were made. The run of 1f2adb1 failed the sign-off on the
-spares (supply pins on no net, two tie nets whose extraction split). The
-run of 7534514, with both fixed, was stopped by its antenna diode step; the
-step now works in passes (8469fa7). The run of 8bdf543 made its final
-layout in one uninterrupted flow run (ECO clean at its third round, 36
-diodes in two passes, decap fill, GDS), and its sign-off read +0.075 ns
-setup and +0.051 ns hold; but the kernel's out-of-memory killer stopped the
-sign-off run of make signoff at 04:17, after 16 checks had passed, since
-signoff run --release, the metal-only ECO trial and the strict antenna
-probe ran beside it. So that run has no verdict line and wrote no record,
-and release 1.2 waits for one uninterrupted make signoff. signoff run
---release on the same layout ran to its end: 29 checks passed, DRC and
-LVS among them, and it failed on routing (the bond pads' 'tool:' row,
-which the release bars count) and on record (compared with release 1.1's,
-since no new record was written). The following table gives that layout against release 1.1 (figures: runs/release_1.2.rst,
-Section 12).
+Release 1.2 is the layout of the clean-checkout make signoff run of
+72698c0 (runs/clean_run_72698c0.txt, runs/release_1.2.rst, Sections 13
+to 16), which ran from 06:04 to 11:34 UTC on 2026-12-27, with no other
+run beside it but the ECO stage's self-test in its first 20 minutes, and
+ended with exit status 0: SIGNOFF OPEN with only the bond
+pads' 'tool:' row open, 29 checks passed, every own check passed, and
+runs/signoff.csv is its record. Three earlier clean-checkout runs made no
+release: 1f2adb1 failed the sign-off on the spares' supply pins and two
+split tie nets, 7534514 was stopped by its antenna diode step, and
+8bdf543's sign-off run was stopped by the kernel's out-of-memory killer,
+since other runs shared the machine with it. The final database, netlist
+and GDS of 72698c0's run are byte for byte those of 8bdf543's.
 
-![Final GDS of the make signoff run of 8bdf543](runs/gds_8bdf543.png)
+The metal-only ECO trial ran on a scratch copy of that database
+(runs/eco_metal.rst, Sections 11 and 12): the irq output's polarity turned
+with one spare inverter, cells_added 0, cells_moved 0, nets_rerouted 45,
+irq inverted on the patched netlist, the sign-off's frozen, antenna, DRC
+and LVS checks passed, routing open on the bond pads' row alone, and the
+stage's self-test stops each of five bad patches.
 
-| figure | 1.1 (4d39de5) | 8bdf543 (flow run whole, sign-off run stopped) | target of 1.2 |
+The following table gives release 1.2 against release 1.1 (worst paths:
+runs/paths_72698c0.txt).
+
+| figure | 1.1 (4d39de5) | 1.2 (72698c0) | target of 1.2 |
 |---|---|---|---|
+| verdict of make signoff | OPEN, the 'tool:' row | OPEN, the 'tool:' row only | OPEN with the 'tool:' row only, or PASS |
 | setup, every mode and corner | +0.005 ns | +0.075 ns | at least +0.040 ns |
 | hold, every mode and corner | +0.064 ns | +0.051 ns | at least +0.040 ns |
 | synthesized cells | 61,666 | 61,666 | at most 65,000 |
 | routed core cells | 83,630 | 83,947, and 1,638 spares | at most 85,000, spares apart |
 | utilization | 58.5% | 59.1% | 70% or less |
-| power at the workload | 22.8 mW | 24.9 mW (signoff run --release) | at most 70 mW |
+| die area | 8,626,674 um2 | 8,626,674 um2 | same outline and die |
+| power at the workload | 22.8 mW | 24.9 mW, decap leakage 0.111 mW included | at most 70 mW |
 | fe_clk insertion, slow corner | 2.292 ns | 2.387 ns | at most 3.3 ns |
-| clock slew at the registers | 102.3 ps | 115.3 ps (signoff run --release) | at most 150 ps |
-| DRC, LVS | clean | clean (signoff run --release) | clean |
-| decap cells in the fill | none | 149,029, 93.6% of the free area | in every free site that keeps spacing |
-| spare cells | none | 78 clusters, farthest point 195 um | about 1,000 to 1,500, within about 200 um |
-| strict antenna probe | four gates at up to 200.86 | no report (relative path, fixed in dca5bcb) | repaired, run again |
+| clock slew at the registers | 102.3 ps | 115.3 ps | at most 150 ps |
+| DRC, LVS, antenna | clean | clean | clean |
+| decap cells in the fill | none | 131,347 decap_8 and 17,682 decap_4, 93.6% of the free area | in every free site that keeps spacing |
+| spare cells | none | 1,638 in 78 clusters, farthest point 195 um | about 1,000 to 1,500, within about 200 um |
+| strict antenna probe | four gates at up to 200.86 | 0 markers | repaired, run again |
 | BIST on the final netlist | 10,250 cycles | 10,250 cycles | within 12,000 |
-| verdict of make signoff | OPEN, the 'tool:' row | none: its sign-off run was stopped | OPEN with the 'tool:' row only |
 
-Open for release 1.2: one clean-checkout make signoff run with nothing
-beside it, then signoff run --release and the metal-only ECO trial one
-after the other. The trial ran on 8bdf543's layout: one spare inverter, no
-cell added or moved, 45 nets rerouted, irq inverted on the netlist, frozen
-and antenna checks passed, routing open on the bond pads' row alone, DRC
-and LVS passed; on the exploration layout of
-7534514's run it passed frozen, antenna, DRC and LVS, with routing open on
-the bond pads' row alone (runs/eco_metal.rst, Sections 10 and 11).
+The power rises by 2.1 mW against release 1.1: 0.98 mW in the spare
+flops' clock pins and 0.11 mW of decap leakage; the other 1.0 mW was not
+broken down. signoff run --release on the same files
+(runs/release_1.2.rst, Sections 10 and 14) fails on the bond pads' row,
+which the release bars count, as for releases 1.0 and 1.1.
+
+Release 1.2 is rebuilt from a clean checkout of commit 72698c0, or of any
+later commit that changes records only, by `make signoff`.
 
 ## Release 1.1
 
@@ -234,8 +239,8 @@ probe (release 1.0's mux2 at 200.9 is not in this layout, and no repair at
 its cause was made); `signoff run --release` fails on the open 'tool:'
 row, since the release bars admit no open item (runs/release_1.1.rst).
 
-Release 1.1 is rebuilt from a clean checkout of commit 4d39de5, or of any
-later commit that changes records only, by `make signoff`.
+Release 1.1 is rebuilt from a clean checkout of commit 4d39de5 by `make
+signoff`.
 
 ## Release 1.0
 
