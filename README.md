@@ -189,8 +189,9 @@ broken down. signoff run --release on the same files
 (runs/release_1.2.rst, Sections 10 and 14) fails on the bond pads' row,
 which the release bars count, as for releases 1.0 and 1.1.
 
-Release 1.2 is rebuilt from a clean checkout of commit 72698c0, or of any
-later commit that changes records only, by `make signoff`.
+Release 1.2 is rebuilt from a clean checkout of commit 72698c0 by `make
+signoff`. The commits after it change records and the metal-only ECO
+stage's self-test (697a370), which make signoff does not run.
 
 ## Release 1.1
 
