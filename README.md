@@ -185,9 +185,11 @@ runs/paths_72698c0.txt).
 
 The power rises by 2.1 mW against release 1.1: 0.98 mW in the spare
 flops' clock pins and 0.11 mW of decap leakage; the other 1.0 mW was not
-broken down. signoff run --release on the same files
-(runs/release_1.2.rst, Sections 10 and 14) fails on the bond pads' row,
-which the release bars count, as for releases 1.0 and 1.1.
+broken down. signoff run --release on the same files, in 8bdf543's
+checkout (runs/release_1.2.rst, Section 10), fails on the bond pads' row,
+which the release bars count, as for releases 1.0 and 1.1, and on its
+record check against release 1.1's record. Its run in the release run's
+own checkout was stopped unfinished after 19 passes (Section 14).
 
 Release 1.2 is rebuilt from a clean checkout of commit 72698c0 by `make
 signoff`. The commits after it change records and the metal-only ECO
