@@ -8,15 +8,12 @@
 
 if {$test_mode_value ne 1} {
 
-  # The host launches mosi on the falling edge and takes 45% of the period
-  set_input_delay -clock spi_sck -clock_fall -max 22.5 [get_ports spi_mosi]
-  set_input_delay -clock spi_sck -clock_fall -min 0.0  [get_ports spi_mosi]
-
-  # The fall of spi_cs_n releases the bit counter and shift register, and
-  # leads the first spi_sck rise by half a period, so it is timed as
-  # recovery from a rise 25 ns (50% of the period) ahead of that one
-  set_input_delay -clock spi_sck -max 25.0 [get_ports spi_cs_n]
-  set_input_delay -clock spi_sck -min 0.0  [get_ports spi_cs_n]
+  # The host launches mosi and spi_cs_n on the falling edge and takes 45%
+  # of the period. The fall of spi_cs_n comes half a period ahead of the
+  # first rise and releases the frame start flop, so it is timed as
+  # recovery against that rise.
+  set_input_delay -clock spi_sck -clock_fall -max 22.5 [get_ports {spi_cs_n spi_mosi}]
+  set_input_delay -clock spi_sck -clock_fall -min 0.0  [get_ports {spi_cs_n spi_mosi}]
 
   # Launch on the rise, sampled by the host one period later
   set_output_delay -clock spi_sck -max 22.5 [get_ports spi_miso]

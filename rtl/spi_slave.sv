@@ -33,9 +33,13 @@ module spi_slave (
   } holding_t;
 
   logic        frame_rst_n;
+  logic        frame_active;
   logic [1:0]  field;
   logic [4:0]  bit_count;
   logic [31:0] shift_register;
+  logic [1:0]  field_now;
+  logic [4:0]  count_now;
+  logic [31:0] shift_now;
   logic        frame_write;
   logic        frame_read;
   logic [15:0] next_address;
@@ -69,53 +73,75 @@ module spi_slave (
   // ==========================================================================
 
   always_comb begin
-    case (field)
-      FIELD_COMMAND: field_end = bit_count == 5'd7;
-      FIELD_DATA:    field_end = bit_count == 5'd31;
-      default:       field_end = bit_count == 5'd15;
+    case (field_now)
+      FIELD_COMMAND: field_end = count_now == 5'd7;
+      FIELD_DATA:    field_end = count_now == 5'd31;
+      default:       field_end = count_now == 5'd15;
     endcase
   end
 
-  assign word_in     = {shift_register[30:0], spi_mosi};
-  assign command_end = field_end && field == FIELD_COMMAND;
-  assign address_end = field_end && field == FIELD_ADDRESS;
+  assign word_in     = {shift_now[30:0], spi_mosi};
+  assign command_end = field_end && field_now == FIELD_COMMAND;
+  assign address_end = field_end && field_now == FIELD_ADDRESS;
 
   // A read word is loaded on the rise on which the host samples the bit
   // before it, at the end of the dummy field and of every data word.
-  assign word_load = frame_read && field_end && field[1];
+  assign word_load = frame_read && field_end && field_now[1];
   assign word_late = acknowledge_seen != request_toggle;
 
   // Requests
   assign request_read    = (address_end && frame_read) || word_load;
-  assign request_write   = frame_write && field_end && field == FIELD_DATA;
+  assign request_write   = frame_write && field_end && field_now == FIELD_DATA;
   assign request_address = address_end ? word_in[15:0] : next_address;
 
   // ==========================================================================
-  // Bit counter and shift register, cleared between frames
+  // Frame start
   // ==========================================================================
 
+  // The fall of spi_cs_n releases this one flop alone, half a period ahead
+  // of the first rise. Until that rise has set it, the bit counter and
+  // shift register read as cleared, so their own clear needs no recovery
+  // from spi_cs_n.
   assign frame_rst_n = rst_n & ~spi_cs_n;
 
   always_ff @(posedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
+      frame_active <= 1'b0;
+    end else begin
+      frame_active <= 1'b1;
+    end
+  end
+
+  assign field_now = frame_active ? field : FIELD_COMMAND;
+  assign count_now = frame_active ? bit_count : 5'd0;
+  assign shift_now = frame_active ? shift_register : 32'd0;
+
+  // ==========================================================================
+  // Bit counter and shift register
+  // ==========================================================================
+
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
       field          <= FIELD_COMMAND;
       bit_count      <= '0;
       shift_register <= '0;
     end else begin
-      bit_count <= field_end ? 5'd0 : bit_count + 5'd1;
+      bit_count <= field_end ? 5'd0 : count_now + 5'd1;
 
       if (field_end) begin
-        case (field)
+        case (field_now)
           FIELD_COMMAND: field <= FIELD_ADDRESS;
           FIELD_ADDRESS: field <= frame_read ? FIELD_DUMMY : FIELD_DATA;
           default:       field <= FIELD_DATA;
         endcase
+      end else begin
+        field <= field_now;
       end
 
       // Cleared at every other field end so that miso stays low outside read data
       if (word_load) begin
         shift_register <= word_late ? '1 : read_data;
-      end else if (field_end && field != FIELD_COMMAND) begin
+      end else if (field_end && field_now != FIELD_COMMAND) begin
         shift_register <= '0;
       end else begin
         shift_register <= word_in;
@@ -123,7 +149,7 @@ module spi_slave (
     end
   end
 
-  assign spi_miso = shift_register[31];
+  assign spi_miso = shift_now[31];
 
   // ==========================================================================
   // Frame command, address counter and holding register
