@@ -33,15 +33,28 @@ bits cross from the fe domain as logic.
 All lanes work on the same slot at the same time, so each block is streamed ten
 times, once a slot. One word feeds the lanes for two cycles as two quads of four
 samples. A pass is 1,024 quads, one a cycle with no gap, numbered q = 0 to
-1,023. The sequencer starts a pass three cycles after every lane is ready, and
-its quad 0 reaches the lanes four cycles after the start, so passes are eight
-cycles apart when no update is pending. Before a pass the lanes swap their active and shadow register sets, so the
-shadow set then holds the outgoing slot, which is written back while the next
-slot is loaded into it. Between two passes the sequencer waits until every lane
-has loaded all updates of its outgoing channel and its shadow set holds the next
-slot, then starts the next pass. If a new block is ready before the tenth pass
-ends, STATUS.overrun is set and the new block is dropped whole. A dropped block's
-samples are never processed, so the host restarts its channels.
+1,023. Before a pass the lanes swap their active and shadow register sets, so
+the shadow set then holds the outgoing slot, which is written back while the
+next slot is loaded into it.
+
+A lane is ready for the next pass once its correlator pipeline has drained, it
+has taken every update of its outgoing channel and written any measurement
+record of it, and its shadow set holds the next slot. The sequencer swaps three
+cycles after the last lane is ready, and quad 0 enters the lanes four cycles
+after the swap. Between quad 1,023 of a pass and quad 0 of the next the lanes
+are idle for 8 cycles when no lane's channel is enabled in the pass, and for 11
+when one is, because the pipeline drains first. A late update or a measurement
+instant in the last quads lengthens this gap (Section 8.2).
+
+A block is in process from the cycle in which the core sees its toggle until
+every lane is ready after its tenth pass. If the core sees the toggle of a new
+block while one is in process, STATUS.overrun is set and the new block is
+dropped. It takes no block number and is never processed. The writer still
+moves on to the other bank, which is the one being read, so the passes of the
+block in process that start after the dropped block is complete read their
+first words from the block that follows it, and the host restarts its
+channels. Ten passes always end within a block when core_clk runs at 85.31 MHz
+or more (Section 8.2).
 
 1.3 Lane arithmetic
 -------------------
@@ -142,11 +155,12 @@ code_rate'          2^27 + aid + code_state' + ((e_code x CODE_K1) >>> 8)
 code loop is carrier aided. For an E1-C channel with bj_enable set, the bump-jump
 counter then moves as follows: +1 if power VE is above power P and not below
 power VL, otherwise -1 if power VL is above power P, otherwise one step toward 0.
-The counter is 6-bit signed and saturates at +31 and -32. If it reaches
-+bj_threshold the code phase moves by +1/2 chip, and at -bj_threshold by -1/2
-chip, and the counter is cleared. A threshold of 0 never jumps. For C/A
-channels and with bj_enable clear the counter is returned unchanged. The update returns the
-new rates, both loop states, the counter and the jump. The jump is added to the
+The counter is 6-bit signed and saturates at +31 and -32. If the new count is
+at or above +bj_threshold the code phase moves by +1/2 chip, and at or below
+-bj_threshold by -1/2 chip, and the counter is cleared. A count beyond the
+threshold arises after a retune that lowers it. A threshold of 0 never jumps.
+For C/A channels and with bj_enable clear the counter is returned unchanged.
+The update returns the new rates, both loop states, the counter and the jump. The jump is added to the
 code phase at the start of the quad in which the update takes effect.
 
 A backward jump that takes the prompt back over the code epoch sets borrow. The
@@ -313,9 +327,30 @@ flops while the chains shift. The block toggle, the bank bit, the SPI request to
 holding register, the register file and the BIST results are reset by rst_n
 alone. spi_cs_n high clears the SPI bit counter and shift register
 asynchronously; its fall is timed as recovery against the first spi_sck rise.
-Each reset's effect and minimum length are in the interface, Section 2. The
-minimum lengths cover the longest clock (4 fe_clk periods, 122 ns) and the
-two-stage release of each synchronizer.
+Each reset's effect is in the interface, Section 2.
+
+Every register that a reset clears has an asynchronous reset and clears as the
+reset asserts, with no clock. A minimum length therefore covers only the
+registers that clear by following a cleared signal on their clock, as the
+following table gives.
+
+========== ================== ==========================================================
+reset      minimum length     covers
+========== ================== ==========================================================
+rst_n      100 ns             the core's block toggle and SPI request detectors, which
+                              have no reset so that a release creates no event, and
+                              follow each cleared toggle in three core_clk rises. The
+                              release of the core's reset synchronizers gives two of
+                              them, so rst_n must be low across at least one rise, and
+                              100 ns holds 8 at the lowest core_clk rate (Section 8.2).
+core       4 core cycles      no clocked clearing. CONTROL holds it for at least 1.6 us.
+fe         4 fe_clk cycles    no clocked clearing. CONTROL holds it for at least 1.6 us.
+SPI frame  one spi_sck period the asynchronous clear of the SPI bit counter and shift
+                              register between two frames
+========== ================== ==========================================================
+
+No reset needs fe_clk or spi_sck to run while it is asserted. The core and fe
+domains leave reset on the second rise of their own clock after the reset ends.
 
 4.4 Clock trees
 ---------------
@@ -569,19 +604,65 @@ report the run, and the per-macro flags stay readable in BIST_RESULT.
 8 Derived figures
 =================
 
+8.1 Sizes and budgets
+---------------------
+
 The main sizes and margins follow from the figures above.
 
-============================== ========================================= ===========
-figure                         derivation                                value
-============================== ========================================= ===========
-block length                   4,096 / 32.736 MHz x 118 MHz              14,765 cycles
-streaming per block            10 passes x 1,024 quads                   10,240 cycles
-busy, nominal                  (10,240 + 10 x 8) / 14,765                69.9%
-busy, every pass on epochs     (10,240 + 10 x (36 + 4)) / 14,765         72.1%
-epoch latency                  5 to the grant + 13 to effect             18 cycles
-end-of-pass wait, worst        3 epochs at 9-cycle spacing + 13 + 5      36 cycles
-BIST length                    2 x 10 x 512 + phase changes              about 10,250 cycles
-sample input budget            65% of 30.547 ns taken outside            19.9 ns
-SPI input and output           45% of 50 ns                              22.5 ns
-scan port budget               40% of 40 ns                              16 ns
-============================== ========================================= ===========
+============================== ============================================= ===================
+figure                         derivation                                    value
+============================== ============================================= ===================
+block length                   4,096 / 32.736 MHz x 118 MHz                  14,765 cycles
+streaming per block            10 passes x 1,024 quads                       10,240 cycles
+epoch latency                  5 to the grant + 13 to effect                 18 cycles
+epoch latency, worst           three lanes ready at once, 5 + 2 x 9 + 13     36 cycles
+BIST length                    2 x 10 x 512 + phase changes                  about 10,250 cycles
+sample input budget            65% of 30.547 ns taken outside                19.9 ns
+SPI input and output           45% of 50 ns                                  22.5 ns
+scan port budget               40% of 40 ns                                  16 ns
+============================== ============================================= ===================
+
+8.2 Pass timing
+---------------
+
+The cycles of a pass are counted from the one in which its quad 0 enters the
+lanes (cycle 0), so its quad 1,023 enters in cycle 1,023. A lane is ready for
+the next pass in cycle 1,025 when its channel is disabled and in cycle 1,028
+when it is enabled, since the correlator's three stages drain first. With a
+measurement instant in quad q, the lane issues the last word of its record in
+cycle q + 6 and is ready in cycle q + 8, unless a host access to its state
+memory goes first and delays the record by that access. An update that takes
+effect past the pass, in cycle e = g + 13, is applied in cycle e - 1 and the
+lane is ready in cycle e + 1. Quad 0 of the next pass enters 7 cycles after the
+last lane is ready. The gap after a pass, the number of idle cycles before the
+next quad 0, is therefore the largest of the following that apply.
+
+============================== ============================================= ===================
+gap after a pass               derivation                                    cycles
+============================== ============================================= ===================
+no channel enabled             1,025 + 7 - 1,024                             8
+a channel enabled              1,028 + 7 - 1,024                             11
+instant in quad q              q + 8 + 7 - 1,024                             q - 1,009
+last update in cycle e         e + 1 + 7 - 1,024                             e - 1,016
+worst                          epochs of all lanes in quad 1,023, so         43
+                               e = 1,023 + 36
+============================== ============================================= ===================
+
+BUSY counts a block from the swap into its first pass, 4 cycles before that
+pass's quad 0, to the cycle after the last lane is ready following the tenth
+pass, 6 cycles before an eleventh pass's quad 0 would enter. A block's busy
+count is thus 10,240 plus the gaps after its ten passes, less 1. A block holds
+the sequencer from the cycle in which the core sees its toggle for its busy
+count plus 4 cycles, and the core sees successive toggles 4,096 sample periods
+apart to within one core cycle. Ten passes therefore always end within a block
+when 4,096 x f_core / 32.736 MHz is at least the worst busy count plus 5. The
+figures that follow are these.
+
+============================== ============================================= ===================
+figure                         derivation                                    value
+============================== ============================================= ===================
+busy, no channel enabled       10,240 + 10 x 8 - 1, over 14,765              10,319 (69.9%)
+busy, every slot enabled       10,240 + 10 x 11 - 1, over 14,765             10,349 (70.1%)
+busy, every pass on epochs     10,240 + 10 x 43 - 1, over 14,765             10,669 (72.3%)
+lowest core_clk                (10,669 + 5) x 32.736 MHz / 4,096             85.31 MHz
+============================== ============================================= ===================
