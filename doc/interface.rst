@@ -16,12 +16,15 @@ its timing are in the Lualaba-TRK specification. LANES is 3, so the chip has
 
 All signal pins are 3.3 V pads. Inputs are sampled by the named clock; pins
 marked asynchronous are synchronized inside and must hold each level for at
-least four core cycles (34 ns).
+least four core cycles (34 ns at 118 MHz).
 
 ============= ===== ===== ============================================================
 pin           dir   side  function
 ============= ===== ===== ============================================================
-core_clk      in    N     core clock, 118 MHz (8.474 ns)
+core_clk      in    N     core clock, 118 MHz (8.474 ns). Ten passes always end
+                          within a block at 85.31 MHz or more (specification,
+                          Section 8.2), and below that rate blocks can be dropped
+                          (Section 6).
 rst_n         in    N     chip reset, active low, asynchronous assertion
 time_mark     in    N     time-mark input, rising edge, asynchronous
 bist_start    in    N     memory BIST start, rising edge, asynchronous, test_mode high
@@ -45,8 +48,9 @@ scan_out[3:0] out   S     scan chain outputs, driven low while scan_en is low
 
 The sample value of a sign and magnitude pair (s, m) is (s ? -1 : +1) x (m ? 3 : 1).
 Capture starts with the sample captured on the second fe_clk rise after fe_en
-rises and stops with the sample captured on the second rise after it falls. The
-first sample captured after a stop is sample 0 of the bank being written.
+rises. The sample of the second rise after fe_en falls is the first one not
+captured. The first sample captured after a stop is sample 0 of the bank being
+written.
 
 1.2 Modes
 ---------
@@ -89,11 +93,14 @@ The following rules apply.
   spi_cs_n must be high while rst_n rises. A frame may start as soon as rst_n is
   high.
 - The core reset leaves the register file and the host side of the SPI crossing
-  running, so registers can be read and written during it. A code or state memory
-  access made while the core is in reset is refused: a write is dropped, a read
-  returns zero, and STATUS.refused is set. While the core is in reset its block
-  toggle detector follows the synchronized toggle, so no block is seen when the
-  core reset ends. Every channel is stopped (Section 8).
+  running, so registers can be read and written during it. BLOCK, MEAS_SET0 and
+  MEAS_SET1 read 0 after it. It resets no other register, so CYCLES, BUSY,
+  LATENCY, LATE_CHANNEL and STATUS are kept. A code or state memory access,
+  REQ_COMMIT included, made while the core is in reset is refused: a write is
+  dropped, a read returns zero, and STATUS.refused is set. While the
+  core is in reset its block toggle detector follows the synchronized toggle, so
+  no block is seen when the core reset ends. Every channel is stopped
+  (Section 8).
 - The fe reset, like fe_en low, stops capture and restarts the word address of
   the bank being written. It sends no block event. Capture resumes at the first
   sample of that bank.
@@ -234,6 +241,10 @@ word bits    field
              the order VE_I, VE_Q, E_I, E_Q, P_I, P_Q, L_I, L_Q, VL_I, VL_Q
 ==== ======= ========================================================================
 
+ca_g1, ca_g2 and chip_window are C/A fields and are free for E1-C. An E1-C
+request may give any ca_g1 and ca_g2, and the channel never changes the three
+fields after its start.
+
 A measurement record holds the values that apply to the instant sample itself.
 
 ==== ======= ==========================================================
@@ -280,8 +291,10 @@ word bits    field
 5 Registers
 ===========
 
-All registers are 32 bits wide. Unused bits read 0. RW registers reset to 0
-unless stated; W1C bits are cleared by writing 1.
+All registers are 32 bits wide. Unused bits and W registers read 0. RW
+registers reset to 0 unless stated; W1C bits are cleared by writing 1.
+Addresses from 0x00 to 0xFF that the table does not name read 0 and ignore
+writes.
 
 ======= =============== ==== ==========================================================
 address name            type content
@@ -295,7 +308,8 @@ address name            type content
 0x04    MEAS_PERIOD     RW   23:0 measurement epoch period in samples, at least 4,096;
                              a write while meas_enable is 1 is ignored
 0x05    BLOCK           RO   15:0 number of the block in process or last processed,
-                             16 busy
+                             16 busy; the first block after a chip or core reset
+                             is number 0
 0x06    MEAS_SET0       RO   0 frozen, 1 source, 13:2 sample index, 31:16 block number
 0x07    MEAS_SET1       RO   as MEAS_SET0
 0x08    MEAS_RELEASE    W    0 release set 0, 1 release set 1
@@ -305,8 +319,9 @@ address name            type content
                              (sbuf0 A, sbuf0 B, sbuf1 A, sbuf1 B)
 0x0A    CYCLES          RO   core cycles since the last write to CYCLES or BUSY
 0x0B    BUSY            RO   cycles in which the lanes were busy over the same span
-0x0C    LATENCY         RO   7:0 longest epoch latency with no other epoch pending,
-                             15:8 longest epoch latency of all; written to clear
+0x0C    LATENCY         RO   7:0 longest latency of an epoch granted in the cycle
+                             it is ready, 15:8 longest epoch latency of all;
+                             written to clear
 0x0D    LATE_CHANNEL    RO   5:0 channel of the last start_late
 0x10    CARR_K1         RW   15:0 signed carrier loop proportional gain
 0x11    CARR_K2         RW   15:0 signed carrier loop integral gain
@@ -323,13 +338,16 @@ address name            type content
                              of 10 x LANES or more is ignored
 ======= =============== ==== ==========================================================
 
-A busy cycle is any cycle from the swap into the first pass of a block to the
-end of its tenth pass, gaps between passes included. busy_pct is 100 x BUSY /
-CYCLES over a span of whole blocks.
+A busy cycle is any cycle from the swap into the first pass of a block until
+the cycle after every lane is ready following its tenth pass, gaps between
+passes included (specification, Section 8.2). busy_pct is 100 x BUSY / CYCLES
+over a span of whole blocks.
 
 Epoch latency is counted in core cycles from the cycle in which the quad that
 holds the epoch's last sample enters the lane to the first cycle in which the
-lane works with the new NCO words.
+lane works with the new NCO words. An update whose effect falls past the pass
+is counted to the cycle in which it would have taken effect had the pass gone
+on, 13 cycles after its grant.
 
 6 Requests that meet
 ====================
@@ -363,8 +381,11 @@ BIST start with function live                all functional memory traffic stops
                                              kept; a chip or core reset is needed after BIST
 register written and read in one cycle       the read returns the old value
 W1C write and a new event in one cycle       the event wins; the bit stays set
-a new block while one is in process          overrun is set and the new block is dropped; the
-                                             block in process completes
+a new block while one is in process          overrun is set and the new block is dropped. It
+                                             takes no block number, and the passes of the
+                                             block in process that start after the dropped
+                                             block is complete read samples of the block that
+                                             follows it, so the host restarts its channels
 a measurement instant with both sets frozen  meas_lost is set and the instant is dropped
 ============================================ ==================================================
 
@@ -373,7 +394,11 @@ a measurement instant with both sets frozen  meas_lost is set and the instant is
 
 A request is posted whole in the slot's staging record and applied by the lane
 when it loads that slot for the block whose number equals the request's target.
-The sequence is as follows.
+Slot s is loaded for block B during the pass of slot s - 1 of block B, and slot
+0 during the tenth pass of block B - 1. For the first block after a chip or core
+reset, slot 0 is loaded once the slot records are cleared (Section 8). A request
+for slot 0 whose target is the next block can therefore be late. The sequence is
+as follows.
 
 1. Read BLOCK and choose a target block T at least two blocks ahead.
 2. Write REQ_CARR_RATE, REQ_CODE_RATE, REQ_CODE_FRAC, REQ_CODE_CHIP and REQ_CONFIG.
@@ -386,15 +411,17 @@ to carrier_rate. The given code phase is the channel's phase at the first sample
 of block T. ca_g1 and ca_g2 are the C/A registers that give chip code_chip - 1
 (mod 1,023) as their first output. A retune replaces carrier_rate, code_rate,
 half_spacing, bj_enable and bj_threshold, sets freq_state to carrier_rate and
-clears code_state, and keeps every phase, count and accumulator. A stop clears
-enable. A request found at a load whose block number is already past T is
-dropped, STATUS.start_late is set and LATE_CHANNEL gives the channel. A request
-with T ahead of the load stays posted. A commit of kind 0 posts a record with
-valid clear, which withdraws a posted request. The lane clears only the control
-word (word 20) of a request that it applies or drops. The lateness test is
-(T - B) mod 2^16 >= 2^15, with B the block number of the load. When several
-lanes report a late request in one cycle, LATE_CHANNEL keeps the highest
-channel.
+clears code_state, and keeps every phase, count and accumulator, bj_counter
+included. A jump is taken when the new count is at or beyond +bj_threshold or
+-bj_threshold, as it can be after a retune that lowers the threshold
+(specification, Section 1.4). A stop clears enable. A request found at a load
+whose block number is already past T is dropped, STATUS.start_late is set and
+LATE_CHANNEL gives the channel. A request with T ahead of the load stays posted.
+A commit of kind 0 posts a record with valid clear, which withdraws a posted
+request. The lane clears only the control word (word 20) of a request that it
+applies or drops. The lateness test is (T - B) mod 2^16 >= 2^15, with B the
+block number of the load. When several lanes report a late request in one cycle,
+LATE_CHANNEL keeps the highest channel.
 
 8 Measurements
 ==============
@@ -404,9 +431,11 @@ block or a measurement epoch (CONTROL.meas_source), and only while meas_enable
 is set. The time-mark sample is the one captured on the second fe_clk rise after
 time_mark rises. The epoch counts captured samples only: with P = MEAS_PERIOD
 it falls on captured samples P-1, 2P-1 and so on, counted from the first sample
-captured after meas_enable is seen. Set meas_enable while capture is stopped
-for a defined first epoch. epoch_stb rises with the fe_clk edge after that
-sample's capture and stays high for two fe_clk periods.
+captured after meas_enable is seen, and again from the first sample captured
+after an fe reset. Set meas_enable while capture is stopped for a defined first
+epoch. epoch_stb marks every measurement epoch while meas_enable is set,
+whichever source meas_source selects. It rises with the fe_clk rise after the
+one that captures the epoch's sample and stays high for two fe_clk periods.
 
 After a chip or core reset each lane clears context word 5 (configuration and
 enable) and staging word 20 (control) of its ten slots before it loads slot 0,
@@ -417,4 +446,5 @@ When the core starts a block that holds an instant, the instant takes the free
 set of lower number. Each lane writes a record for every slot as its pass
 crosses the instant sample. After the block's tenth pass the set is frozen,
 MEAS_SETk shows it and STATUS.meas_readyk is set. A frozen set is kept until the
-host writes MEAS_RELEASE.
+host writes MEAS_RELEASE. A release of a set that is not frozen is ignored,
+also in the cycle in which the set freezes.
