@@ -103,7 +103,7 @@ spi_cs_n                                falls at least 25 ns before the first sp
 spi_miso                                launched on the spi_sck rise, needed by the host 22.5 ns
                                         before the next rise
 fe_en, time_mark, bist_start            asynchronous, each level held at least four core
-                                        cycles (34 ns)
+                                        cycles (34 ns at 118 MHz)
 irq, epoch_stb, bist_done, bist_fail    levels read asynchronously, each path to its pad bounded
                                         by one core period (8.474 ns)
 rst_n                                   asynchronous, low for at least 100 ns
@@ -133,6 +133,10 @@ arrival of core_clk and spi_sck; the sign-off's figures clock_arrival_*
 (func mode, slow corner) read core_clk 2.835 ns, fe_clk 2.336 ns and
 spi_sck 1.480 ns. For fe_clk and spi_sck these equal the mean arrival at
 the port registers of the clocks check.
+
+The func constraints time core_clk at 118 MHz. In the func mode it may run
+slower, down to the lowest rate of the interface, Section 1.1, below which
+blocks of samples can be dropped.
 
 4 Start-up and reset
 ====================
