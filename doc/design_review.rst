@@ -29,10 +29,10 @@ R1   an epoch late in a pass returned after the   serious  lanes wait at each pa
      pass ended, was written to the saved                  of the outgoing slot is loaded; the saved-     one lane and of all lanes, latency and loop
      context about 13,750 cycles later and raced           context write path is removed; the update      state checked, pass
      its write-back, so the update could be lost           then takes effect at the channel's next pass
-R2   resetting the whole SPI domain while         serious  spi_cs_n clears only the bit counter and       +test=spi and +test=resets, back-to-back
-     spi_cs_n was high cleared the holding                 shift register; rst_n clears the toggle and    frames, a frame right after rst_n, rst_n in
-     register before the core sampled it; a                holding register; stated dummy bits on reads   each cycle of a write and a read crossing,
-     synchronized release lost two bits                                                                   pass
+R2   resetting the whole SPI domain while         serious  spi_cs_n clears only the frame start, so the   +test=spi and +test=resets, back-to-back
+     spi_cs_n was high cleared the holding                 bit counter and shift register read as         frames, a frame right after rst_n, rst_n in
+     register before the core sampled it; a                cleared; rst_n clears the toggle and           each cycle of a write and a read crossing,
+     synchronized release lost two bits                    holding register; stated dummy bits on reads   pass
 R3   a host write to tracking state was           serious  host writes go to a per-slot staging record,   +test=startphase, commits at every phase of
      overwritten by the lane's write-back                  applied whole at the slot's next load for its  the pass cycle, pass
                                                            target block

@@ -98,7 +98,8 @@ fe_i, fe_q                              launched on the fe_clk rise, input delay
                                         maximum and 2.0 ns minimum at the fe_clk pad
 spi_mosi                                launched on the spi_sck fall, settled within 22.5 ns
                                         (45% of the 50 ns period)
-spi_cs_n                                falls at least 25 ns before the first spi_sck rise, and
+spi_cs_n                                falls after the spi_sck fall ahead of the first rise,
+                                        settled within 22.5 ns (45% of the period), and
                                         is high while rst_n rises
 spi_miso                                launched on the spi_sck rise, needed by the host 22.5 ns
                                         before the next rise

@@ -83,7 +83,9 @@ core         CONTROL.core_reset = 1         sample reader, lanes, code store,   
                                             discriminator, timebase, channels
 fe           CONTROL.fe_reset = 1           capture, packing, word address,        4 fe_clk cycles
                                             time mark, epoch counter
-SPI frame    spi_cs_n high                  SPI bit counter and shift register     one spi_sck period
+SPI frame    spi_cs_n high                  SPI frame start, so that the bit       one spi_sck period
+                                            counter and shift register read as
+                                            cleared
 ============ ============================== ====================================== ===================
 
 The following rules apply.
@@ -143,8 +145,9 @@ first frame after a core reset ends       served; a code or state memory access 
 ===========
 
 The SPI slave is mode 0 (clock idle low), most significant bit first. A frame
-starts when spi_cs_n falls, which must be at least 25 ns before the first
-spi_sck rise. spi_mosi is sampled and spi_miso is launched on the spi_sck rise,
+starts when spi_cs_n falls. The host drops spi_cs_n after a spi_sck fall, half
+a period ahead of the first rise, and it must be low at the pin within 22.5 ns
+of that fall (45% of the 50 ns period), as spi_mosi must be settled. spi_mosi is sampled and spi_miso is launched on the spi_sck rise,
 so the host samples each miso bit on the rise after the one that launched it. A
 frame is made of the following fields.
 

@@ -325,8 +325,10 @@ their synchronizers outside test_mode. In test_mode they are blocked, because
 their register bits are scan flops and would clear the synchronizers' own scan
 flops while the chains shift. The block toggle, the bank bit, the SPI request toggle and
 holding register, the register file and the BIST results are reset by rst_n
-alone. spi_cs_n high clears the SPI bit counter and shift register
-asynchronously; its fall is timed as recovery against the first spi_sck rise.
+alone. spi_cs_n high clears the SPI frame start flop asynchronously, and until
+the first spi_sck rise of a frame sets it, the bit counter and shift register
+read as cleared. The fall of spi_cs_n thus releases that one flop alone, and is
+timed as recovery against the first rise with the host's 45% budget.
 Each reset's effect is in the interface, Section 2.
 
 Every register that a reset clears has an asynchronous reset and clears as the
@@ -345,8 +347,8 @@ rst_n      100 ns             the core's block toggle and SPI request detectors,
                               100 ns holds 8 at the lowest core_clk rate (Section 8.2).
 core       4 core cycles      no clocked clearing. CONTROL holds it for at least 1.6 us.
 fe         4 fe_clk cycles    no clocked clearing. CONTROL holds it for at least 1.6 us.
-SPI frame  one spi_sck period the asynchronous clear of the SPI bit counter and shift
-                              register between two frames
+SPI frame  one spi_sck period the asynchronous clear of the SPI frame start flop
+                              between two frames
 ========== ================== ==========================================================
 
 No reset needs fe_clk or spi_sck to run while it is asserted. The core and fe
