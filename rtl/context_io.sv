@@ -342,12 +342,18 @@ module context_io
   logic       writeback_pending;
   logic [3:0] writeback_slot;
   logic       load_pending;
+  logic       load_deferred;
+  logic       block_turn;
   logic       loading;
   logic       fetch_wait;
   logic       load_finish;
   logic       load_settled;
   logic       fetch_needed;
 
+  // At the swap after a block's tenth pass the shadow holds slot 0 while
+  // pass_slot still reads 9. The load of slot 1 then waits for the next
+  // block's first pass, as every other load waits for the pass before its slot.
+  assign block_turn   = pass_slot != load_slot;
   assign load_finish  = position_arrival && (tag_data.position == 4'(CONTEXT_WORDS - 1));
   assign fetch_needed = chain[5][0] && chain[5][1];
 
@@ -588,6 +594,7 @@ module context_io
       writeback_pending <= 1'b0;
       writeback_slot    <= '0;
       load_pending      <= 1'b1;
+      load_deferred     <= 1'b0;
       load_slot         <= '0;
       load_block        <= '0;
       loading           <= 1'b0;
@@ -605,14 +612,19 @@ module context_io
 
       if (swap) begin
         active_loaded     <= 1'b1;
-        active_slot       <= pass_slot;
+        active_slot       <= load_slot;
         writeback_pending <= active_loaded;
         writeback_slot    <= active_slot;
-        load_pending      <= 1'b1;
-        load_slot         <= (pass_slot == 4'(SLOTS - 1)) ? 4'd0 : pass_slot + 4'd1;
+        load_pending      <= !block_turn;
+        load_deferred     <= block_turn;
+        load_slot         <= (load_slot == 4'(SLOTS - 1)) ? 4'd0 : load_slot + 4'd1;
         load_block        <= (pass_slot == 4'(SLOTS - 1)) ? pass_block + 16'd1 : pass_block;
         shadow_ready      <= 1'b0;
       end else begin
+        if (load_deferred && pass_slot != 4'(SLOTS - 1)) begin
+          load_deferred <= 1'b0;
+          load_pending  <= 1'b1;
+        end
         if (start_writeback) begin
           writeback_pending <= 1'b0;
         end

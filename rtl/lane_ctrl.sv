@@ -60,14 +60,25 @@ module lane_ctrl
   logic last_quad;
   logic epoch_outstanding;
   logic meas_finish;
+  logic settled;
+  logic block_turn;
+  logic turned;
 
-  assign swap      = pass.start;
+  // Once the tenth pass of a block has settled, the lane swaps without a
+  // pass, so slot 9 goes to the shadow set and is written back at once. Slot
+  // 0 of the next block then waits in the active set, and that block's first
+  // pass starts without a swap.
+  assign swap      = (pass.start && !turned) || block_turn;
   assign last_quad = stream_valid && (stream_quad == 10'(QUADS_PER_PASS - 1));
+  assign settled   = !pass.start && !pass_running && !pipeline_busy && !epoch_outstanding
+                     && !meas_finish && !meas_pending && fetch_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_running <= 1'b0;
       ready        <= 1'b0;
+      block_turn   <= 1'b0;
+      turned       <= 1'b0;
     end else begin
       if (pass.start) begin
         pass_running <= 1'b1;
@@ -75,8 +86,15 @@ module lane_ctrl
         pass_running <= 1'b0;
       end
 
-      ready <= !pass.start && !pass_running && !pipeline_busy && !epoch_outstanding
-               && !meas_finish && !meas_pending && shadow_ready && fetch_idle;
+      // After the turn the next pass swaps nothing, so it needs no shadow set
+      ready      <= settled && (shadow_ready || turned);
+      block_turn <= settled && shadow_ready && !turned && !block_turn && pass.slot == 4'(SLOTS - 1);
+
+      if (block_turn) begin
+        turned <= 1'b1;
+      end else if (pass.start) begin
+        turned <= 1'b0;
+      end
     end
   end
 
