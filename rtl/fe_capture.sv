@@ -177,20 +177,27 @@ module fe_capture (
   logic        instant_hit;
   logic        instant_new;
   logic        instant_found;
+  logic        instant_source;
   logic [11:0] instant_index;
 
   assign instant_hit = meas_on & (meas_source ? (mark_level & ~mark_previous) : epoch_hit);
   assign instant_new = capturing & instant_hit & ~instant_found;
 
+  // meas_source is read only while meas_on is high. The register file keeps
+  // it while meas_enable is 1, and meas_on falls within three fe_clk periods
+  // of meas_enable, long before another CONTROL write can land. The record
+  // keeps the source of its own instant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      instant_found <= 1'b0;
-      instant_index <= '0;
+      instant_found  <= 1'b0;
+      instant_source <= 1'b0;
+      instant_index  <= '0;
     end else if (!capturing || block_last) begin
       instant_found <= 1'b0;
     end else if (instant_new) begin
-      instant_found <= 1'b1;
-      instant_index <= sample_index;
+      instant_found  <= 1'b1;
+      instant_source <= meas_source;
+      instant_index  <= sample_index;
     end
   end
 
@@ -209,7 +216,7 @@ module fe_capture (
       record_index  <= '0;
     end else if (block_last) begin
       record_valid  <= instant_found | instant_new;
-      record_source <= meas_source;
+      record_source <= instant_new ? meas_source : instant_source;
       record_index  <= instant_found ? instant_index : sample_index;
     end
   end

@@ -377,7 +377,11 @@ module reg_file
             core_reset  <= request_data[0];
             fe_reset    <= request_data[1];
             meas_enable <= request_data[2];
-            meas_source <= request_data[3];
+
+            // The fe domain takes the source as static while measurement runs
+            if (!meas_enable) begin
+              meas_source <= request_data[3];
+            end
           end
           REG_IRQ_ENABLE:    irq_enable        <= request_data[STATUS_BITS-1:0];
           REG_CARR_K1:       gains.carr_k1     <= request_data[15:0];

@@ -142,7 +142,10 @@ reason = "The read data register is loaded with the acknowledge toggle and is he
 [[crossing]]
 scheme = "static"
 from   = ["*meas_source", "*meas_period"]
-reason = "Written only while meas_enable is 0, so stable whenever the fe domain uses them."
+reason = """The register file ignores writes to CONTROL.meas_source and MEAS_PERIOD while meas_enable is 1. \
+The fe domain uses them only while its synchronized meas_enable is 1 and on the fe_clk edge at which that \
+rises, which comes at least one fe_clk period after meas_enable rises; it falls within three fe_clk periods \
+of meas_enable. Host writes land at least 1.6 us apart, so neither changes while the fe domain uses it."""
 
 [[crossing]]
 scheme = "static"
