@@ -113,6 +113,10 @@ module reg_file
   logic [STATUS_BITS-1:0] irq_enable;
   logic [STATUS_BITS-1:0] status_event;
   logic [STATUS_BITS-1:0] status_clear;
+  logic [STATUS_BITS-1:0] status_next;
+  logic [STATUS_BITS-1:0] irq_enable_next;
+  logic                   irq_target;
+  logic [1:0]             irq_held;
   logic [31:0]            cycles;
   logic [31:0]            busy;
   logic                   busy_sample;
@@ -433,15 +437,33 @@ module reg_file
     end
   end
 
+  assign status_next     = (status & ~status_clear) | status_event;
+  assign irq_enable_next = (register_write && register_index == REG_IRQ_ENABLE) ? request_data[STATUS_BITS-1:0] : irq_enable;
+  assign irq_target      = |(status_next & irq_enable_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status       <= '0;
       late_channel <= '0;
-      irq          <= 1'b0;
     end else begin
-      status       <= (status & ~status_clear) | status_event;
+      status       <= status_next;
       late_channel <= late_channel_next;
-      irq          <= |(status & irq_enable);
+    end
+  end
+
+  // irq moves to a new level only after four cycles at the last one, so that
+  // an edge-triggered host never misses a short gap or pulse. It compares the
+  // values that STATUS and IRQ_ENABLE take at this edge, so it follows them
+  // within three cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq      <= 1'b0;
+      irq_held <= 2'd3;
+    end else if (irq_target != irq && irq_held == 2'd3) begin
+      irq      <= irq_target;
+      irq_held <= 2'd0;
+    end else if (irq_held != 2'd3) begin
+      irq_held <= irq_held + 2'd1;
     end
   end
 
