@@ -38,7 +38,8 @@ spi_sck       in    E     SPI clock, 20 MHz at most, mode 0
 spi_cs_n      in    E     SPI chip select, active low
 spi_mosi      in    E     SPI data in, sampled on spi_sck rise
 spi_miso      out   E     SPI data out, launched on spi_sck rise
-irq           out   E     interrupt, level, high while an enabled status bit is set
+irq           out   E     interrupt, level, follows STATUS & IRQ_ENABLE within three
+                          core cycles and holds each level at least four
 epoch_stb     out   E     measurement epoch strobe, two fe_clk periods high
 test_mode     in    S     test mode, static
 scan_en       in    S     scan enable, static in capture, toggles in shift
@@ -90,8 +91,8 @@ SPI frame    spi_cs_n high                  SPI frame start, so that the bit    
 
 The following rules apply.
 
-- rst_n is the only reset of the block toggle and the bank bit, the SPI request
-  toggle and holding register, the register file, and the BIST result flags.
+- rst_n is the only reset of the block toggle, which also selects the bank
+  being written, the SPI request toggle and holding register, the register file, and the BIST result flags.
   spi_cs_n must be high while rst_n rises. A frame may start as soon as rst_n is
   high.
 - The core reset leaves the register file and the host side of the SPI crossing
@@ -215,7 +216,11 @@ words       record                 written by
 =========== ====================== ==========================================
 
 The context record holds the following fields. The saved copy is the state as
-of the slot's last pass, so it is at most one block old.
+of the slot's last pass, so it is at most one block old. Each slot, slot 9
+included, is written back as soon as its pass and updates are done, so the
+copy also holds while capture is stopped and across a core reset. Slot 9's copy
+is in the state memory 10 core cycles after BLOCK's busy bit clears, when no
+host access is in its way.
 
 ==== ======= ========================================================================
 word bits    field
@@ -304,7 +309,8 @@ address name            type content
 ======= =============== ==== ==========================================================
 0x00    ID              RO   0x4C4C0000 + 256 x LANES + 10
 0x01    CONTROL         RW   0 core_reset, 1 fe_reset, 2 meas_enable, 3 meas_source
-                             (0 measurement epoch, 1 time mark)
+                             (0 measurement epoch, 1 time mark); a write while
+                             meas_enable is 1 leaves meas_source unchanged
 0x02    STATUS          W1C  0 overrun, 1 meas_ready0, 2 meas_ready1, 3 meas_lost,
                              4 start_late, 5 refused, 6 read_late
 0x03    IRQ_ENABLE      RW   same bits as STATUS
@@ -341,7 +347,7 @@ address name            type content
                              of 10 x LANES or more is ignored
 ======= =============== ==== ==========================================================
 
-A busy cycle is any cycle from the swap into the first pass of a block until
+A busy cycle is any cycle from the start of the first pass of a block until
 the cycle after every lane is ready following its tenth pass, gaps between
 passes included (specification, Section 8.2). busy_pct is 100 x BUSY / CYCLES
 over a span of whole blocks.

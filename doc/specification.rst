@@ -33,15 +33,17 @@ bits cross from the fe domain as logic.
 All lanes work on the same slot at the same time, so each block is streamed ten
 times, once a slot. One word feeds the lanes for two cycles as two quads of four
 samples. A pass is 1,024 quads, one a cycle with no gap, numbered q = 0 to
-1,023. Before a pass the lanes swap their active and shadow register sets, so
-the shadow set then holds the outgoing slot, which is written back while the
-next slot is loaded into it.
+1,023. Before every pass but a block's first, and once more when a block's
+tenth pass has settled, the lanes swap their active and shadow register sets.
+The shadow set then holds the outgoing slot, which is written back while the
+next slot is loaded into it. Slot 9 is thus written back at the end of its own
+block, and a block's first pass starts with slot 0 already active.
 
 A lane is ready for the next pass once its correlator pipeline has drained, it
 has taken every update of its outgoing channel and written any measurement
-record of it, and its shadow set holds the next slot. The sequencer swaps three
-cycles after the last lane is ready, and quad 0 enters the lanes four cycles
-after the swap. Between quad 1,023 of a pass and quad 0 of the next the lanes
+record of it, and its shadow set holds the next slot. The sequencer starts the
+next pass three cycles after the last lane is ready, and quad 0 enters the lanes
+four cycles after the start. Between quad 1,023 of a pass and quad 0 of the next the lanes
 are idle for 8 cycles when no lane's channel is enabled in the pass, and for 11
 when one is, because the pipeline drains first. A late update or a measurement
 instant in the last quads lengthens this gap (Section 8.2).
@@ -304,7 +306,9 @@ block toggle                   fe              core         synchronizer
 block record                   fe              core         qualified by the toggle
 fe_en, time_mark               pins            fe           synchronizer
 meas_enable                    core            fe           synchronizer
-meas_source, MEAS_PERIOD       core            fe           static while meas_enable is 0
+meas_source, MEAS_PERIOD       core            fe           static, written only while
+                                                            meas_enable is 0 and read only
+                                                            while its fe copy is 1
 fe_reset                       core            fe           reset synchronizer
 SPI request toggle             spi             core         synchronizer
 SPI holding register           spi             core         qualified by the request
@@ -315,6 +319,11 @@ port A collar fail flags       fe              core         static after BIST
 BIST controls to port A        core            fe           static in func mode
 ============================== =============== ============ =====================================
 
+The fe copy of meas_enable rises at least one fe_clk period after meas_enable
+and falls within three, while host writes land at least 1.6 us apart, so
+meas_source is never written while the fe domain reads it. The block record
+carries the source latched at its own instant.
+
 4.3 Resets
 ----------
 
@@ -323,8 +332,8 @@ through a reset synchronizer, which in test_mode is bypassed by rst_n so that
 scan controls it. CONTROL.core_reset and CONTROL.fe_reset join rst_n ahead of
 their synchronizers outside test_mode. In test_mode they are blocked, because
 their register bits are scan flops and would clear the synchronizers' own scan
-flops while the chains shift. The block toggle, the bank bit, the SPI request toggle and
-holding register, the register file and the BIST results are reset by rst_n
+flops while the chains shift. The block toggle, which also selects the bank being written, the SPI request
+toggle and holding register, the register file and the BIST results are reset by rst_n
 alone. spi_cs_n high clears the SPI frame start flop asynchronously, and until
 the first spi_sck rise of a frame sets it, the bit counter and shift register
 read as cleared. The fall of spi_cs_n thus releases that one flop alone, and is
@@ -650,7 +659,7 @@ worst                          epochs of all lanes in quad 1,023, so         43
                                e = 1,023 + 36
 ============================== ============================================= ===================
 
-BUSY counts a block from the swap into its first pass, 4 cycles before that
+BUSY counts a block from the start of its first pass, 4 cycles before that
 pass's quad 0, to the cycle after the last lane is ready following the tenth
 pass, 6 cycles before an eleventh pass's quad 0 would enter. A block's busy
 count is thus 10,240 plus the gaps after its ten passes, less 1. A block holds
