@@ -79,7 +79,8 @@
       "+test=timemark +fe_phase_ns=11.9",
       "+test=meassets",
       "+test=capture",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=carrier_aid"
     ]
   },
   "spec": "doc/specification.rst",

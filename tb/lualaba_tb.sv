@@ -156,6 +156,7 @@ module lualaba_tb;
       "resets":    watchdog_us = 12000.0;
       "capture":   watchdog_us = 6000.0;
       "overrun":   watchdog_us = 4000.0;
+      "carrier_aid": watchdog_us = 3000.0;
       default:     watchdog_us = 30000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -718,6 +719,7 @@ module lualaba_tb;
       "overrun":    run_overrun();
       "bist":       run_bist();
       "bist_live":  run_bist_live();
+      "carrier_aid":     run_carrier_aid();
       "workload",
       "bumpjump",
       "passend",
@@ -742,5 +744,6 @@ module lualaba_tb;
   `include "runs_reset_sweeps.svh"
   `include "runs_blocks.svh"
   `include "runs_bist.svh"
+  `include "runs_channels.svh"
 
 endmodule
