@@ -80,7 +80,8 @@
       "+test=meassets",
       "+test=capture",
       "+test=overrun",
-      "+test=carrier_aid"
+      "+test=carrier_aid",
+      "+test=slot9_writeback"
     ]
   },
   "spec": "doc/specification.rst",

@@ -156,7 +156,8 @@ module lualaba_tb;
       "resets":    watchdog_us = 12000.0;
       "capture":   watchdog_us = 6000.0;
       "overrun":   watchdog_us = 4000.0;
-      "carrier_aid": watchdog_us = 3000.0;
+      "carrier_aid",
+      "slot9_writeback": watchdog_us = 3000.0;
       default:     watchdog_us = 30000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -720,6 +721,7 @@ module lualaba_tb;
       "bist":       run_bist();
       "bist_live":  run_bist_live();
       "carrier_aid":     run_carrier_aid();
+      "slot9_writeback": run_slot9_writeback();
       "workload",
       "bumpjump",
       "passend",

@@ -125,3 +125,121 @@
                        $signed(rates[i])));
     end
   endtask
+
+  // ==========================================================================
+  // Write-back of the last slot at the end of a block
+  // ==========================================================================
+
+  // Identical starts in slots 8 and 9 of every lane. The carrier is too slow for an aid, so the code runs
+  // at 2^27 throughout and crosses its epoch once, 3,936 samples into its first block.
+  localparam logic [31:0] WRITEBACK_CARR_RATE = 32'd1000;
+  localparam int          WRITEBACK_CHIP      = 900;
+  localparam int          WRITEBACK_PRN       = 5;
+
+  // Context words 0 to 9 after two blocks of 4,096 samples
+  task automatic writeback_expected(output logic [31:0] expected [20], output logic [31:0] mask [20]);
+    longint chips;
+    chips    = WRITEBACK_CHIP + (2 * BLOCK_SAMPLES * longint'(NOMINAL_CODE_RATE)) / (longint'(1) << 32);
+    expected = '{default: 32'h0};
+    mask     = '{default: 32'h0};
+    expected[0]  = 32'(2 * BLOCK_SAMPLES * WRITEBACK_CARR_RATE);
+    expected[1]  = WRITEBACK_CARR_RATE;
+    expected[2]  = 32'h0;
+    expected[3]  = 32'(chips % 1023);
+    expected[4]  = NOMINAL_CODE_RATE;
+    expected[5]  = WRITEBACK_CARR_RATE;
+    expected[6]  = 32'h0;
+    expected[7]  = 32'(chips / 1023);
+    expected[8]  = 32'h0;
+    expected[10] = 32'h1 | 32'((WRITEBACK_PRN - 1) << 2) | 32'(TEST_SPACING << 7);
+    for (int i = 0; i < 9; i++)
+      mask[i] = '1;
+    mask[3]  = 32'h0000_1FFF;
+    mask[10] = 32'h007F_FFFF;
+  endtask
+
+  function automatic string context_field(input int half);
+    string names [12];
+    names = '{"carrier_phase", "carrier_rate", "code_frac", "code_chip and borrow", "code_rate", "freq_state",
+              "code_state", "epoch_count", "carrier_cycles", "ca_g1, ca_g2 and chip_window", "word 5 low",
+              "word 5 high"};
+    return half < 12 ? names[half] : $sformatf("accumulator half %0d", half);
+  endfunction
+
+  task automatic read_context(input int channel, output logic [31:0] halves [$]);
+    spi.read_burst(state_address(channel, 0, 0), 20, halves);
+  endtask
+
+  task automatic check_context(input int channel, input logic [31:0] halves [$], input logic [31:0] expected [20],
+                               input logic [31:0] mask [20], input string what);
+    for (int i = 0; i < 20; i++)
+      if ((halves[i] & mask[i]) !== (expected[i] & mask[i])) begin
+        fail($sformatf("%s: channel %0d %s is 0x%08h, expected 0x%08h under mask 0x%08h", what, channel,
+                       context_field(i), halves[i], expected[i], mask[i]));
+        break;
+      end
+  endtask
+
+  // Both slots ran the same samples from the same state, so every half but the skipped ones must agree.
+  task automatic compare_context(input int channel, input logic [31:0] halves [$], input int reference_channel,
+                                 input logic [31:0] reference [$], input int skip_first, input int skip_last,
+                                 input string what);
+    for (int i = 0; i < 20; i++)
+      if ((i < skip_first || i > skip_last) && halves[i] !== reference[i]) begin
+        fail($sformatf("%s: channel %0d %s is 0x%08h, channel %0d held 0x%08h after the block", what, channel,
+                       context_field(i), halves[i], reference_channel, reference[i]));
+        break;
+      end
+  endtask
+
+  task automatic run_slot9_writeback();
+    logic [31:0] expected [20];
+    logic [31:0] mask [20];
+    logic [31:0] slot8 [3][$];
+    logic [31:0] slot9 [3][$];
+    logic [31:0] halves [$];
+    logic [15:0] first;
+    string       what;
+
+    first_block(32'd0, 32'd0, 32'd0, "slot9_writeback", first);
+    for (int lane = 0; lane < 3; lane++)
+      for (int slot = 8; slot < 10; slot++)
+        commit_ca_start(10 * lane + slot, WRITEBACK_PRN, WRITEBACK_CARR_RATE, NOMINAL_CODE_RATE, WRITEBACK_CHIP,
+                        first + 2);
+    capture_through(3, "slot9_writeback");
+    writeback_expected(expected, mask);
+
+    // Engine idle after block first + 3, capture stopped
+    what = $sformatf("slot9_writeback, engine idle after block %0d", first + 3);
+    for (int lane = 0; lane < 3; lane++) begin
+      read_context(10 * lane + 8, slot8[lane]);
+      read_context(10 * lane + 9, slot9[lane]);
+    end
+    for (int lane = 0; lane < 3; lane++)
+      check_context(10 * lane + 8, slot8[lane], expected, mask, what);
+    for (int lane = 0; lane < 3; lane++) begin
+      check_context(10 * lane + 9, slot9[lane], expected, mask, what);
+      compare_context(10 * lane + 9, slot9[lane], 10 * lane + 8, slot8[lane], 20, 20, what);
+    end
+
+    // Still so while capture stays stopped
+    #200000;
+    what = $sformatf("slot9_writeback, 200 us after block %0d with capture stopped", first + 3);
+    for (int lane = 0; lane < 3; lane++) begin
+      read_context(10 * lane + 9, halves);
+      compare_context(10 * lane + 9, halves, 10 * lane + 8, slot8[lane], 20, 20, what);
+    end
+
+    // A core reset clears only word 5; the saved copies of both slots stay.
+    spi.write(REG_CONTROL, CORE_RESET);
+    spi.write(REG_CONTROL, 32'h0);
+    mark_reset();
+    what = $sformatf("slot9_writeback, after a core reset given once block %0d was processed", first + 3);
+    for (int lane = 0; lane < 3; lane++)
+      for (int slot = 8; slot < 10; slot++) begin
+        read_context(10 * lane + slot, halves);
+        if (halves[10][0] !== 1'b0)
+          fail($sformatf("%s: channel %0d is still enabled", what, 10 * lane + slot));
+        compare_context(10 * lane + slot, halves, 10 * lane + 8, slot8[lane], 10, 11, what);
+      end
+  endtask
