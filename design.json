@@ -81,7 +81,8 @@
       "+test=capture",
       "+test=overrun",
       "+test=carrier_aid",
-      "+test=slot9_writeback"
+      "+test=slot9_writeback",
+      "+test=carrier_wraps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -157,6 +157,7 @@ module lualaba_tb;
       "capture":   watchdog_us = 6000.0;
       "overrun":   watchdog_us = 4000.0;
       "carrier_aid",
+      "carrier_wraps",
       "slot9_writeback": watchdog_us = 3000.0;
       default:     watchdog_us = 30000.0;
     endcase
@@ -722,6 +723,7 @@ module lualaba_tb;
       "bist_live":  run_bist_live();
       "carrier_aid":     run_carrier_aid();
       "slot9_writeback": run_slot9_writeback();
+      "carrier_wraps":   run_carrier_wraps();
       "workload",
       "bumpjump",
       "passend",

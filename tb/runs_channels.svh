@@ -243,3 +243,89 @@
         compare_context(10 * lane + slot, halves, 10 * lane + 8, slot8[lane], 10, 11, what);
       end
   endtask
+
+  // ==========================================================================
+  // Carrier wraps: two a quad at carrier rates of 2^30 and more
+  // ==========================================================================
+
+  // The instant is an epoch at sample 1,003 of the fourth block, sample k = 3 of quad 250.
+  localparam int WRAPS_INDEX = 1003;
+  localparam int WRAPS_CHIP  = 10;
+
+  // Wraps from phase 0 over a number of samples: floor((P + 4W) / 2^32) for each whole quad, then
+  // floor((P + kW) / 2^32) for the remaining k samples
+  function automatic longint carrier_wraps(input logic [31:0] rate, input int samples);
+    longint rate_value;
+    longint phase;
+    longint sum;
+    longint count;
+    rate_value = longint'($signed(rate));
+    phase      = 0;
+    count      = 0;
+    for (int q = 0; q < samples / 4; q++) begin
+      sum   = phase + 4 * rate_value;
+      count = count + (sum >>> 32);
+      phase = sum - ((sum >>> 32) <<< 32);
+    end
+    sum = phase + (samples % 4) * rate_value;
+    return count + (sum >>> 32);
+  endfunction
+
+  task automatic run_carrier_wraps();
+    int          channels [4];
+    logic [31:0] rates [4];
+    logic [31:0] halves [$];
+    logic [31:0] expected [7];
+    logic [31:0] mask [7];
+    logic [31:0] value;
+    logic [15:0] first;
+    longint      chips;
+    longint      wraps;
+    int          samples;
+    string       names [7];
+    string       what;
+    channels = '{1, 12, 23, 4};
+    rates    = '{32'h8000_0000, -32'sd1073754169, 32'h5555_5555, 32'h7FFF_FFFF};
+    names    = '{"code_frac", "code_chip, borrow, enable and type", "carrier_phase", "carrier_rate", "epoch_count",
+                 "carrier_cycles", "code_rate"};
+
+    first_block(32'd0, 32'(3 * BLOCK_SAMPLES + WRAPS_INDEX + 1), MEAS_ENABLE, "carrier_wraps", first);
+    foreach (channels[i])
+      commit_ca_start(channels[i], 3 + i, rates[i], NOMINAL_CODE_RATE, WRAPS_CHIP, first + 2);
+    capture_through(3, "carrier_wraps");
+
+    // Context after blocks first + 2 and first + 3
+    samples = 2 * BLOCK_SAMPLES;
+    foreach (channels[i]) begin
+      what = $sformatf("carrier_wraps: channel %0d with carrier_rate %0d after %0d samples", channels[i],
+                       $signed(rates[i]), samples);
+      spi.read_burst(state_address(channels[i], 0, 0), 9, halves);
+      if (halves[8] !== 32'(carrier_wraps(rates[i], samples)))
+        fail($sformatf("%s: carrier_cycles is %0d, expected %0d", what, $signed(halves[8]),
+                       carrier_wraps(rates[i], samples)));
+      if (halves[0] !== 32'(samples * longint'($signed(rates[i]))) || halves[1] !== rates[i])
+        fail($sformatf("%s: carrier_phase 0x%08h and carrier_rate 0x%08h, expected 0x%08h and 0x%08h", what,
+                       halves[0], halves[1], 32'(samples * longint'($signed(rates[i]))), rates[i]));
+    end
+
+    // Measurement set 0 holds the instant, and each record the instant sample's own phases.
+    expect_read(REG_MEAS_SET0, 32'h1 | 32'(WRAPS_INDEX << 2) | 32'((first + 3) << 16), '1,
+                "carrier_wraps: MEAS_SET0 after the block of the instant");
+    samples = BLOCK_SAMPLES + WRAPS_INDEX;
+    chips   = WRAPS_CHIP * (longint'(1) << 32) + samples * longint'(NOMINAL_CODE_RATE);
+    foreach (channels[i]) begin
+      what = $sformatf("carrier_wraps: channel %0d with carrier_rate %0d, record of the instant %0d samples in",
+                       channels[i], $signed(rates[i]), samples);
+      wraps    = carrier_wraps(rates[i], samples);
+      expected = '{32'(chips), 32'(chips >> 32) | 32'h2000, 32'(samples * longint'($signed(rates[i]))), rates[i],
+                   32'h0, 32'(wraps), NOMINAL_CODE_RATE};
+      mask     = '{'1, 32'h7FFF, '1, '1, '1, '1, '1};
+      spi.read_burst(state_address(channels[i], 10, 0), 7, halves);
+      foreach (expected[j])
+        if ((halves[j] & mask[j]) !== expected[j]) begin
+          fail($sformatf("%s: %s is 0x%08h (%0d), expected 0x%08h (%0d)", what, names[j], halves[j] & mask[j],
+                         $signed(halves[j] & mask[j]), expected[j], $signed(expected[j])));
+          break;
+        end
+    end
+  endtask
