@@ -82,7 +82,8 @@
       "+test=overrun",
       "+test=carrier_aid",
       "+test=slot9_writeback",
-      "+test=carrier_wraps"
+      "+test=carrier_wraps",
+      "+test=meas_source"
     ]
   },
   "spec": "doc/specification.rst",

@@ -154,6 +154,16 @@ module fe_driver (
     time_mark = 1'b0;
   endtask
 
+  // Rises midway between the rises that capture samples index - 2 and index - 1 of the bank being written,
+  // so that sample index is captured on the second rise after the mark.
+  task automatic mark_index(input int index);
+    wait (fill == index - 1);
+    #(period_ns / 2.0);
+    time_mark = 1'b1;
+    #100;
+    time_mark = 1'b0;
+  endtask
+
   task automatic wait_sample(input int sample);
     wait (launched > sample);
   endtask

@@ -158,7 +158,8 @@ module lualaba_tb;
       "overrun":   watchdog_us = 4000.0;
       "carrier_aid",
       "carrier_wraps",
-      "slot9_writeback": watchdog_us = 3000.0;
+      "slot9_writeback",
+      "meas_source": watchdog_us = 3000.0;
       default:     watchdog_us = 30000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -724,6 +725,7 @@ module lualaba_tb;
       "carrier_aid":     run_carrier_aid();
       "slot9_writeback": run_slot9_writeback();
       "carrier_wraps":   run_carrier_wraps();
+      "meas_source":     run_meas_source();
       "workload",
       "bumpjump",
       "passend",
@@ -749,5 +751,6 @@ module lualaba_tb;
   `include "runs_blocks.svh"
   `include "runs_bist.svh"
   `include "runs_channels.svh"
+  `include "runs_meas.svh"
 
 endmodule

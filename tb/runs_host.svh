@@ -139,6 +139,9 @@
     foreach (registers[i]) begin
       if (registers[i].kind == RW) begin
         foreach (patterns[p]) begin
+          // CONTROL is cleared ahead of each pattern, so that meas_enable is 0 when meas_source is written.
+          if (registers[i].address == REG_CONTROL)
+            spi.write(REG_CONTROL, 32'h0);
           spi.write(registers[i].address, patterns[p]);
           expect_read(registers[i].address, patterns[p] & registers[i].writable, '1,
                       $sformatf("%s after writing 0x%08h", registers[i].name, patterns[p]));
