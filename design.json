@@ -83,7 +83,8 @@
       "+test=carrier_aid",
       "+test=slot9_writeback",
       "+test=carrier_wraps",
-      "+test=meas_source"
+      "+test=meas_source",
+      "+test=irq_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,6 +160,7 @@ module lualaba_tb;
       "carrier_wraps",
       "slot9_writeback",
       "meas_source": watchdog_us = 3000.0;
+      "irq_hold":  watchdog_us = 5000.0;
       default:     watchdog_us = 30000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -213,6 +214,8 @@ module lualaba_tb;
       fail($sformatf("spi_miso was not 0 in the dummy bits of %0d read frames", spi.dummy_errors));
     if (strobe_errors != 0)
       fail($sformatf("%0d epoch_stb pulses were not two fe_clk periods long", strobe_errors));
+    if (irq_errors != 0)
+      fail($sformatf("%0d irq levels lasted less than four core cycles", irq_errors));
     if (failed) begin
       keep_going = 1'b0;
       fail($sformatf("%0d checks failed", failures));
@@ -246,6 +249,46 @@ module lualaba_tb;
       strobe_errors++;
       note($sformatf("epoch_stb high for %0.3f ns", $realtime - strobe_rise));
     end
+  end
+
+  // irq holds each level for at least four core cycles. Levels are judged from the end of the first
+  // chip reset of 100 ns or more, and a level that rst_n began or cut short is not judged.
+  int      irq_errors;
+  realtime irq_change;
+  realtime reset_fall;
+  realtime reset_edge;
+  realtime irq_judged_from;
+  realtime irq_edges  [$];
+  logic    irq_levels [$];
+
+  initial begin
+    irq_errors      = 0;
+    irq_change      = 0.0;
+    reset_fall      = 0.0;
+    reset_edge      = 0.0;
+    irq_judged_from = -1.0;
+  end
+
+  always @(negedge rst_n) begin
+    reset_fall = $realtime;
+    reset_edge = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    reset_edge = $realtime;
+    if (irq_judged_from < 0.0 && $realtime - reset_fall >= 100.0)
+      irq_judged_from = $realtime;
+  end
+
+  always @(irq) begin
+    if (!test_mode && rst_n && irq_judged_from >= 0.0 && irq_change > irq_judged_from && irq_change > reset_edge
+        && $realtime - irq_change < 4.0 * core_period_ns - 0.01) begin
+      irq_errors++;
+      note($sformatf("irq %b for %0.3f ns", !irq, $realtime - irq_change));
+    end
+    irq_change = $realtime;
+    irq_edges.push_back($realtime);
+    irq_levels.push_back(irq);
   end
 
   // epoch_stb and fe_en edges as fe_clk rise numbers of the tracker
@@ -726,6 +769,7 @@ module lualaba_tb;
       "slot9_writeback": run_slot9_writeback();
       "carrier_wraps":   run_carrier_wraps();
       "meas_source":     run_meas_source();
+      "irq_hold":        run_irq_hold();
       "workload",
       "bumpjump",
       "passend",

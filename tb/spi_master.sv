@@ -24,6 +24,7 @@ module spi_master (
   bit      abort_request;
   realtime last_raise;
   realtime last_request;
+  realtime last_rise;
   int      rises;
   event    rise_event;
   int      dummy_errors;
@@ -45,6 +46,7 @@ module spi_master (
     pending       = 1'b0;
     last_raise    = 0;
     last_request  = 0;
+    last_rise     = 0;
     rises         = 0;
     dummy_errors  = 0;
     void'($value$plusargs("spi_period_ns=%f", period_ns));
@@ -84,8 +86,9 @@ module spi_master (
     spi_mosi = out_bit;
     #(period_ns / 2.0);
     in_bit  = spi_miso;
-    spi_sck = 1'b1;
-    rises   = rises + 1;
+    spi_sck   = 1'b1;
+    last_rise = $realtime;
+    rises     = rises + 1;
     -> rise_event;
     #(period_ns / 2.0);
     spi_sck = 1'b0;
