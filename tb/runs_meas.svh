@@ -92,14 +92,19 @@
                                   input string what);
     realtime length;
     realtime settled;
+    string   levels;
+    levels = "";
     for (int i = first_edge; i < irq_edges.size(); i++) begin
       if (i == 0)
         continue;
       length = irq_edges[i] - irq_edges[i-1];
+      if (i > first_edge)
+        levels = {levels, $sformatf(" %0d for %0.1f,", irq_levels[i-1], length / core_period_ns)};
       if (length < 4.0 * core_period_ns - 0.01)
         fail($sformatf("%s: irq was %0d for %0.3f ns (%0.1f core cycles) from %0.3f us, expected every level to last at least four core cycles",
                        what, irq_levels[i-1], length, length / core_period_ns, irq_edges[i-1] / 1000.0));
     end
+    note($sformatf("%s: %0d irq edges,%s then %b", what, irq_edges.size() - first_edge, levels, irq));
     if (irq !== level)
       fail($sformatf("%s: irq is %b, expected %b with STATUS & IRQ_ENABLE %s", what, irq, level,
                      level ? "set" : "clear"));
