@@ -3,7 +3,7 @@ Lualaba-TRK integration notes
 =======================================
 
 Lualaba-TRK is a flat chip in a 56-pad ring on a die of 2,937.12 x 2,937.12 um,
-with a core of 2,185.44 x 2,188.62 um. It needs a core supply of 1.2 V (1.08 V
+with a core of 2,187.36 x 2,188.62 um. It needs a core supply of 1.2 V (1.08 V
 to 1.32 V) and a pad supply of 3.3 V (3.0 V to 3.6 V). The pins and registers
 are specified in the Lualaba-TRK interface, and every pad with its place and
 bond-pad centre is listed in the Lualaba-TRK pad list, which is generated from

@@ -420,10 +420,10 @@ first flop of a chain needs for hold no setup room.
 
 The core is square at 53% starting utilization, counting cells, the hold
 padding and macros over the core. The flow takes the synthesized cell area
-with every flop at its scan twin's area (1,316,919 um2 for 72,650 cells), adds
-2,000 delay cells of hold padding, and adds the macros (1,181,250 um2 with
-three state memories). At 53% this gives a core of 2,185.44 x 2,188.62 um
-(square within one row and site) in a die of 2,937.12 x 2,937.12 um, or
+with every flop at its scan twin's area, adds 2,000 delay cells of hold padding
+(32,659 um2), and adds the macros (1,181,251 um2 with three state memories).
+At RTL freeze this gave a core of 2,187.36 x 2,188.62 um (square within one
+row and site) in a die of 2,937.12 x 2,937.12 um, or
 8,626,674 um2, with the pad ring, its bond pads and the seal-ring space outside
 the core. This outline is fixed at RTL freeze. The clock trees, repair and
 hold buffers add to the cells, and the routed core is held at 70% or less.

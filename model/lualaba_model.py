@@ -17,10 +17,14 @@ BLOCK_SAMPLES   = 4096
 SAMPLE_RATE     = 32.736e6
 CORE_CLOCK      = 118e6
 
-# From quad 1023, or the last late update in effect, to the next quad 0.
-# The lanes report ready a few cycles after their pipelines drain, the
-# sequencer waits 3 cycles and quad 0 follows its start pulse by 4.
-PASS_GAP        = 8
+# Idle cycles from quad 1023 to the next quad 0 (specification, Section
+# 8.2). A lane is ready 1 cycle after its last quad, 4 with an enabled
+# channel whose pipeline drains, 8 after an instant's quad and 1 after a late
+# update's effect; the sequencer waits 3 cycles and quad 0 follows by 4.
+PASS_GAP         = 8
+PASS_GAP_ENABLED = 11
+INSTANT_GAP_BASE = 1009
+EFFECT_GAP_BASE  = 1016
 
 
 @dataclass
@@ -83,7 +87,7 @@ class Results:
         return max((e.latency for e in self.epochs), default=0)
 
     def busy_cycles(self, block):
-        return sum(self.pass_cycles[block])
+        return sum(self.pass_cycles[block]) - 1
 
 
 # ============================================================================
@@ -152,10 +156,8 @@ class Chip:
                     if channel in trace:
                         results.history[(block, channel)] = self.active[lane][slot].copy()
 
-                # Slot 9 is written back only when the next block starts
-                if slot < SLOTS - 1 or block < self.blocks - 1:
-                    for lane in range(self.lanes):
-                        self.saved[lane][slot] = self.active[lane][slot].copy()
+                for lane in range(self.lanes):
+                    self.saved[lane][slot] = self.active[lane][slot].copy()
 
             if instant is not None:
                 frozen[instant.set] = True
@@ -251,7 +253,12 @@ class Chip:
             advance(lane, QUADS)
             if pending[lane] is not None:
                 self.apply_update(contexts[lane], pending[lane])
-        results.pass_cycles[block].append(max(QUADS, last_effect) + PASS_GAP)
+        gap = PASS_GAP_ENABLED if any(context.enable for context in contexts) else PASS_GAP
+        if instant_index is not None:
+            gap = max(gap, instant_index // 4 - INSTANT_GAP_BASE)
+        if last_effect >= QUADS:
+            gap = max(gap, last_effect - EFFECT_GAP_BASE)
+        results.pass_cycles[block].append(QUADS + gap)
 
     def apply_update(self, context, event):
         update = event.update

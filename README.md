@@ -29,8 +29,8 @@ and 1,638 spare cells. Releases 1.1 and 1.0 stay buildable (see Release
 ## RTL freeze
 
 The RTL is frozen at commit b3102e5 (Block the soft resets in test mode).
-The outline that 53% starting utilization gives is a core of 2,185.44 x
-2,188.62 um in a die of 2,937.12 x 2,937.12 um, or 8,626,674 um2 of die
+The outline that 53% starting utilization gave at RTL freeze is a core of
+2,187.36 x 2,188.62 um in a die of 2,937.12 x 2,937.12 um, or 8,626,674 um2 of die
 (specification, Section 5.1). One change has followed, with the sign-off
 report as its reason: the chip wrapper's scan_out pads became
 sg13g2_IOPadOut16mA behind AND gates on scan_en (commit dc08ff3,
