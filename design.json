@@ -79,12 +79,7 @@
       "+test=timemark +fe_phase_ns=11.9",
       "+test=meassets",
       "+test=capture",
-      "+test=overrun",
-      "+test=carrier_aid",
-      "+test=slot9_writeback",
-      "+test=carrier_wraps",
-      "+test=meas_source",
-      "+test=irq_hold"
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

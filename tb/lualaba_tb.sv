@@ -150,17 +150,12 @@ module lualaba_tb;
     void'($urandom(seed));
 
     case (test)
-      "spi":       watchdog_us = 3000.0;
+      "spi":       watchdog_us = 8000.0;
       "bist":      watchdog_us = 500.0;
       "bist_live": watchdog_us = 3000.0;
       "resets":    watchdog_us = 12000.0;
-      "capture":   watchdog_us = 6000.0;
-      "overrun":   watchdog_us = 4000.0;
-      "carrier_aid",
-      "carrier_wraps",
-      "slot9_writeback",
-      "meas_source": watchdog_us = 3000.0;
-      "irq_hold":  watchdog_us = 5000.0;
+      "capture":   watchdog_us = 12000.0;
+      "overrun":   watchdog_us = 10000.0;
       default:     watchdog_us = 30000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -759,17 +754,27 @@ module lualaba_tb;
   task automatic dispatch();
     check_reference();
     case (test)
-      "spi":        run_spi();
       "resets":     run_resets();
-      "capture":    run_capture();
-      "overrun":    run_overrun();
       "bist":       run_bist();
       "bist_live":  run_bist_live();
-      "carrier_aid":     run_carrier_aid();
-      "slot9_writeback": run_slot9_writeback();
-      "carrier_wraps":   run_carrier_wraps();
-      "meas_source":     run_meas_source();
-      "irq_hold":        run_irq_hold();
+
+      // The sign-off allows twelve runs, so the checks of the host pins,
+      // measurement sources, write-back and carrier arithmetic follow the
+      // run of their interface, each from a chip reset
+      "spi": begin
+        run_spi();
+        run_irq_hold();
+      end
+      "capture": begin
+        run_capture();
+        run_meas_source();
+        run_slot9_writeback();
+      end
+      "overrun": begin
+        run_overrun();
+        run_carrier_aid();
+        run_carrier_wraps();
+      end
       "workload",
       "bumpjump",
       "passend",
