@@ -7,7 +7,7 @@ import pytest
 
 import codes
 import mbist
-from discriminator import GRANT_SPACING, Gains, GrantScheduler, discriminate
+from discriminator import CARRIER_AID, GRANT_SPACING, Gains, GrantScheduler, discriminate
 from lane import process
 from lualaba_model import BLOCK_SAMPLES, Chip, Commit
 from records import (KIND_RETUNE, KIND_STOP, TYPE_CA, TYPE_E1C, Context, Request,
@@ -85,8 +85,26 @@ def test_discriminator_arithmetic():
     assert update.freq_state == 1000 - 1000
     assert update.carrier_rate == 0 - 500
     assert update.code_state == -50 + e_code
-    assert update.code_rate == (1 << 27) + ((-500 * 2788953) >> 32) - 50 + 2 * e_code
+    assert update.code_rate == (1 << 27) + ((-500 * 2788940) >> 32) - 50 + 2 * e_code
     assert update.jump == 0
+
+
+# Carrier rate and aid of floor(rate x 2,788,940 / 2^32)
+AID_CASES = [(4_040_943, 2_623), (-4_040_943, -2_624), (123_456_789, 80_166),
+             (-987_654_321, -641_335), (2_000_000_000, 1_298_701),
+             (-2_147_483_647, -1_394_470), (-2_147_483_648, -1_394_470), (2_147_483_647, 1_394_469)]
+
+
+def test_carrier_aid_constant():
+    assert CARRIER_AID == round(2 ** 32 / 1540)
+
+
+@pytest.mark.parametrize('rate, aid', AID_CASES)
+def test_carrier_aid(rate, aid):
+    epoch = Context(code_type=TYPE_CA, freq_state=rate)
+    update = discriminate(epoch, Gains(0, 0, 0, 0, 0))
+    assert update.carrier_rate == rate
+    assert update.code_rate == (1 << 27) + aid
 
 
 def test_bump_jump_counter():
@@ -270,7 +288,7 @@ def test_noiseless_channel_locks():
     chip, frac = phase_words(satellite.code_at(BLOCK_SAMPLES * target) + 0.25, 1023)
     carrier = carrier_rate_word(satellite.doppler + 15.0)
     request = start_request(target, TYPE_CA, 4, chip, frac, carrier,
-                            (1 << 27) + ((carrier * 2788953) >> 32), 8)
+                            (1 << 27) + ((carrier * 2788940) >> 32), 8)
     gains = Gains(carr_k1=100, carr_k2=22, code_k1=700, code_k2=40, disc_shift=3)
     results = Chip(samples_i, samples_q, gains, [None] * 32).run(
         [Commit(0, 0, request, target)], trace={0})

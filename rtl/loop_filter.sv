@@ -44,16 +44,16 @@ module loop_filter
   // Carrier aid
   // ==========================================================================
 
-  // The aid constant is 2,788,953 = 136 x 20,507 + 1 and 20,507 = 5 x 4,096 +
-  // 32 - 5, so the 54-bit product takes four short additions. The last one
+  // The aid constant is 2,788,940 = 28 x 1,301 + 21 x 2^17 and 1,301 = 5 x
+  // 256 + 21, so the 54-bit product takes four short additions. The last one
   // resolves the carry into bit 32 first and the upper bits a cycle later,
-  // which keeps every carry chain within 34 bits. All stages follow the held
+  // which keeps every carry chain within 35 bits. All stages follow the held
   // carrier rate, so the aid settles four cycles after the carrier step and
   // stays until the next one.
   logic signed [31:0] rate;
   logic signed [34:0] rate_x5;
-  logic signed [36:0] rate_x27;
-  logic signed [46:0] rate_x20507;
+  logic signed [36:0] rate_x21;
+  logic signed [42:0] rate_x1301;
   logic [53:0]        addend_high;
   logic [53:0]        addend_middle;
   logic [53:0]        addend_low;
@@ -71,27 +71,31 @@ module loop_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_x5  <= '0;
-      rate_x27 <= '0;
+      rate_x21 <= '0;
     end else begin
       rate_x5  <= 35'(rate) + (35'(rate) <<< 2);
-      rate_x27 <= (37'(rate) <<< 5) - (37'(rate) <<< 2) - 37'(rate);
+      rate_x21 <= (37'(rate) <<< 4) + (37'(rate) <<< 2) + 37'(rate);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_x20507 <= '0;
+      rate_x1301 <= '0;
     end else begin
-      rate_x20507 <= (47'(rate_x5) <<< 12) + 47'(rate_x27);
+      rate_x1301 <= (43'(rate_x5) <<< 8) + 43'(rate_x21);
     end
   end
 
-  // Carry-save sum of 128 w + 8 w + rate
-  assign addend_high   = 54'(rate_x20507) << 7;
-  assign addend_middle = 54'(rate_x20507) << 3;
-  assign addend_low    = 54'(rate);
+  // Carry-save sum of 32 v - 4 v + 2^17 x 21 w, with v = 1,301 w. The
+  // subtrahend goes in inverted, and its +1 takes the free bit 0 of the
+  // carry word.
+  assign addend_high   = 54'(rate_x1301) << 5;
+  assign addend_middle = ~(54'(rate_x1301) << 2);
+  assign addend_low    = 54'(rate_x21) << 17;
   assign sum_bits      = addend_high ^ addend_middle ^ addend_low;
-  assign carry_bits    = ((addend_high & addend_middle) | (addend_high & addend_low) | (addend_middle & addend_low)) << 1;
+  assign carry_bits    = {((addend_high[52:0] & addend_middle[52:0])
+                           | (addend_high[52:0] & addend_low[52:0])
+                           | (addend_middle[52:0] & addend_low[52:0])), 1'b1};
   assign lower_carry   = 1'(({1'b0, sum_bits[31:0]} + {1'b0, carry_bits[31:0]}) >> 32);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -32,7 +32,7 @@ package lualaba_pkg;
   localparam int GRANT_TO_EFFECT   = 13;
 
   localparam logic [31:0] CODE_RATE_NOMINAL = 32'h0800_0000;
-  localparam logic [21:0] CARRIER_AID       = 22'd2788953;
+  localparam logic [21:0] CARRIER_AID       = 22'd2788940;
 
   // request kinds
   localparam logic [1:0] KIND_START  = 2'd1;
