@@ -49,19 +49,12 @@ def next_crossing(context, first_quad, last_quad):
     return 4 * first_quad - (-(limit - phase) // context.code_rate)
 
 
-def carrier_wraps(phase, rate, count):
-    """Per-quad +1 or -1 as the carrier phase passes 2^32 or 0."""
-    start = (phase + 4 * rate * np.arange(count, dtype=np.int64)) & MASK32
-    if rate >= 0:
-        return (start + 4 * rate >= TWO32).astype(np.int64)
-    return -((start + 4 * rate < 0).astype(np.int64))
+def carrier_wraps(phase, rate, samples):
+    """Wraps of the carrier phase over the samples, floor((P + n W) / 2^32).
 
-
-def sample_wrap(quad_phase, rate, k):
-    total = quad_phase + k * rate
-    if rate >= 0:
-        return 1 if total >= TWO32 else 0
-    return -1 if total < 0 else 0
+    Summed over quads, the per-quad counts floor((P + 4 W) / 2^32) come to the
+    same number, since each quad starts from the phase that the last one left."""
+    return (phase + samples * rate) >> 32
 
 
 # ============================================================================
@@ -126,8 +119,8 @@ def process(context, samples_i, samples_q, chips, first_quad, last_quad, instant
         measurement = measure(context, instant - first, limit)
 
     # State at the end of the range
-    wraps = carrier_wraps(context.carrier_phase, crate, count // 4)
-    context.carrier_cycles = signed(context.carrier_cycles + int(wraps.sum()), 32)
+    wraps = carrier_wraps(context.carrier_phase, crate, count)
+    context.carrier_cycles = signed(context.carrier_cycles + wraps, 32)
     context.carrier_phase  = (context.carrier_phase + count * crate) & MASK32
     end = phase + count * rate
     crossing = None
@@ -160,13 +153,9 @@ def measure(context, offset, limit):
         else:
             epoch_count = (epoch_count + 1) & MASK32
 
-    quads = offset // 4
-    k = offset % 4
     crate = context.carrier_rate
-    wraps = carrier_wraps(context.carrier_phase, crate, quads)
-    quad_phase = (context.carrier_phase + 4 * quads * crate) & MASK32
-    cycles = context.carrier_cycles + int(wraps.sum()) + sample_wrap(quad_phase, crate, k)
-    carrier_phase = (quad_phase + k * crate) & MASK32
+    cycles = context.carrier_cycles + carrier_wraps(context.carrier_phase, crate, offset)
+    carrier_phase = (context.carrier_phase + offset * crate) & MASK32
     return Measurement(x & MASK32, x >> 32, borrow, context.enable, context.code_type,
                        carrier_phase, context.carrier_rate, epoch_count, signed(cycles, 32),
                        context.code_rate)

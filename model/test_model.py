@@ -212,10 +212,7 @@ def literal_pass(context, samples_i, samples_q, chips, first_quad, last_quad):
             finished = list(c.acc)
             c.acc = [0] * 10
         total = c.carrier_phase + 4 * c.carrier_rate
-        if c.carrier_rate >= 0 and total >= 1 << 32:
-            c.carrier_cycles += 1
-        if c.carrier_rate < 0 and total < 0:
-            c.carrier_cycles -= 1
+        c.carrier_cycles += total >> 32
         c.carrier_phase = total & mask
         total = c.code_frac + 4 * c.code_rate
         c.code_chip += total >> 32
@@ -235,6 +232,10 @@ def literal_pass(context, samples_i, samples_q, chips, first_quad, last_quad):
     (TYPE_E1C, 4085, 123_456, 4, 0),
     (TYPE_E1C, 4091, -5_000_000, 10, 0),
     (TYPE_E1C, 4091, 2_000_000, 6, 1),
+    (TYPE_CA, 1010, -(1 << 31), 8, 0),
+    (TYPE_CA, 1022, (1 << 31) - 1, 12, 0),
+    (TYPE_E1C, 4085, -((1 << 30) + 12_345), 4, 0),
+    (TYPE_E1C, 4091, 0x5555_5555, 6, 1),
 ])
 def test_lane_matches_literal_reading(code_type, chip, carrier_rate, spacing, borrow):
     rng = np.random.default_rng(chip)
@@ -251,6 +252,39 @@ def test_lane_matches_literal_reading(code_type, chip, carrier_rate, spacing, bo
     if not borrow:
         assert crossing.acc == finished
     assert context == expected
+
+
+@pytest.mark.parametrize('carrier_rate, cycles', [
+    (-(1 << 31), -4096), (-((1 << 30) + 12_345), -2049), (0x5555_5555, 2730), ((1 << 31) - 1, 4095),
+])
+def test_carrier_cycles_count_double_wraps(carrier_rate, cycles):
+    """Two blocks from phase 0, where a quad can wrap twice."""
+    samples = np.ones((2, 4096), dtype=np.int64)
+    chips = codes.ca_code(1)
+    context = Context(enable=1, code_rate=1 << 20, code_chip=10, carrier_rate=carrier_rate)
+    for _ in range(2):
+        process(context, samples[0], samples[1], chips, 0, 1024)
+    assert context.carrier_cycles == cycles
+    assert context.carrier_phase == (8192 * carrier_rate) % (1 << 32)
+
+
+@pytest.mark.parametrize('carrier_rate', [-(1 << 31), (1 << 31) - 1, 0x5555_5555,
+                                          -((1 << 30) + 12_345), 3_000_000])
+@pytest.mark.parametrize('k', [1, 2, 3])
+def test_measurement_counts_sample_wraps(carrier_rate, k):
+    """An instant at sample k of a quad adds floor((P + k W) / 2^32) to the quad's count."""
+    rng = np.random.default_rng(k)
+    samples_i, samples_q = rng.choice([-3, -1, 1, 3], size=(2, 4096))
+    chips = codes.ca_code(3)
+    context = Context(enable=1, code_rate=(1 << 27) + 999, carrier_rate=carrier_rate,
+                      carrier_phase=int(rng.integers(0, 1 << 32)), carrier_cycles=-7,
+                      code_chip=10, code_number=2)
+    quad = 333
+    reference, _ = literal_pass(context, samples_i, samples_q, chips, 0, quad)
+    _, record = process(context.copy(), samples_i, samples_q, chips, 0, 1024, instant=4 * quad + k)
+    total = reference.carrier_phase + k * carrier_rate
+    assert record.carrier_cycles == reference.carrier_cycles + (total >> 32)
+    assert record.carrier_phase == total % (1 << 32)
 
 
 def test_program_encoding(tmp_path):

@@ -37,30 +37,18 @@ module carrier_nco (
   // Cycle count
   // ==========================================================================
 
-  function automatic logic wrap_up(input logic [2:0] above, input logic negative_rate);
-    wrap_up = !negative_rate && !above[2] && (above[1] || above[0]);
-  endfunction
+  // The bits above the phase give floor((P + kW) / 2^32) as a signed count
+  // of -2 to +2. P + 4W can wrap twice in a quad once |W| reaches 2^30.
+  logic signed [2:0] quad_wraps;
 
-  function automatic logic wrap_down(input logic negative_sum, input logic negative_rate);
-    wrap_down = negative_rate && negative_sum;
-  endfunction
-
-  logic [31:0] cycles_up;
-  logic [31:0] cycles_down;
-
-  assign cycles_up   = cycles + 32'd1;
-  assign cycles_down = cycles - 32'd1;
+  assign quad_wraps = quad_sum[34:32];
 
   always_comb begin
     phase_next  = phase;
     cycles_next = cycles;
     if (advance) begin
-      phase_next = quad_sum[31:0];
-      if (wrap_up(quad_sum[34:32], rate[31])) begin
-        cycles_next = cycles_up;
-      end else if (wrap_down(quad_sum[34], rate[31])) begin
-        cycles_next = cycles_down;
-      end
+      phase_next  = quad_sum[31:0];
+      cycles_next = cycles + 32'(quad_wraps);
     end
   end
 
@@ -128,25 +116,21 @@ module carrier_nco (
   // Instant sample
   // ==========================================================================
 
-  logic [2:0] instant_above;
+  logic signed [2:0] instant_wraps;
 
   always_comb begin
     unique case (instant_sample)
-      2'd1:    instant_above = sample_top[1][5:3];
-      2'd2:    instant_above = sample_top[2][5:3];
-      2'd3:    instant_above = sample_top[3][5:3];
-      default: instant_above = 3'b000;
+      2'd1:    instant_wraps = sample_top[1][5:3];
+      2'd2:    instant_wraps = sample_top[2][5:3];
+      2'd3:    instant_wraps = sample_top[3][5:3];
+      default: instant_wraps = 3'sd0;
     endcase
   end
 
   always_comb begin
     instant_cycles = cycles;
     if (advance) begin
-      if (wrap_up(instant_above, rate[31])) begin
-        instant_cycles = cycles_up;
-      end else if (wrap_down(instant_above[2], rate[31])) begin
-        instant_cycles = cycles_down;
-      end
+      instant_cycles = cycles + 32'(instant_wraps);
     end
   end
 
