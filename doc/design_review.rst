@@ -73,3 +73,35 @@ S4   BIST wrote one value to every bit and passed serious  checkerboard backgrou
                                                                                                           15 runs pass on eco-1, clean-checkout make
                                                                                                           signoff run, 15 runs pass, 10,250 cycles
 ==== ============================================ ======== ============================================== ============================================
+
+2 Faults of release 1.2
+=======================
+
+Release 1.2 was checked at its pins against the specification, the interface
+and the requirements after its release. Each fault below fails a stated rule
+on a given input. The bench checks named in the last column are parts of the
+runs given, each fails on release 1.2's RTL and passes on the repaired RTL.
+
+==== ============================================ ======== ============================================== ============================================
+id   failing case                                 severity fix                                            cover
+==== ============================================ ======== ============================================== ============================================
+F1   the carrier aid constant 2,788,953 was 13    moderate 2,788,940, the nearest integer to 2^32 /       carrier_aid in +test=overrun, six carrier
+     above 2^32 / 1,540, so the aid came out up            1,540, in the RTL, the model and the           rates, code_rate after one epoch with the
+     to 7 too large in magnitude                           specification                                  gains at 0
+F2   slot 9's context reached the state memory    serious  one more swap once the tenth pass has          slot9_writeback in +test=capture, slots 8
+     only in the next block's first pass, so it            settled, so slot 9 is written back with its    and 9 alike, read with capture stopped and
+     was a block old while capture was stopped,            own block                                      after a core reset
+     and a core reset then lost it
+F3   carrier_cycles counted one wrap a quad,      moderate the exact sum's upper bits added as a signed   carrier_wraps in +test=overrun, four rates
+     where P + 4 W wraps twice once W is 2^30 or           count, for the quad and for the instant        of 2^30 and more in magnitude, the context
+     more in magnitude                                                                                    and the measurement record
+F4   CONTROL.meas_source could be written while   serious  writes ignored while meas_enable is 1, and     meas_source in +test=capture, the source
+     measuring, was read in the fe domain with             the record keeps the source of its own         switched after each kind of instant
+     no synchronizer, and the record took it at            instant
+     the block's last sample
+F5   irq could hold a level for one core cycle    moderate each level held at least four core cycles,     irq_hold in +test=spi, W1C writes from one
+     when a W1C met an event                               following STATUS within three                  cycle after to six ahead of an event
+F6   spi_cs_n was timed 25 ns before the first    serious  the fall releases one frame start flop, and    the slack check of sign-off, spi_cs_n with
+     spi_sck rise, which left the host none of             spi_cs_n is timed with the host's 45%          the host's budget (recovery at the frame
+     its 45% budget                                        budget                                         start flop)
+==== ============================================ ======== ============================================== ============================================

@@ -66,9 +66,10 @@ and is what the reference model computes.
 
 Carrier NCO. carrier_phase P is unsigned 32 bits and carrier_rate W signed 32
 bits. Sample k of a quad (k = 0 to 3) has phase P_k = P + k W mod 2^32, and
-after the quad P becomes P + 4 W mod 2^32. carrier_cycles counts the wraps: +1
-when W is not negative and P + 4 W reaches 2^32, -1 when W is negative and P + 4
-W falls below 0 (as unsigned sums). The phase index of a sample is p = P_k[31:29].
+after the quad P becomes P + 4 W mod 2^32. carrier_cycles counts the wraps:
+each quad adds floor((P + 4 W) / 2^32) of the exact sum, a signed count from -2
+to +2, since P + 4 W can wrap twice in a quad when W is 2^30 or more in
+magnitude. The phase index of a sample is p = P_k[31:29].
 
 === ==== ====
 p   cos  sin
@@ -149,12 +150,12 @@ e_code              ((a_EI - a_LI) a_PI + (a_EQ - a_LQ) a_PQ) >>> 16
 freq_state'         freq_state + ((e_carr x CARR_K2) >>> 8)
 carrier_rate'       freq_state' + ((e_carr x CARR_K1) >>> 8)
 code_state'         code_state + ((e_code x CODE_K2) >>> 8)
-aid                 (carrier_rate' x 2,788,953) >>> 32, signed
+aid                 (carrier_rate' x 2,788,940) >>> 32, signed
 code_rate'          2^27 + aid + code_state' + ((e_code x CODE_K1) >>> 8)
 =================== ============================================================
 
-2,788,953 is 2^32 / 1,540, the ratio of the L1 carrier to the chip rate, so the
-code loop is carrier aided. For an E1-C channel with bj_enable set, the bump-jump
+2,788,940 is the nearest integer to 2^32 / 1,540, the ratio of the L1 carrier
+to the chip rate, so the code loop is carrier aided. For an E1-C channel with bj_enable set, the bump-jump
 counter then moves as follows: +1 if power VE is above power P and not below
 power VL, otherwise -1 if power VL is above power P, otherwise one step toward 0.
 The counter is 6-bit signed and saturates at +31 and -32. If the new count is
@@ -175,8 +176,8 @@ and does not count. epoch_count counts every other crossing.
 A block can carry one measurement instant (interface, Section 8). As a lane's
 pass crosses the instant sample it latches that sample's own code phase (F_k,
 n_k, borrow), carrier phase P_k and rates, with the words of any update in effect
-at that quad. carrier_cycles then includes the wraps from P to P_k (the same rule
-as for P + 4 W), and epoch_count includes an epoch that falls at or before that
+at that quad. carrier_cycles then also adds floor((P + k W) / 2^32), with P the
+phase at the start of the instant's quad, and epoch_count includes an epoch that falls at or before that
 sample. context_io writes the record to the set's words in the state memory. The timebase assigns
 sets, freezes them after the block's tenth pass and frees them on release.
 

@@ -754,7 +754,7 @@ def startphase(seed):
     mark_block = p.marks[-1] // BLOCK_SAMPLES
     check_set(case, 0, mark_block, 1, 0)
     check_records(case, 0, mark_block, channels)
-    check_contexts(case, [c for c in channels if c % 10 != 9])
+    check_contexts(case, channels)
     for channel in (0, 10, 20, 17, 5, 15, 25):
         check_staging(case, *divmod(channel, 10))
     final_status(case, 0, STATUS_OVERRUN | STATUS_MEAS_LOST | STATUS_START_LATE)
@@ -849,7 +849,7 @@ def timemark(seed):
     p.wait_sample(case.blocks * BLOCK_SAMPLES - 1)
     p.fe_enable(0)
     read(0, 9, 1234, len(channels))
-    check_contexts(case, [c for c in channels if c % 10 != 9])
+    check_contexts(case, channels)
     final_status(case, 0, STATUS_OVERRUN | STATUS_MEAS_LOST | STATUS_START_LATE)
     p.end()
 
@@ -915,7 +915,7 @@ def meassets(seed):
     p.wait_status(STATUS_MEAS_READY[0], 10)
     check_set(case, 0, 10, 0, 41999 % BLOCK_SAMPLES)
     check_records(case, 0, 10, channels)
-    check_contexts(case, [c for c in channels if c % 10 != 9])
+    check_contexts(case, channels)
     final_status(case, 0, STATUS_OVERRUN | STATUS_MEAS_LOST | STATUS_START_LATE)
     p.end()
 
@@ -1069,8 +1069,8 @@ def write_expect(case, results, path):
     if hasattr(case, 'busy_span'):
         first, last = case.busy_span
         lines.append(f'  FIGURE busy_pct about {block_busy_percent(results, first, last):.2f} '
-                     f'(blocks {first} to {last - 1}, nominal pass lengths; the bench value may be '
-                     'a few cycles a pass higher)')
+                     f'(blocks {first} to {last - 1}, from the pass gaps of the specification, '
+                     'Section 8.2)')
     lines.append(f'  FIGURE epoch_latency_cycles {results.latency_alone()} '
                  f'(longest of all epochs {results.latency_all()})')
     lines.append('')
