@@ -1,0 +1,193 @@
+=====================================
+Release 1.3
+=====================================
+
+Release 1.3 repairs five faults that release 1.2 shows at its pins and
+gives spi_cs_n the requirements' SPI budget again. Each repair has a check
+in the bench that fails on release 1.2's RTL and passes on the repaired
+RTL. The repaired design is laid out by a new run from synthesis in the
+frozen outline and die. This record holds the checks of the repairs, the
+exploration runs of their layout and what is still open. No clean-checkout
+make signoff of release 1.3 has been made yet (Section 7).
+
+1 Faults and repairs
+====================
+
+Each fault fails a rule of the specification, the interface or the
+requirements on an input given in its row. The design review keeps the
+same list (Lualaba-TRK design review, Section 2).
+
+=== ============================== ================================================ ===========================
+id  rule                           repair                                           unit
+=== ============================== ================================================ ===========================
+F1  carrier aid, specification     CARRIER_AID is 2,788,940, the nearest integer    lualaba_pkg, loop_filter
+    Section 1.4                    to 2^32 / 1,540; the product is 28 x 1,301 w +
+                                   21 x 2^17 w in the same four stages
+F2  saved context, interface       one more swap once a block's tenth pass has      lane_ctrl, context_io
+    Section 4.2                    settled, so slot 9 is written back with its own
+                                   block, and the next block's first pass starts
+                                   with slot 0 active
+F3  carrier_cycles, specification  each quad adds the exact sum's upper bits,       carrier_nco
+    Sections 1.3 and 1.5           floor((P + 4 W) / 2^32), as a signed count;
+                                   the instant adds floor((P + k W) / 2^32)
+F4  meas_source, interface         CONTROL writes leave meas_source unchanged       reg_file, fe_capture
+    Sections 5 and 8               while meas_enable is 1; the record keeps the
+                                   source latched at its own instant
+F5  irq held four core cycles,     irq moves to a new level only after four cycles  reg_file
+    requirements                   at the last one, and follows STATUS &
+                                   IRQ_ENABLE within three
+F6  SPI budget, requirements       spi_cs_n releases one frame start flop; the bit  spi_slave,
+                                   counter and shift register read as cleared       lualaba_host.sdc
+                                   until its first rise; spi_cs_n is timed with
+                                   -clock_fall -max 22.5 again
+=== ============================== ================================================ ===========================
+
+The repairs add 13 flops: block_turn and turned in each lane_ctrl, load_deferred
+in each context_io, instant_source in fe_capture, irq_held[1:0] in reg_file
+and frame_active in spi_slave. The loop filter's aid stages hold 4 bits
+fewer. Synthesis counts 62,421 cells, against 61,666 for release 1.2
+(run x4 below). No block takes longer: the bench's workload reads busy_pct
+70.09, epoch latency 18 cycles and BIST 10,250 cycles, as in release 1.2.
+
+2 Bench checks
+==============
+
+The sign-off's bench check allows twelve runs, and release 1.2 already had
+twelve. The five checks therefore follow the run of their interface, each
+from its own chip reset: irq_hold after +test=spi, meas_source and
+slot9_writeback after +test=capture, carrier_aid and carrier_wraps after
++test=overrun. Each computes its expected values from the rule (for
+example the aid from 2,788,940 and the wrap counts quad by quad), not from
+the RTL. An irq monitor in the bench also counts every irq level shorter
+than four core cycles in every run. The one existing check that changed is
+the register pass of +test=spi: it wrote CONTROL patterns back to back, so
+that meas_source was written while meas_enable was 1, and it now writes
+CONTROL = 0 before each pattern.
+
+On release 1.2's RTL with +keep_going, each check fails (first line of
+each shown, cut at 150 characters):
+
+::
+
+    spi      ERROR irq_hold, STATUS.meas_ready1 cleared 0 core cycles ahead of meas_ready0 being set: irq was 0 for
+             8.474 ns (1.0 core cycles) ...
+    capture  ERROR meas_source, epoch instant, then meas_source set: MEAS_SET0 after block 1: 0x0006 reads 0x00010f9f,
+             expected 0x00010f9d ...
+    capture  ERROR slot9_writeback, engine idle after block 3: channel 9 carrier_phase is 0x003e8000, expected
+             0x007d0000 ...
+    capture  ERROR slot9_writeback, after a core reset given once block 3 was processed: channel 9 carrier_phase is
+             0x003e8000, channel 8 held 0x007d0000 after the block ...
+    overrun  ERROR carrier_aid: channel 0 with carrier_rate 4040943: code_rate is 0x08000a40 (aid 2624) after its
+             epoch, expected 0x08000a3f (aid 2623) ...
+    overrun  ERROR carrier_wraps: channel 1 with carrier_rate -2147483648 after 8192 samples: carrier_cycles is
+             -2048, expected -4096 ...
+
+The irq_hold check of release 1.2 saw lows of 1, 2 and 3 core cycles and
+highs of 1, 2 and 3. On the repaired RTL every run of make bench passes,
+and every irq level lasts four core cycles or more.
+
+The irq check reads the pin and places a register change from the SPI
+frame alone, so its latency limit is four cycles, one looser than the
+rule's three. The three-cycle bound rests on the RTL's next-state compare
+(reg_file, irq), which no other check measures.
+
+3 Model and cases
+=================
+
+The reference model saves slot 9 after its own pass, and its pass gaps
+are those of the specification, Section 8.2: 8 cycles, 11 after a pass
+with an enabled channel, q - 1,009 after an instant in quad q and e -
+1,016 after an update in effect in cycle e, with BUSY one less than the
+sum. Its workload figure now reads busy_pct 70.09, the bench's value,
+where it read 69.90. The case generator now checks slot 9's context too,
+so the regenerated startphase, timemark and meassets cases fail on
+release 1.2's RTL (their reads of slot 9's words, for example 0x25B0) and
+pass on the repaired RTL. make model-test passes 59 tests. The aid and
+the wrap counts are held by new model tests, and two proofs join make
+equiv: the aid stages against the exact sums (loop_filter.sby) and the
+carrier NCO's phase and cycle counts (carrier_nco_wraps.sby), each with a
+self-test that fails on a wrong constant or on one wrap a quad.
+
+4 spi_cs_n
+==========
+
+Release 1.2 cleared the bit counter and shift register (39 flops) from
+spi_cs_n, which at placement missed the 45% budget, and it was then timed
+25 ns before the first rise, which left the host none of its budget. The
+fall of spi_cs_n now releases one flop, frame_active, and the counter,
+field and shift register keep rst_n as their only reset and read as
+cleared until that flop is set by the first rise. Their next state comes
+from frame_active's output, which has been low since the frame before, so
+no path from spi_cs_n reaches them.
+
+Run x3 (release 1.2's RTL with this change alone, to global route) gives
+the recovery check from spi_cs_n with the host's budget, at the func view:
+
+=============== ============ ============
+stage           slow corner  fast corner
+=============== ============ ============
+placement       +1.350 ns    +0.932 ns
+global route    +1.074 ns    +1.086 ns
+=============== ============ ============
+
+spi_mosi's worst path was +0.487 ns at global route. The bench's spi,
+resets and BIST fault runs pass with the change.
+
+5 Layout exploration
+====================
+
+The runs below are explorations, each built stage by stage in a scratch
+checkout at eight threads. None of their figures is a release figure.
+
+x3: release 1.2's RTL with the SPI change. It reached the final global
+route with setup +0.001 ns at the slow corner and hold -0.081 ns (one
+endpoint) at the fast corner after the final repair, with no overflow.
+
+x4: every repair. Synthesis counts 62,421 cells. After the clock tree,
+setup read -1.659 ns at the slow corner, on a chain of 61 rebuffer cells
+that the tree stage's repair strung between meas_offset[1] and
+meas_words[69] in lane 0's lane_ctrl. The flow removes such chains only
+at global route. The first global route then stopped with overflow:
+
+::
+
+    Metal2          451110        185705           41.17%             0 /  1 /  2
+    Metal4         1097078        313629           28.59%             0 /  4 /  7
+    Total          3824276       1196058           31.28%             0 /  5 /  9
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowed gcell lay in the pad clearance west of the turned state
+memories, at their ends (y about 650 and 1,480 um). The fe_en, fe_q_0 and
+fe_q_1 pads face lane 2's state memory, which stands flush with the core's
+west edge. Metal5 cannot cross it, so their nets and some of the lanes'
+detours run upright in the clearance, where the core ring's via stacks at
+every row beyond the memory's ends leave few upright tracks. Release 1.2's
+placements cleared the same corners in 12 to 23 extra iterations.
+
+x5: x4's tree with 60 congestion iterations. The overflow fell to 8 and
+rose again to 14 and ended at 21 after iteration 60, so more iterations
+are no fix and the setting was not kept.
+
+x6: the state memories stand 20.16 um inside the west and east core edges
+(flow/macro_place.tcl), which gives the pad nets an upright channel inside
+the core, cleared of cells by the macros' 40 um halo.
+
+6 Checks on the repaired RTL
+============================
+
+signoff run --only lock,design,bench,coverage,mutants on the repaired RTL
+(before the cases checked slot 9): lock, design, bench (22 of 22 items),
+coverage (lines 98.8%, branches 98.1%) and mutants (90.0% over all
+modules and 90.0% in control logic) pass. The survivors are 9, 13, 22,
+103 and 108. 108 is release 1.2's survivor 107 (code_store host_wait[0]
+inverted), renumbered by the draw; 6 is no longer drawn as a survivor.
+Their answers stand in runs/mutants.rst.
+
+7 Open
+======
+
+* The layout of the repaired design and its clean-checkout make signoff.
+* The figures of the hand-off documents (the BIST and scan access note's
+  chain table and shift count, and the integration notes' fe_clk
+  insertion, power, IR drop and EM ratio), which come from that run.
+* The README's release 1.3 section, with that run's figures.
