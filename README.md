@@ -46,6 +46,12 @@ an extra run, since one mutant of the queue gate needed it. The outline is
 kept at its frozen size, although the area mapping would give a smaller
 core by the outline rule.
 
+Release 1.3 changes the RTL with failing cases against the specification,
+the interface and the requirements as its reason: five faults at the pins
+and the SPI chip select's budget (doc/design_review.rst, Section 2;
+runs/release_1.3.rst). Each repair has a check in the bench that fails on
+release 1.2's RTL and passes on the repaired RTL.
+
 ## Targets and results
 
 The table gives each target of the specification against the clean-checkout
@@ -125,6 +131,20 @@ doc/interface.rst (pins, registers, SPI, memory maps, requests that meet,
 resets during transfers), doc/pad_list.rst (generated), doc/design_review.rst,
 doc/test_access.rst (BIST and scan access) and doc/integration.rst (pads,
 board timing, start-up, modes, views).
+
+## Release 1.3, in work
+
+The RTL of this commit is release 1.2's with six repairs: the carrier aid
+constant 2,788,940, slot 9's context written back with its own block,
+carrier_cycles counting both wraps of a quad, CONTROL.meas_source held
+while meas_enable is 1 with each measurement record keeping its own
+source, irq holding each level for at least four core cycles, and a frame
+start flop that lets spi_cs_n keep the host's 45% of the SPI period. The
+bench, coverage and mutants checks and make equiv pass on it. Its layout
+is not made yet: the exploration runs of runs/release_1.3.rst, Section 5,
+reached global route, and no make signoff of this RTL has run. The
+figures above and the hand-off documents' layout figures are release
+1.2's until then.
 
 ## Release 1.2
 
@@ -269,8 +289,9 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the model's own tests, the proofs of mutants 6, 13 and 103 with
-their self-tests (make equiv, make equiv-selftest), the ECO rounds' test
+checks, the model's own tests, the proofs of mutants 6, 13 and 103 and of
+the carrier aid's stages and the carrier NCO's wrap count, with their
+self-tests (make equiv, make equiv-selftest), the ECO rounds' test
 for split extractions on a hand-written SPEF (make spef-split-selftest),
 the unit benches of the
 discriminator's counter limits and the code store's host wait (make
@@ -299,7 +320,10 @@ and writes the variant's database and GDS, and stops on any change of a
 cell or fill cell (runs/eco_metal.rst). `make eco-metal-signoff` judges
 the variant with signoff/lualaba_eco_metal.toml, `make eco-metal-irq` runs
 the irq polarity bench on its netlist, and `make eco-metal-selftest` runs
-the stage on bad patches. make signoff does not run the stage.
+the stage on bad patches. make signoff and CI do not run the stage. Its
+runs in runs/eco_metal.rst were made on release 1.2's layout, at commit
+3436203 (the irq patch, eco/irq_invert.tcl, was written for release 1.2's
+netlist).
 
 Other targets: `make bench`, `make cases`, `make count`, `make
 count-units`, `make power-area`, `make spare-list`, `make spare-picture`,
