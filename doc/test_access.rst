@@ -140,7 +140,7 @@ core_clk      shift clock, 40 ns period, 1.2 ns setup uncertainty
 scan_in[3:0]  may change up to 16 ns after the core_clk rise at its pad
 scan_out[3:0] needed by the tester 16 ns before the next core_clk rise
 rst_n         high while shifting, since it reaches every flop's reset directly
-spi_cs_n      low, so that the SPI flops are out of their frame clear
+spi_cs_n      low, so that the SPI frame start flop is out of its clear
 fe_i, fe_q    low
 spi_mosi      low
 ============= =================================================================
