@@ -25,7 +25,17 @@ run             all modules       control logic        survivors
 1.0, third      26 of 30          18 of 20             5, 8, 13, 23, 105, 106
 1.1 release     26 of 30          18 of 20             6, 9, 13, 22, 103, 107
 1.2, 63f48f6    26 of 30          18 of 20             6, 9, 13, 22, 103, 107
+1.3, 91e7c45    27 of 30          18 of 20             9, 13, 22, 103, 108
 =============== ================= ==================== ==============================
+
+The release 1.3 run is the same command on commit 91e7c45, the repaired
+RTL with the five fault checks in the bench. Mutant 6 of its draw is
+caught, and survivor 108 is release 1.2's survivor 107 (code_store
+host_wait[0] inverted in its increment), renumbered by the draw. The
+answers of Section 3 still hold: make equiv passes every task and make
+equiv-selftest fails every task on that commit, and the unit benches and
+the fault bench pass. Survivor 13 now stands at rtl/carrier_nco.sv:103,
+and the proof of mutant 6 selects its compare at rtl/lane_ctrl.sv:145.
 
 The release 1.2 run is `signoff run signoff/lualaba.toml --only
 design,bench,coverage,mutants -j 4` on commit 63f48f6, the RTL and bench of
