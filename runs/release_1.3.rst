@@ -168,9 +168,30 @@ x5: x4's tree with 60 congestion iterations. The overflow fell to 8 and
 rose again to 14 and ended at 21 after iteration 60, so more iterations
 are no fix and the setting was not kept.
 
-x6: the state memories stand 20.16 um inside the west and east core edges
-(flow/macro_place.tcl), which gives the pad nets an upright channel inside
-the core, cleared of cells by the macros' 40 um halo.
+x6: the state memories stood 20.16 um inside the west and east core edges
+(flow/macro_place.tcl), to give the pad nets an upright channel inside
+the core. Detailed placement then stopped:
+
+::
+
+    [INFO DPL-0314] Found 2403 site alignment problems.
+    [INFO DPL-0311] Found 1675 overlaps between adjacent cells.
+    [INFO DPL-0312] Found 982 edge spacing violations and 338 padding violations.
+    Error: detail_place.tcl, 38 bad optional access
+
+cut_rows leaves row pieces 17.7 um wide in the channel beside each turned
+memory. Placement blockages over the channels (x7) gave the same stop, with
+the lane 2 cells beside the moved memory among the illegal ones. The
+cause was not found, and the floorplan was not changed.
+
+The pad clearance itself was then read on x3's database. The west ring
+lies on TopMetal1 at 4.5 to 39.5 um outside the core edge, and the Metal1
+rails of every row beyond the memories' ends run out to it, with a via
+stack up to TopMetal1 where each crosses its ring. Those stacks are the
+upright tracks that the congestion report gives as capacity 0 (x 360 to
+367 um) and 5 to 10 (x 331 to 352 um). x8 ends the rails at the core edge,
+so that they take their supply from the TopMetal1 stripes alone and the
+clearance keeps its upright tracks.
 
 6 Checks on the repaired RTL
 ============================
