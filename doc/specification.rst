@@ -569,7 +569,10 @@ runs/spares.png from the same database.
 =======
 
 A core ring and a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal)
-stripes are fed from the seven core pad pairs. Metal1 carries the cell rails.
+stripes are fed from the seven core pad pairs. Metal1 carries the cell rails,
+which end at the core edge and take their supply from the TopMetal1 stripes.
+No via stack then stands in the pad clearance, where the nets of the pads
+that face the turned state memories run upright past them.
 The SRAM supply pins on Metal4 are joined from the mesh by Metal5 stripes and
 via stacks. Where a macro stripe crosses a row rail under a TopMetal1 stripe,
 the rail's own TopVia1 is left out, since it would overlap the stripe's. Static IR drop is at most 3% per rail at the workload's power.

@@ -28,7 +28,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 
-add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+# The rails end at the core edge and take their supply from the TopMetal1
+# stripes. Rails carried on to the ring put a via stack up to TopMetal1 in
+# every row, which left the pad clearance almost no upright track for the
+# pad nets that must pass the turned state memories.
+add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 

@@ -193,6 +193,28 @@ upright tracks that the congestion report gives as capacity 0 (x 360 to
 so that they take their supply from the TopMetal1 stripes alone and the
 clearance keeps its upright tracks.
 
+x8: x4's RTL and floorplan with the rails ending at the core edge
+(flow/pdn.tcl). Its placement and tree are x4's (the same -1.659 ns after
+the tree). check_power_grid on its placed database reads "All shapes on
+net VDD are connected" and the same for VSS. Both global routes end with
+no overflow, the first after 22 of its 30 extra iterations:
+
+::
+
+    Metal2          457053        184968           40.47%             0 /  0 /  0
+    Metal4         1110670        312793           28.16%             0 /  0 /  0
+    Total          3846153       1144847           29.77%             0 /  0 /  0
+
+The timing at global route is not yet closed. The first repair left
+-0.836 ns at the slow corner once it had removed 115 rebuffer cells in
+five chains, one of 45 in the loop filter's aid stages. After the final
+global route the slow corner read -1.889 ns of setup and -1.992 ns of
+hold, and the fast corner -1.869 ns of hold, at 2,485 hold endpoints;
+x3 read -3.203 and -0.349 ns there. The setup repair of the final stage
+brought setup to -1.043 ns. The hold repair was still running when the
+records were written, and its paths were not read. The rails' change is
+kept in flow/pdn.tcl, since it alone removed the overflow.
+
 6 Checks on the repaired RTL
 ============================
 
@@ -207,7 +229,12 @@ Their answers stand in runs/mutants.rst.
 7 Open
 ======
 
+* Timing at global route of the repaired design (x8): the hold misses of
+  up to 2 ns after the final global route and the setup paths behind the
+  removed rebuffer chains, in the loop filter's aid stages among them, are
+  to be read and mended before detailed routing.
 * The layout of the repaired design and its clean-checkout make signoff.
+  The rails' change has not been through the sign-off's grid and IR checks.
 * The figures of the hand-off documents (the BIST and scan access note's
   chain table and shift count, and the integration notes' fe_clk
   insertion, power, IR drop and EM ratio), which come from that run.

@@ -230,14 +230,18 @@ r6      clean-checkout make signoff of    routed     +0.075   0          +0.051 
 x3      release 1.2's RTL with the SPI    global rt. +0.001   0          -0.081  0        not run n/a        n/a     n/a
         frame start flop; spi_cs_n
         recovery +1.074 ns at 45%
-x4      the repaired RTL (release 1.3),   global rt. failed   n/a        n/a     9        not run n/a        62,421  n/a
-        62,421 synthesized cells; -1.659  (GRT-0116)                             (GRT)
+x4      the repaired RTL (release 1.3),   global rt. failed   n/a        n/a     9 (GRT)  not run n/a        62,421  n/a
+        62,421 synthesized cells; -1.659  (GRT-0116)
         ns after the tree on a chain of
         61 rebuffer cells
-x5      x4's tree, 60 congestion          global rt. failed   n/a        n/a     21       not run n/a        n/a     n/a
-        iterations                                                               (GRT)
+x5      x4's tree, 60 congestion          global rt. failed   n/a        n/a     21 (GRT) not run n/a        n/a     n/a
+        iterations
 x6      state memories 20.16 um inside    placement  failed   n/a        n/a     n/a      not run n/a        n/a     n/a
-        the core edges                    (DPL crash)
+        the core edges                    (DPL stop)
 x7      x6 with placement blockages over  placement  failed   n/a        n/a     n/a      not run n/a        n/a     n/a
-        the channels                      (DPL crash)
+        the channels                      (DPL stop)
+x8      x4 with the rails ending at the   global rt. -1.043   -3.322     -2.068  0        not run n/a        n/a     n/a
+        core edge; both global routes
+        clear; figures of the final
+        stage before its hold repair
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
