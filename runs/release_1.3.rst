@@ -211,9 +211,15 @@ five chains, one of 45 in the loop filter's aid stages. After the final
 global route the slow corner read -1.889 ns of setup and -1.992 ns of
 hold, and the fast corner -1.869 ns of hold, at 2,485 hold endpoints;
 x3 read -3.203 and -0.349 ns there. The setup repair of the final stage
-brought setup to -1.043 ns. The hold repair was still running when the
-records were written, and its paths were not read. The rails' change is
-kept in flow/pdn.tcl, since it alone removed the overflow.
+brought setup to -1.043 ns, and its hold repair then ended the stage at:
+
+::
+
+    [INFO FLW-0984] Final global route after hold repair: slow corner setup WNS -1.020 ns, TNS -39.325 ns, hold WNS -0.229 ns, TNS -0.229 ns
+    [INFO FLW-0984] Final global route after hold repair: fast corner setup WNS 0.843 ns, TNS 0.000 ns, hold WNS -0.960 ns, TNS -13.335 ns
+
+Its paths were not read. The rails' change is kept in flow/pdn.tcl,
+since it alone removed the overflow.
 
 6 Checks on the repaired RTL
 ============================
@@ -229,10 +235,11 @@ Their answers stand in runs/mutants.rst.
 7 Open
 ======
 
-* Timing at global route of the repaired design (x8): the hold misses of
-  up to 2 ns after the final global route and the setup paths behind the
-  removed rebuffer chains, in the loop filter's aid stages among them, are
-  to be read and mended before detailed routing.
+* Timing at global route of the repaired design (x8: setup -1.020 ns at
+  the slow corner, hold -0.960 ns at the fast corner after the final
+  repair): the hold misses that the final global route opened and the
+  setup paths behind the removed rebuffer chains, in the loop filter's aid
+  stages among them, are to be read and mended before detailed routing.
 * The layout of the repaired design and its clean-checkout make signoff.
   The rails' change has not been through the sign-off's grid and IR checks.
 * The figures of the hand-off documents (the BIST and scan access note's

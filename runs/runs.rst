@@ -240,8 +240,8 @@ x6      state memories 20.16 um inside    placement  failed   n/a        n/a    
         the core edges                    (DPL stop)
 x7      x6 with placement blockages over  placement  failed   n/a        n/a     n/a      not run n/a        n/a     n/a
         the channels                      (DPL stop)
-x8      x4 with the rails ending at the   global rt. -1.043   -3.322     -2.068  0        not run n/a        n/a     n/a
+x8      x4 with the rails ending at the   global rt. -1.020   -39.325    -0.960  0        not run n/a        n/a     n/a
         core edge; both global routes
-        clear; figures of the final
-        stage before its hold repair
+        clear; after the final repair
+        (hold at the fast corner)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

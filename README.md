@@ -145,8 +145,9 @@ is not made yet: the exploration runs of runs/release_1.3.rst, Section 5,
 reached global route, and no make signoff of this RTL has run. Their
 global route overflowed in the pad clearance beside the west state
 memories until the cell rails were ended at the core edge (flow/pdn.tcl),
-and their timing at global route is not closed (setup -1.043 ns and hold
--2.068 ns before the final hold repair). The figures above and the
+and their timing at global route is not closed (setup -1.020 ns at the
+slow corner and hold -0.960 ns at the fast corner after the final
+repair, run x8). The figures above and the
 hand-off documents' layout figures are release 1.2's until then.
 
 ## Release 1.2
