@@ -218,8 +218,53 @@ brought setup to -1.043 ns, and its hold repair then ended the stage at:
     [INFO FLW-0984] Final global route after hold repair: slow corner setup WNS -1.020 ns, TNS -39.325 ns, hold WNS -0.229 ns, TNS -0.229 ns
     [INFO FLW-0984] Final global route after hold repair: fast corner setup WNS 0.843 ns, TNS 0.000 ns, hold WNS -0.960 ns, TNS -13.335 ns
 
-Its paths were not read. The rails' change is kept in flow/pdn.tcl,
-since it alone removed the overflow.
+The rails' change is kept in flow/pdn.tcl, since it alone removed the
+overflow.
+
+x8's paths at global route (OpenSTA on 5_1_grt_repaired.odb and
+5_1_grt.odb with their global routes, the flow SDC, both corners):
+
+* Every hold miss after the final global route is a register of lane 0
+  behind a clock that the new route took round the sample buffer stack.
+  The worst, context_io shadow[190] at -1.825 ns (fast corner), has its
+  clock at 3.805 ns against 1.211 ns at its launching register in the host
+  interface. Four nets of that clock path, each with 0.48 to 0.86 pF of
+  load on one to three pins, take 0.44 to 0.58 ns from the driver's input
+  to the next pin at the fast corner.
+* The worst setup path (-1.020 ns, slow corner) is the 32-bit add of the
+  measurement latch (lane_ctrl meas_words[64] to meas_words[95]). Its
+  launching clock arrives 0.72 ns after its capturing one, through a leaf
+  net of lane 0's meas_clock with 0.612 pF of load and a 0.897 ns slew.
+* The second (-0.998 ns) is the enable of lane 0's NCO clock gate, whose
+  path holds five sg13g2_dlygate4sd3_1 that the hold repairs put there
+  for the late lane 0 clocks.
+
+The global route guides of the clock nets give the cause. Summed over
+each net's guides, the longest detours over the net's half perimeter
+were at most 1.3 mm on 5_1_grt_fixed.odb, whose clock nets the layout
+fixes had routed again incrementally, and 2.2 to 4.6 mm on
+5_1_grt_repaired.odb after the whole new route (clock_repeater_36_net
+4.6 mm, clock_repeater_0_net 3.6 mm, a meas_clock leaf 3.1 mm): the
+negotiation of the whole route sends lane 0's clock nets round the
+congested edges of the sample buffer stack, whose registers lie on both
+sides of it.
+
+Three trials from x8's databases, at four threads (runs.rst):
+
+* x9, the repair stage without the whole new global route, so that every
+  net keeps its last incremental route: the final stage then ended at
+  setup -0.243 ns (slow) and hold +0.050 ns (fast), with no hold miss.
+  The congestion picture of its global route counts 21,033 gcells with a
+  layer over capacity (x8: 12,523; release 1.2: 4,196), peak 300% on
+  Metal2 west of the stack.
+* x10, the whole new route and then each clock net's driver pin
+  disconnected and connected again inside an incremental route: every
+  slack stayed as it was to the picosecond, so either the router did not
+  route those nets again or it gave them the same routes.
+* x11, clock nets limited to Metal4 and Metal5 in every global route: the
+  first route still sent clknet_4_3_0_core_clk_core out to x = 2,390 um,
+  5.4 mm over its half perimeter, and the incremental route after the
+  first setup repair stopped with GRT-0116. Not kept.
 
 6 Checks on the repaired RTL
 ============================

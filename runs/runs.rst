@@ -244,4 +244,12 @@ x8      x4 with the rails ending at the   global rt. -1.020   -39.325    -0.960 
         core edge; both global routes
         clear; after the final repair
         (hold at the fast corner)
+x9      x8's layout fixes; repair stage   global rt. -0.243   -0.243     +0.050  0        not run n/a        n/a     n/a
+        without the whole new global
+        route; after the final repair
+x10     x8's whole new global route, then global rt. -1.889   -172.276   -1.869  0        not run n/a        n/a     n/a
+        clock driver pins connected
+        again in an incremental route
+x11     x8's tree, clock nets on Metal4   global rt. failed   n/a        n/a     GRT-0116 not run n/a        n/a     n/a
+        and Metal5 only                   (repair)
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
