@@ -123,17 +123,15 @@ delays measured on the final layout are as follows.
 clock     period                         from          insertion delay, slow corner
 ========= ============================== ============= ============================================
 core_clk  8.474 ns, 40 ns in shift       north pad     not reported
-fe_clk    30.547 ns                      west pad      3.465 ns (at most 3.5 ns)
+fe_clk    30.547 ns                      west pad      2.387 ns (at most 3.5 ns)
 spi_sck   50 ns or longer, within frames east pad      not reported
 ========= ============================== ============= ============================================
 
 The fe_clk figure is the latest arrival at a register or macro clock pin of
-the domain, with 5% OCV and the sign-off extraction (make figures,
-clean-checkout make signoff run). No check of that run reports the latest
-arrival of core_clk and spi_sck; the sign-off's figures clock_arrival_*
-(func mode, slow corner) read core_clk 2.835 ns, fe_clk 2.336 ns and
-spi_sck 1.480 ns. For fe_clk and spi_sck these equal the mean arrival at
-the port registers of the clocks check.
+the domain, with 5% OCV and the sign-off extraction (make figures, the
+clean-checkout make signoff run of 72698c0, release 1.2). No check reports
+the latest arrival of core_clk and spi_sck; the sign-off's figures
+clock_arrival_* of that run were not kept in its record.
 
 The func constraints time core_clk at 118 MHz. In the func mode it may run
 slower, down to the lowest rate of the interface, Section 1.1, below which
@@ -166,11 +164,12 @@ scan access, Section 1).
 5 Power and supply integrity
 ============================
 
-The chip draws 82.6 mW in the func mode on the bench's workload at
-118 MHz (power check, clean-checkout make signoff run). The activity comes from
-a simulation without cell delays, so glitch power is not included.
+The chip draws 24.9 mW in the func mode on the bench's workload at 118 MHz
+(power check, the clean-checkout make signoff run of 72698c0, release 1.2).
+The activity comes from a simulation without cell delays, so glitch power is
+not included.
 
-Static IR drop is 0.40% on VDD and 0.30% on VSS at
+Static IR drop is 0.144% on VDD and 0.113% on VSS at
 that power, against the specification's 3% per rail (ir check, same run). The
 check takes the seven TopMetal2 pin shapes of each net at the core pads as
 ideal supplies, so the pads' own current, the bond wires and the package are
@@ -178,7 +177,7 @@ left to the package and board analysis. IOVDD and IOVSS feed no core cell and
 are not analysed.
 
 The largest ratio of DC current to the LEF's limit over the grid's layers and
-vias is 0.159 (Metal1) (make figures on the ir check's currents, same run).
+vias is 0.121 (Metal1) (make figures on the ir check's currents, same run).
 
 6 Timing modes
 ==============

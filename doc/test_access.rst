@@ -87,7 +87,8 @@ on the RTL, make bist-netlist on the final netlist) runs 15 cases: no fault, a
 stuck read-data bit on each macro port, and neighbouring data bits shorted on
 three macros. Each case must flag exactly its own macro and port, and make
 bist-netlist also holds each run to 12,000 cycles. On the final netlist, make
-bist-netlist gives PASS on all 15 runs, each in 10,250 cycles (clean-checkout make signoff run).
+bist-netlist gives PASS on all 15 runs, each in 10,250 cycles (the
+clean-checkout make signoff run of 72698c0, release 1.2).
 On the RTL, make bist-fault adds two cases with one array cell of a sample
 buffer stuck at 1, which the marches of both ports must find. A port B write
 turned into a read passes the stuck read-data cases, since the memory model
@@ -107,15 +108,17 @@ of the bist mode, at 8.474 ns, at the slow, typical and fast corners.
 ----------
 
 Every flop is a scan flop on one of four chains, stitched by placement in
-strips from west to east. The chains are as follows.
+strips from west to east. The chains of release 1.2 are as follows (its
+final netlist, traced by make scan-flush in the clean-checkout make signoff
+run of 72698c0).
 
 ====== ============ ============= ======
 chain  input        output        flops
 ====== ============ ============= ======
-0      scan_in[0]   scan_out[0]   2,995
-1      scan_in[1]   scan_out[1]   2,995
-2      scan_in[2]   scan_out[2]   2,995
-3      scan_in[3]   scan_out[3]   2,994
+0      scan_in[0]   scan_out[0]   3,035
+1      scan_in[1]   scan_out[1]   3,035
+2      scan_in[2]   scan_out[2]   3,034
+3      scan_in[3]   scan_out[3]   3,034
 ====== ============ ============= ======
 
 A chain crosses between the core, sample and SPI clock domains where its strip
@@ -158,9 +161,10 @@ next.
 A pattern is applied as follows.
 
 1. With test_mode high and core_clk stopped, raise scan_en.
-2. Give 2,995 core_clk rises at 25 MHz, with the bit for the flop farthest from
-   scan_out on scan_in first. Chain 3, one flop shorter, takes one extra
-   leading bit, which falls out of its end. Each scan_out bit of the previous
+2. Give 3,035 core_clk rises at 25 MHz (the longest chain of release 1.2,
+   Section 2.1), with the bit for the flop farthest from scan_out on scan_in
+   first. Chains 2 and 3, one flop shorter, each take one extra leading bit,
+   which falls out of their end. Each scan_out bit of the previous
    pattern is strobed before the rise that shifts it out.
 3. Stop core_clk and lower scan_en.
 4. Give one core_clk rise to capture.
@@ -175,5 +179,6 @@ in holding spi_cs_n high, times the capture paths at 8.474 ns.
 
 make scan-flush traces each chain in the final netlist and shifts a pattern
 through it at the 40 ns shift period under Icarus, with a delay of 0.1 ns on
-every flop output. It gives PASS: chains of 2,995, 2,995, 2,995 and 2,994 flops traced and flushed (clean-checkout make signoff
-run).
+every flop output. On release 1.2's final netlist it gives PASS: 12,138 scan
+flops, all on the four chains of 3,035, 3,035, 3,034 and 3,034 flops, traced
+and flushed (the clean-checkout make signoff run of 72698c0).

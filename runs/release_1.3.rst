@@ -265,6 +265,28 @@ Three trials from x8's databases, at four threads (runs.rst):
   first route still sent clknet_4_3_0_core_clk_core out to x = 2,390 um,
   5.4 mm over its half perimeter, and the incremental route after the
   first setup repair stopped with GRT-0116. Not kept.
+* x12, x8's layout fixes with Metal2's global-route adjustment at 0.5 in
+  place of 0.65, so that the whole new route has more Metal2: after that
+  route the clock nets' longest detours were at most 2.0 mm over the half
+  perimeter (x8: 4.6 mm), the guides summed 13.43 M um (x8: 14.35 M um),
+  and the slow corner read -3.182 ns of setup (TNS -33.1 ns) and the two
+  corners -0.733 and -0.751 ns of hold (TNS -25 and -92 ns). The machine
+  stopped before its final repair ended. Not kept.
+
+A clean-checkout make signoff of 847e763 (x8's flow) ran beside x9 to
+x12. It gave x8's figures at every stage that it reached (-1.659 ns after
+the tree, the same global route figures), and its detailed route ended with
+no violation after two antenna passes. It stopped with the machine at the
+decap fill, before the ECO rounds, so no timing of its routed database was
+read.
+
+The flow takes x9's change (commit e5dcf8e): the repair stage keeps every
+net's last incremental route, since the whole new route alone gave the
+detours, and x9 is the only trial whose global route ends with no hold
+miss and less than 0.25 ns of setup to mend. Its cost is congestion, which
+the detailed route has to resolve: x9's route, at three threads, stood at
+46,392 violations after its first iteration and 15,764 after its second
+(847e763's run: 35,070 and 9,762) when the machine stopped.
 
 6 Checks on the repaired RTL
 ============================
