@@ -2,8 +2,9 @@
 # grt_final.tcl  Repair on the final global route
 # ----------------------------------------------------------------------------
 
-# Setup and hold are repaired once more on the global route that the
-# repair stage leaves, and antennas again after them.
+# The repair stage ends with a whole new global route, whose detours moved
+# setup from 0.000 to -1.871 ns at the slow corner (grt-7). Setup and hold
+# are repaired once more on those routes, and antennas again after them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_repaired.odb 5_1_grt_repaired.sdc
 source [file join [file dirname [info script]] layer_reserves.tcl]

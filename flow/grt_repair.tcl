@@ -7,7 +7,7 @@
 # here. This stage runs the same steps with up to 100 repairs a pass on the
 # written global route with its layout fixes (5_1_grt_fixed.odb, from
 # grt_fixes.tcl) and writes 5_1_grt_repaired.odb, which grt_final.tcl
-# repairs once more. Run as a hook inside the global-route step, its first
+# repairs once more on the final global route. Run as a hook inside the global-route step, its first
 # repair stopped twice with GRT-0232 in the resizer's own incremental
 # routing, while the same steps on the loaded database finished; so the
 # stock step now only routes, with SKIP_INCREMENTAL_REPAIR and
@@ -77,12 +77,13 @@ report_slack "after hold repair"
 # Antennas and guides
 # ============================================================================
 
-# Every net keeps its last incremental route: no whole new global route
-# follows the repair. Such a route, with 30 congestion iterations, sent
-# lane 0's clock nets 2.2 to 4.6 mm round the sample buffer stack, whose
-# registers lie on both sides of it, and opened every hold miss and the
-# worst setup paths of the stage (x8's paths at global route, release 1.3
-# run record, Section 5).
+# The incremental routes of the repair follow the loaded guides, so the
+# whole design is routed again once, with the stock step's congestion
+# iterations, before the antenna repair.
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_slack "after the final global route"
 
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose

@@ -9,7 +9,13 @@
 # and Metal3.
 source $::env(FASTROUTE_TCL)
 
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal2 keeps half its tracks from the router. At 0.65 the whole new
+# route after the repair sent lane 0's clock nets up to 4.6 mm round the
+# sample buffer stack; at 0.5 they took at most 2.0 mm, the stage ended at
+# -0.691 ns of setup and -0.038 ns of hold against -1.020 and -0.960 ns,
+# and the detailed route still ended with no violation (x8 and x13,
+# release 1.3 run record, Section 5).
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

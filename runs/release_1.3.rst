@@ -288,6 +288,47 @@ the detailed route has to resolve: x9's route, at three threads, stood at
 46,392 violations after its first iteration and 15,764 after its second
 (847e763's run: 35,070 and 9,762) when the machine stopped.
 
+Runs on a new machine, all from the same tree (x8's: -1.659 ns after the
+tree), at eight threads:
+
+* A clean-checkout make signoff of e5dcf8e (x9's flow) gave x9's figures
+  at global route again: -0.836 ns of setup after the first repair, and
+  -0.243 ns (slow) and +0.050 ns of hold (fast) at the end of the stage.
+  Its detailed route did not converge. Iterations 0 to 9 left 46,392,
+  18,369, 15,764, 2,175, 1,501, 1,363, 1,174, 1,023, 991 and 955
+  violations; from the fifth on, each iteration took 4 to about 20
+  minutes with under two threads busy, and the run was stopped in the
+  tenth, 1 h 55 min into the route. Of the 1,363 violations after the fifth iteration, 1,295 lie
+  within 100 um east of the sample buffer stack's east edge (x = 1,321
+  um), at its north-east corner (y = 1,600 to 1,800 um: 820) and its
+  south-east corner (y = 1,200 to 1,400 um: 475), shorts and spacing on
+  Metal2 to Metal5 between nets of the sample buffers, the sample
+  capture and the register file. The incremental routes that keep the
+  clock nets short leave these corners over capacity, and the detailed
+  router cannot clear them.
+* A clean-checkout make signoff of d92fe63 (x8's flow) beside it, on the
+  other seven cores, gave x8's figures at global route again and routed
+  with no violation (35,070, 9,762, 8,929, 224 and 16 violations after
+  iterations 0 to 4, none after the eleventh). Its ECO did not converge:
+  round 1 read setup -1.072 ns (TNS -78.5 ns, slow) and hold -0.475 ns
+  (fast), with 208 slew and 101 capacitance pins, and its repair was
+  estimated at -0.692 ns and +0.080 ns; the routed result, round 2's
+  input, read setup -1.541 ns (TNS -56.3 ns) and hold -0.002 ns. The run
+  was stopped in round 2's repair. OpenSTA on round 2's input (slow
+  corner, its extraction): the worst path, -1.541 ns, runs from test_mode
+  through the core reset tree to a RESET_B pin of lane 0's context_io, and
+  the reset tree there carries three sg13g2_dlygate4sd3_1 hold cells; the
+  recovery group's worst is -0.258 ns on the same tree, and core_clk's
+  -1.03 ns at lane 0's measurement latch and context shadow registers.
+  Hold repair for lane 0's late clocks thus reaches the reset tree, where
+  it costs recovery and the test_mode budget.
+* x13, x12's change (Metal2 at 0.5) with x8's whole new route, from the
+  tree of e5dcf8e's run: the whole new route read -3.182 ns of setup and
+  -0.751 ns of hold as x12 did, and the final stage ended at setup -0.691
+  ns (slow) and hold -0.038 ns (fast), against x8's -1.020 and -0.960 ns.
+  Its detailed route converged as x8's did: 37,318, 12,169, 10,831, 331,
+  5, 1 and 1 violations after iterations 0 to 6, none after the seventh.
+
 6 Checks on the repaired RTL
 ============================
 

@@ -252,4 +252,20 @@ x10     x8's whole new global route, then global rt. -1.889   -172.276   -1.869 
         again in an incremental route
 x11     x8's tree, clock nets on Metal4   global rt. failed   n/a        n/a     GRT-0116 not run n/a        n/a     n/a
         and Metal5 only                   (repair)
+x12     x8's layout fixes, Metal2 at 0.5; global rt. -3.182   -33.116    -0.751  n/a      not run n/a        n/a     n/a
+        after the whole new route (final
+        repair not ended)
+rel-e5  clean-checkout make signoff of    global rt. -0.243   -0.243     +0.050  n/a      not run n/a        n/a     n/a
+        e5dcf8e (x9's flow); at the end
+        of the global-route stage
+rel-e5  its detailed route, stopped in    detailed   n/a      n/a        n/a     n/a      955     n/a        n/a     n/a
+        iteration 10                      route
+rel-d9  clean-checkout make signoff of    routed     -1.072   -78.472    -0.475  n/a      0       n/a        n/a     n/a
+        d92fe63 (x8's flow); ECO round 1
+        input
+rel-d9  ECO round 2 input; stopped in     routed     -1.541   -56.290    -0.002  n/a      0       n/a        n/a     n/a
+        its repair
+x13     x12's change from rel-e5's tree;  global rt. -0.691   -2.474     -0.038  n/a      not run n/a        n/a     n/a
+        end of the global-route stage
+x13     ECO round 1 input                 routed     -0.538   -1.920     -0.017  n/a      0       n/a        n/a     n/a
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
