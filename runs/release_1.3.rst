@@ -8,7 +8,7 @@ in the bench that fails on release 1.2's RTL and passes on the repaired
 RTL. The repaired design is laid out by a new run from synthesis in the
 frozen outline and die. This record holds the checks of the repairs, the
 exploration runs of their layout and what is still open. No clean-checkout
-make signoff of release 1.3 has been made yet (Section 7).
+make signoff of release 1.3 has ended yet (Sections 5 and 7).
 
 1 Faults and repairs
 ====================
@@ -280,11 +280,11 @@ no violation after two antenna passes. It stopped with the machine at the
 decap fill, before the ECO rounds, so no timing of its routed database was
 read.
 
-The flow takes x9's change (commit e5dcf8e): the repair stage keeps every
-net's last incremental route, since the whole new route alone gave the
+The next clean-checkout run took x9's change (commit e5dcf8e, since
+reverted): the repair stage kept every net's last incremental route, since the whole new route alone gave the
 detours, and x9 is the only trial whose global route ends with no hold
-miss and less than 0.25 ns of setup to mend. Its cost is congestion, which
-the detailed route has to resolve: x9's route, at three threads, stood at
+miss and less than 0.25 ns of setup to mend. Its cost was congestion, which
+the detailed route had to resolve: x9's route, at three threads, stood at
 46,392 violations after its first iteration and 15,764 after its second
 (847e763's run: 35,070 and 9,762) when the machine stopped.
 
@@ -329,6 +329,23 @@ tree), at eight threads:
   Its detailed route converged as x8's did: 37,318, 12,169, 10,831, 331,
   5, 1 and 1 violations after iterations 0 to 6, none after the seventh.
 
+signoff run --only grid,ir,routing on d92fe63's routed database before
+its ECO (base/6_final.odb, in a scratch copy of the configuration that
+names it): grid passes 11 of 11 items with the cell rails ending at the
+core edge, ir passes with 0.205% (2.45 mV) on the worse rail, and routing
+is open on the bond pads' row alone, with no router violation.
+
+x13's ECO then diverged as d92fe63's did. Inputs of its rounds (slow
+corner setup, fast corner hold): round 1 -0.538 and -0.017 ns, round 2
+-3.052 ns (TNS -25.0 ns) and -0.126 ns, round 3 -2.204 and +0.058 ns,
+round 4 -2.045 and +0.059 ns; it was stopped in round 4's repair, with
+the session's time spent. Its paths were not read.
+
+The flow keeps the whole new route and sets Metal2's adjustment to 0.5
+(x13's change, commit f016701): of the variants run it is the only one
+that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns
+of hold, but its ECO does not close, so it is not a layout for release.
+
 6 Checks on the repaired RTL
 ============================
 
@@ -343,14 +360,16 @@ Their answers stand in runs/mutants.rst.
 7 Open
 ======
 
-* Timing at global route of the repaired design (x8: setup -1.020 ns at
-  the slow corner, hold -0.960 ns at the fast corner after the final
-  repair): the hold misses that the final global route opened and the
-  setup paths behind the removed rebuffer chains, in the loop filter's aid
-  stages among them, are to be read and mended before detailed routing.
-* The layout of the repaired design and its clean-checkout make signoff.
-  The rails' change has not been through the sign-off's grid and IR checks.
-* The figures of the hand-off documents (the BIST and scan access note's
-  chain table and shift count, and the integration notes' fe_clk
-  insertion, power, IR drop and EM ratio), which come from that run.
-* The README's release 1.3 section, with that run's figures.
+* Timing closure of the repaired design's layout. The sample buffer stack
+  in the core's centre, with lane 0's registers on both sides of it,
+  sets the choice at global route: the whole new route sends lane 0's
+  clock nets round it (hold cells then reach lane 0's reset tree and cost
+  recovery and the test_mode budget, d92fe63's ECO), and without that
+  route its east corners stay over capacity and the detailed route stalls
+  (e5dcf8e). x13's ECO diverged as well (Section 5), so no variant run so
+  far closes; a floorplan or placement change at the stack is the next
+  thing to judge.
+* The clean-checkout make signoff of the release commit, and with it every
+  sign-off check but grid, ir and routing on the repaired design's layout.
+* The figures of the hand-off documents, which give release 1.2's layout
+  until release 1.3 is laid out, and the README's release 1.3 section.

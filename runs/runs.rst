@@ -268,4 +268,6 @@ rel-d9  ECO round 2 input; stopped in     routed     -1.541   -56.290    -0.002 
 x13     x12's change from rel-e5's tree;  global rt. -0.691   -2.474     -0.038  n/a      not run n/a        n/a     n/a
         end of the global-route stage
 x13     ECO round 1 input                 routed     -0.538   -1.920     -0.017  n/a      0       n/a        n/a     n/a
+x13     ECO round 2 input (round 4's:     routed     -3.052   -25.049    -0.126  n/a      not run n/a        n/a     n/a
+        -2.045 and +0.059 ns); stopped
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

@@ -141,14 +141,13 @@ while meas_enable is 1 with each measurement record keeping its own
 source, irq holding each level for at least four core cycles, and a frame
 start flop that lets spi_cs_n keep the host's 45% of the SPI period. The
 bench, coverage and mutants checks and make equiv pass on it. Its layout
-is not made yet: the exploration runs of runs/release_1.3.rst, Section 5,
-reached global route, and no make signoff of this RTL has run. Their
-global route overflowed in the pad clearance beside the west state
-memories until the cell rails were ended at the core edge (flow/pdn.tcl),
-and their timing at global route is not closed (setup -1.020 ns at the
-slow corner and hold -0.960 ns at the fast corner after the final
-repair, run x8). The figures above and the
-hand-off documents' layout figures are release 1.2's until then.
+is not closed: two clean-checkout make signoff runs of this RTL were
+stopped (e5dcf8e in detailed routing, d92fe63 in its ECO) and trial x13
+diverged in its ECO too (runs/release_1.3.rst, Sections 5 and 7). The
+flow's global route keeps its whole new route, with Metal2's adjustment
+at 0.5. The grid and ir checks pass on d92fe63's routed layout before its
+ECO (IR 0.205%). The figures above and the hand-off documents' layout
+figures are release 1.2's.
 
 ## Release 1.2
 
