@@ -342,7 +342,7 @@ round 4 -2.045 and +0.059 ns; it was stopped in round 4's repair, with
 the session's time spent. Its paths were not read.
 
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
-(x13's change, commit f016701): of the variants run it is the only one
+(x13's change, commit ede4731): of the variants run it is the only one
 that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns
 of hold, but its ECO does not close, so it is not a layout for release.
 
