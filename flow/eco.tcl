@@ -22,6 +22,16 @@ set results $::env(RESULTS_DIR)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
+# The repairs use neither the pad cells (DONT_USE_CELLS, as in every other
+# stage) nor sg13g2_buf_1. A new buffer's net is estimated from its Steiner
+# tree, which crosses the SRAMs; routed round them, such a net can carry
+# several times its estimate. In trial x13's ECO, round 1's repair_design
+# split a reset net beside the sample buffer stack with an sg13g2_buf_1
+# whose eighth load stood across the stack: routed, it drove 0.694 pF at a
+# 4.37 ns slew, and round 2's input missed recovery and the test_mode
+# budget by 3.052 and 2.704 ns at u_sample_reader dout_pins[23].
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+
 # Placement as the source of estimates: the resizer keeps each net's
 # extracted parasitics until it changes the net, and estimates a changed or
 # new net from its Steiner tree. Estimating the global route and reading the

@@ -9,7 +9,7 @@
 # failing endpoint. A run of rebuffer cells of at least min_length, each
 # driving only the next, is removed and its nets joined again. With skip,
 # the names in that dict are left alone (cells that stood before an ECO
-# round).
+# round), and only the runs of other cells between them count.
 proc remove_rebuffer_chains {tag {min_length 4} {skip {}}} {
   set block  [ord::get_db_block]
   set names  {}
@@ -52,23 +52,32 @@ proc remove_rebuffer_chains {tag {min_length 4} {skip {}}} {
       set cell [lindex $loads 0]
       lappend chain $cell
     }
-    if {[llength $chain] < $min_length} {
-      continue
-    }
-    set standing 0
+    # Cells named in skip stay, and split the chain into runs of the others.
+    # In trial x13's ECO, round 3 strung 42 rebuffer cells in series ahead
+    # of one that round 2 had made; the whole chain was then kept as
+    # standing, and lane 0's meas_words[8] missed setup by 1.572 ns on it
+    # at the last round's input.
+    set runs {}
+    set run  {}
     foreach cell $chain {
       if {[dict exists $skip [$cell getName]]} {
-        set standing 1
+        lappend runs $run
+        set run {}
+      } else {
+        lappend run $cell
       }
     }
-    if {$standing} {
-      continue
+    lappend runs $run
+    foreach run $runs {
+      if {[llength $run] < $min_length} {
+        continue
+      }
+      # A run that ends on a port keeps its net and is left alone
+      if {[llength [[[[lindex $run end] findITerm X] getNet] getBTerms]] > 0} {
+        continue
+      }
+      lappend found $run
     }
-    # A chain that ends on a port keeps its net and is left alone
-    if {[llength [[[[lindex $chain end] findITerm X] getNet] getBTerms]] > 0} {
-      continue
-    }
-    lappend found $chain
   }
 
   # The loads of the last cell go to the net that drives the first, and the
