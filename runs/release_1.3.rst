@@ -335,11 +335,71 @@ names it): grid passes 11 of 11 items with the cell rails ending at the
 core edge, ir passes with 0.205% (2.45 mV) on the worse rail, and routing
 is open on the bond pads' row alone, with no router violation.
 
-x13's ECO then diverged as d92fe63's did. Inputs of its rounds (slow
-corner setup, fast corner hold): round 1 -0.538 and -0.017 ns, round 2
--3.052 ns (TNS -25.0 ns) and -0.126 ns, round 3 -2.204 and +0.058 ns,
-round 4 -2.045 and +0.059 ns; it was stopped in round 4's repair, with
-the session's time spent. Its paths were not read.
+x13's ECO then diverged as d92fe63's did, and ran to its end. Inputs of
+its rounds (slow corner setup, fast corner hold): round 1 -0.538 and
+-0.017 ns, round 2 -3.052 ns (TNS -25.0 ns) and -0.126 ns, round 3 -2.204
+and +0.058 ns, round 4 -2.045 ns, round 5 -1.851 ns and round 6 -1.622 ns,
+with hold at +0.058 or +0.059 ns from round 3 on. Round 6 stopped the
+repairs at the round limit; after the antenna diodes the rejudged round 6
+repaired once more, and round 7's input read -1.572 and +0.058 ns. Its
+final report was stopped with the session. OpenSTA on the inputs of
+rounds 2 and 7 (slow corner, the rounds' own extraction):
+
+* Round 2's worst, -3.052 ns of recovery (and -2.704 ns on the test_mode
+  budget), ends at u_sample_reader dout_pins[23]'s RESET_B behind
+  fanout46363, an sg13g2_buf_1 that round 1's repair_design put on a
+  reset net below the sample buffer stack. Seven of its loads stand
+  beside it and the eighth across the stack (y = 1,697 um against 1,228
+  um); routed, it drove 0.694 pF at a 4.37 ns slew.
+* Round 7's worst, -1.572 ns at lane 0's meas_words[8], runs through 42
+  rebuffer cells in series within 30 um (4.9 ns), which a setup repair
+  strung ahead of a rebuffer cell of an earlier round. remove_rebuffer_chains
+  kept every chain with a cell that stood before the round, so it kept
+  this one; round 2's input already held a chain of 33 such cells from
+  round 1, ending on one made before the ECO. On the same path the
+  launching clock arrives 0.87 ns after the capturing one (4.614 and
+  3.746 ns): meas_offset[1] stands north of the stack (894, 1,821 um)
+  and meas_words[8] south of it (715, 1,058 um).
+* Lane 0's 18,636 cells lie north, west and south of the stack, and its
+  lane_ctrl's 2,416 in two groups, north (y = 1,750 to 2,000 um) and
+  south-west (y = 1,000 to 1,250 um).
+
+Commit 7295ddb splits such chains at the cells that stood before the
+round, so that only the round's own runs of four or more go, and keeps
+sg13g2_buf_1 (and the pad cells, as every other stage does) out of the
+ECO's repairs.
+
+A clean-checkout make signoff of 7295ddb, at eight threads from 16:25 UTC
+on 2026-12-28, reached the routed database in about 1.5 hours. Its
+4_cts.odb, 5_1_grt.odb and 5_route.odb have the same MD5 sums as x13's,
+so its ECO would repeat x14's below; it was stopped in the final report
+of the routed database, before the ECO, once x14 had shown how that ECO
+ends.
+
+x14, 7295ddb's ECO on x13's routed database (a scratch copy), at eight
+threads. Inputs of its rounds (slow corner setup, fast corner hold):
+
+=====  =========  =========  ======  ============
+round  setup      hold       slew    capacitance
+=====  =========  =========  ======  ============
+1      -0.538 ns  -0.017 ns  99      81
+2      -0.706 ns  -0.219 ns  25      12
+3      -0.413 ns  +0.052 ns  0       1
+=====  =========  =========  ======  ============
+
+Rounds 1 and 2 each removed a chain of 28 rebuffer cells that their own
+setup repair had strung in lane 0's lane_ctrl. Round 2's input holds no
+recovery miss (x13: -3.052 ns). Round 3's repair was estimated at
+-0.386 ns, so the rounds had stopped gaining, and the run was stopped in
+round 3's routing. OpenSTA on round 3's input: the worst path, -0.413 ns,
+is lane 0's measurement latch again, meas_offset[1] through the 32-bit
+add to meas_words[31]. Its launching clock arrives at 4.640 ns north of
+the stack and its capturing clock at 4.034 ns south of it, and one net of
+the path, driven by a sg13g2_buf_16, goes round the stack with 0.645 pF,
+so that the next stage takes 0.918 ns. The next misses, -0.15 to
+-0.21 ns, are lane 0's carrier and code NCO registers. Neither the skew
+nor the wire round the stack is within an ECO's reach: the placement of
+lane 0 on both sides of the stack is the cause that is left.
 
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one

@@ -268,6 +268,14 @@ rel-d9  ECO round 2 input; stopped in     routed     -1.541   -56.290    -0.002 
 x13     x12's change from rel-e5's tree;  global rt. -0.691   -2.474     -0.038  n/a      not run n/a        n/a     n/a
         end of the global-route stage
 x13     ECO round 1 input                 routed     -0.538   -1.920     -0.017  n/a      0       n/a        n/a     n/a
-x13     ECO round 2 input (round 4's:     routed     -3.052   -25.049    -0.126  n/a      not run n/a        n/a     n/a
-        -2.045 and +0.059 ns); stopped
+x13     ECO round 2 input                 routed     -3.052   -25.049    -0.126  n/a      not run n/a        n/a     n/a
+x13     ECO round 7 input, the last       routed     -1.572   -7.666     +0.058  n/a      not run n/a        n/a     n/a
+        (after the antenna diodes)
+rel-72  clean-checkout make signoff of    routed     n/a      n/a        n/a     n/a      0       n/a        n/a     n/a
+        7295ddb; routed database equal
+        to x13's; stopped before the ECO
+x14     7295ddb's ECO on x13's routed     routed     -0.706   -1.600     -0.219  n/a      not run n/a        n/a     n/a
+        database; round 2 input
+x14     round 3 input; stopped in its     routed     -0.413   -1.812     +0.052  n/a      not run n/a        n/a     n/a
+        routing
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
