@@ -435,7 +435,8 @@ rule, and keeps the frozen outline.
 ----------
 
 Macros sit on the core edges with their pins toward the logic, except the
-sample buffers, which stand back to back inboard of the west edge. Macros block
+sample buffers, which stand back to back inboard of the west edge, their
+top at the core's centre line. Macros block
 Metal1 to Metal4, so only Metal5 crosses them. No cell is placed in the first
 site column beside a macro, because a cell's NWell there would lie 1.7 um from
 the west state memories' NWell, under the kit's 1.8 um (NW.b1). The rows and columns form a
@@ -451,8 +452,8 @@ g_code[2], g_code[3] 172.3-956.8, 1,241.8-2,026.2 0-191.3         MX     north
 g_lane[0].u_state    0-118.8                      1,115.1-1,899.6 R90    east
 g_lane[2].u_state    0-118.8                      287.3-1,071.8   R90    east
 g_lane[1].u_state    2,066.4-2,185.2              1,115.1-1,899.6 R270   west
-g_sbuf[0]            260.2-945.6                  1,096.2-1,316.0 MX     north
-g_sbuf[1]            260.2-945.6                  873.2-1,093.0   R0     south
+g_sbuf[0]            260.2-945.6                  877.0-1,096.7   MX     north
+g_sbuf[1]            260.2-945.6                  653.9-873.7     R0     south
 ==================== ============================ =============== ====== =========
 
 The south-east place of the pinwheel, which a fourth state memory would take,
@@ -462,7 +463,10 @@ stays empty with three lanes.
 ---------
 
 Lane 0 lies in the north-west quadrant, lane 1 north-east and lane 2
-south-west, each in front of its state memory. fe_capture lies between the west
+south-west, each in front of its state memory. The sample buffers stand in
+lane 2's quadrant alone: centred on the centre line, they stood 200 um into
+lane 0's memory front, and the placer put lane 0's logic on three sides of
+them. fe_capture lies between the west
 state memories and the sample buffers, the discriminator, mbist_ctrl and the
 clock root east of the buffers, and host_if toward the east edge. Each
 mbist_collar sits in its macro's pin channel. These places come from the

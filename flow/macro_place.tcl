@@ -5,7 +5,8 @@
 # The code memories form a row on the north and south edges, the state
 # memories a column on the west and east edges, turned so that every row
 # and column meets the next at a 40 um halo. The two sample buffers stand
-# back to back inboard of the west column, behind the fe_capture channel.
+# back to back inboard of the west column, behind the fe_capture channel,
+# below the core's centre line.
 # Positions follow the core outline: rows and columns are held to the core
 # edges, the columns to the core centre, and any extra width goes into the
 # central gaps. At a 1,960 um core this gives the plan's coordinates.
@@ -109,8 +110,16 @@ place_sram [dict get $code_macros 3] [list [expr {$east_end - $code_w}] down] {0
 lassign [macro_size [dict get $sbuf_macros 0]] sbuf_w sbuf_h
 set sbuf_x [expr {$state_short + $fe_channel}]
 
-place_sram [dict get $sbuf_macros 0] [list $sbuf_x up] [list [expr {$core_h / 2.0}] up] MX
-place_sram [dict get $sbuf_macros 1] [list $sbuf_x up] [list [expr {$core_h / 2.0 - $sbuf_h}] down] R0
+# The stack's top stands at the core's centre line, so that the stack lies
+# in the south-west quadrant alone and leaves lane 0's north-west quadrant
+# whole. Centred on that line (release 1.2), it stood 200 um into lane 0's
+# state memory front; with release 1.3's RTL the placer then put lane 0's
+# logic north, west and south of the stack, and lane 0's clocks and the
+# measurement latch's 32-bit add went round it (release 1.3 run record,
+# Section 5).
+set sbuf_join [expr {$core_h / 2.0 - $sbuf_h}]
+place_sram [dict get $sbuf_macros 0] [list $sbuf_x up] [list $sbuf_join up] MX
+place_sram [dict get $sbuf_macros 1] [list $sbuf_x up] [list [expr {$sbuf_join - $sbuf_h}] down] R0
 
 # Central gaps
 set row_gap [expr {$core_w - 2 * $state_short - 2 * $code_w - 2 * $halo - $stagger}]
