@@ -401,6 +401,41 @@ so that the next stage takes 0.918 ns. The next misses, -0.15 to
 nor the wire round the stack is within an ECO's reach: the placement of
 lane 0 on both sides of the stack is the cause that is left.
 
+Two floorplans were then tried from the synthesis of 7295ddb's run, each
+in a scratch checkout with flow/macro_place.tcl changed alone, and read
+at placement, after the tree and at global route (OpenSTA with placement
+parasitics after the tree; cells counted in 250 um squares of the die):
+
+* xa, at eight threads: the stack's top at the core's centre line (core
+  y = 653.9 to 1,096.7 um in place of 873.2 to 1,316.0 um), so that the
+  stack stands in the south-west quadrant alone. Lane 0 keeps to its
+  quadrant: 71 of its lane_ctrl's 1,872 cells lie south of die y = 1,500
+  um (x13: 1,171 of 2,416 south of 1,500 um), and lane 2 keeps to the
+  south as before. After the tree the worst core_clk path reads -0.01 ns
+  (the discriminator's multiplier; x13's tree -1.659 ns), and the
+  path-delay group 0.00 ns. The one larger miss, -1.98 ns at the slow
+  corner and -1.40 ns at the fast one, is a scan link that the stitch
+  now makes from u_spi_slave hold_data[31] (spi_sck) to the port A
+  collar's dout_sample[25] (fe_clk): the flow SDC, with scan_en free,
+  bounded the crossings of core_clk but not this one, and timed it
+  against an fe_clk edge 29.6 us into the two clocks' common period. In
+  shift mode both registers take core_clk. After the final global route,
+  before its repair: setup WNS -2.623 ns (that link) and TNS -4.671 ns,
+  hold -0.026 ns (slow) and -0.074 ns (fast), TNS -0.036 and -0.525 ns,
+  with no overflow (x13 at the same point: -3.171 ns, TNS -35.876 ns,
+  hold -0.733 and -0.751 ns, TNS -24.3 and -89.3 ns).
+* xb, at seven threads: the stack in the core's centre (x = 751.2 to
+  1,436.7 um). Lane 0 keeps to the west, but host_if and the sample
+  reader lie on both sides of the stack, and after the tree the loop
+  filter's new_carrier_rate[6] reads -1.74 ns, with three scan links of
+  the same kind as xa's at -1.61 to -1.89 ns. It was stopped at global
+  route.
+
+Commit 78da021 takes xa's floorplan and gives the scan links between
+spi_sck and fe_clk registers in the flow SDC the crossings' bound, as
+those between core_clk and the other two clocks have; OpenSTA on xa's
+tree with that SDC reads no miss in the fe_clk group.
+
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one
 that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns

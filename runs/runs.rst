@@ -278,4 +278,10 @@ x14     7295ddb's ECO on x13's routed     routed     -0.706   -1.600     -0.219 
         database; round 2 input
 x14     round 3 input; stopped in its     routed     -0.413   -1.812     +0.052  n/a      not run n/a        n/a     n/a
         routing
+xa      stack's top at the centre line;   CTS        -1.978   -1.991     +0.008  n/a      not run n/a        n/a     n/a
+        one spi_sck to fe_clk scan link
+        (core_clk -0.01 ns)
+xa      final global route, before its    global rt. -2.623   -4.671     -0.074  0        not run n/a        n/a     n/a
+        repair
+xb      stack in the core's centre        CTS        -1.893   -7.872     -0.161  n/a      not run n/a        n/a     n/a
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
