@@ -141,13 +141,16 @@ while meas_enable is 1 with each measurement record keeping its own
 source, irq holding each level for at least four core cycles, and a frame
 start flop that lets spi_cs_n keep the host's 45% of the SPI period. The
 bench, coverage and mutants checks and make equiv pass on it. Its layout
-is not closed: two clean-checkout make signoff runs of this RTL were
-stopped (e5dcf8e in detailed routing, d92fe63 in its ECO) and trial x13
-diverged in its ECO too (runs/release_1.3.rst, Sections 5 and 7). The
-flow's global route keeps its whole new route, with Metal2's adjustment
-at 0.5. The grid and ir checks pass on d92fe63's routed layout before its
-ECO (IR 0.205%). The figures above and the hand-off documents' layout
-figures are release 1.2's.
+is not yet signed off. With release 1.2's floorplan the sample buffer
+stack stood in lane 0's memory front, lane 0's logic lay on three sides
+of it, and the ECO stalled at -0.413 ns on lane 0's measurement latch
+(trial x14, on a routed database that the clean-checkout run of 7295ddb
+made byte for byte). The stack now stands below the core's centre line
+(commit 78da021), which keeps lane 0 in its quadrant: the final global
+route of trial xa read a setup TNS of -4.671 ns and hold of -0.074 ns
+against -35.876 and -0.751 ns (runs/release_1.3.rst, Section 5). The
+figures above and the hand-off documents' layout figures are release
+1.2's.
 
 ## Release 1.2
 
