@@ -436,6 +436,40 @@ spi_sck and fe_clk registers in the flow SDC the crossings' bound, as
 those between core_clk and the other two clocks have; OpenSTA on xa's
 tree with that SDC reads no miss in the fe_clk group.
 
+xa's ECO ran beside the release run below, with the SDC of xa (its one
+scan link from spi_sck to fe_clk left at -2.56 to -2.60 ns). Leaving
+that link aside, its round inputs missed setup by a total of 0.056 ns
+(round 1), then about 3.1 ns over the sample buffer's port B read path
+and the port A collars' scan enables (round 2, behind the round 1
+repeaters), and it was stopped after round 3's repair.
+
+A clean-checkout make signoff of 78da021 started at 18:33 UTC on
+2026-12-28, at eight threads on eight cores of its own, with xa's ECO on
+the other seven. Its stages (slow corner setup, fast corner hold):
+
+=========================================== =========== ===========
+stage                                       setup       hold
+=========================================== =========== ===========
+after the tree (18:47)                      -0.011 ns   -0.028 ns
+end of the global-route stage (19:01)       +0.001 ns   +0.050 ns
+ECO round 1 input, routed (19:55)           -0.236 ns   -0.016 ns
+ECO round 2 input                           -0.192 ns   -0.048 ns
+ECO round 3 input                           -0.197 ns   +0.053 ns
+=========================================== =========== ===========
+
+The detailed route ended with no violation (34,020 after its first
+iteration, 0 after its sixth, and 0 again after each of two antenna
+passes). Round 1's input had 76 slew and 54 capacitance pins over their
+limits, round 2's 4 capacitance pins, and round 3's 3. Round 3's repair
+was estimated at -0.095 ns. Every setup miss of rounds 2 and 3 (OpenSTA
+on their inputs) is the sample buffers' port B read into u_sample_reader
+dout_pins: at round 3, g_sbuf[0]'s B_CLK has its clock at 2.787 ns and
+dout_pins[13] at 2.244 ns, so that 0.54 ns of skew goes against a path
+of 7.076 ns of read access and 0.57 ns of wire and repeaters. The
+registers' clock and the sample buffers' port B clock come from
+different leaves, and the ECO's clock repeaters cannot make the macro's
+clock earlier; balancing the two is the next change.
+
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one
 that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns
@@ -455,16 +489,14 @@ Their answers stand in runs/mutants.rst.
 7 Open
 ======
 
-* Timing closure of the repaired design's layout. The sample buffer stack
-  in the core's centre, with lane 0's registers on both sides of it,
-  sets the choice at global route: the whole new route sends lane 0's
-  clock nets round it (hold cells then reach lane 0's reset tree and cost
-  recovery and the test_mode budget, d92fe63's ECO), and without that
-  route its east corners stay over capacity and the detailed route stalls
-  (e5dcf8e). x13's ECO diverged as well (Section 5), so no variant run so
-  far closes; a floorplan or placement change at the stack is the next
-  thing to judge.
+* Timing closure of the repaired design's layout. With the sample
+  buffers below the centre line (78da021) the global-route stage ends
+  with setup and hold met, and the ECO's rounds miss setup by about
+  0.2 ns only at the sample buffers' port B read, behind 0.54 ns of clock
+  skew between the macros' port B clock and the dout_pins registers
+  (Section 5).
 * The clean-checkout make signoff of the release commit, and with it every
   sign-off check but grid, ir and routing on the repaired design's layout.
+  The run of 78da021 was still in its ECO when this record was written.
 * The figures of the hand-off documents, which give release 1.2's layout
   until release 1.3 is laid out, and the README's release 1.3 section.

@@ -284,4 +284,8 @@ xa      stack's top at the centre line;   CTS        -1.978   -1.991     +0.008 
 xa      final global route, before its    global rt. -2.623   -4.671     -0.074  0        not run n/a        n/a     n/a
         repair
 xb      stack in the core's centre        CTS        -1.893   -7.872     -0.161  n/a      not run n/a        n/a     n/a
+rel-78  clean-checkout make signoff of    global rt. +0.001   0          +0.050  0        not run n/a        n/a     n/a
+        78da021; end of the global-route
+        stage
+rel-78  ECO round 3 input                 routed     -0.197   -0.302     +0.053  n/a      0       n/a        n/a     n/a
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

@@ -146,11 +146,13 @@ stack stood in lane 0's memory front, lane 0's logic lay on three sides
 of it, and the ECO stalled at -0.413 ns on lane 0's measurement latch
 (trial x14, on a routed database that the clean-checkout run of 7295ddb
 made byte for byte). The stack now stands below the core's centre line
-(commit 78da021), which keeps lane 0 in its quadrant: the final global
-route of trial xa read a setup TNS of -4.671 ns and hold of -0.074 ns
-against -35.876 and -0.751 ns (runs/release_1.3.rst, Section 5). The
-figures above and the hand-off documents' layout figures are release
-1.2's.
+(commit 78da021), which keeps lane 0 in its quadrant. The clean-checkout
+make signoff run of 78da021 ended its global-route stage at +0.001 ns of
+setup and +0.050 ns of hold, routed with no violation, and its ECO rounds
+then missed setup by about 0.2 ns at the sample buffers' port B read
+alone, behind 0.54 ns of clock skew (runs/release_1.3.rst, Sections 5
+and 7); it was still in its ECO when this was written. The figures above
+and the hand-off documents' layout figures are release 1.2's.
 
 ## Release 1.2
 
