@@ -455,13 +455,15 @@ end of the global-route stage (19:01)       +0.001 ns   +0.050 ns
 ECO round 1 input, routed (19:55)           -0.236 ns   -0.016 ns
 ECO round 2 input                           -0.192 ns   -0.048 ns
 ECO round 3 input                           -0.197 ns   +0.053 ns
+ECO round 4 input                           -0.192 ns   +0.053 ns
+ECO round 5 input                           -0.147 ns   +0.053 ns
 =========================================== =========== ===========
 
 The detailed route ended with no violation (34,020 after its first
 iteration, 0 after its sixth, and 0 again after each of two antenna
 passes). Round 1's input had 76 slew and 54 capacitance pins over their
-limits, round 2's 4 capacitance pins, and round 3's 3. Round 3's repair
-was estimated at -0.095 ns. Every setup miss of rounds 2 and 3 (OpenSTA
+limits, round 2's 4 capacitance pins, round 3's 3, round 4's 2 and round
+5's 1. Round 3's repair was estimated at -0.095 ns. Every setup miss of rounds 2 and 3 (OpenSTA
 on their inputs) is the sample buffers' port B read into u_sample_reader
 dout_pins: at round 3, g_sbuf[0]'s B_CLK has its clock at 2.787 ns and
 dout_pins[13] at 2.244 ns, so that 0.54 ns of skew goes against a path
@@ -497,6 +499,7 @@ Their answers stand in runs/mutants.rst.
   (Section 5).
 * The clean-checkout make signoff of the release commit, and with it every
   sign-off check but grid, ir and routing on the repaired design's layout.
-  The run of 78da021 was still in its ECO when this record was written.
+  The run of 78da021 was in its fifth ECO round when this record was
+  written.
 * The figures of the hand-off documents, which give release 1.2's layout
   until release 1.3 is laid out, and the README's release 1.3 section.
