@@ -33,8 +33,10 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # thread count, changed, whatever the files' dates: its results and those of
 # every later stage go, and ORFS remakes them. A stamp file is rewritten only
 # when its content changes, so the project's own rules depend on it by date.
-# A checkout laid anew over a kept build folder thus rebuilds nothing that
-# did not change, and a folder built with older scripts is not reused.
+# A folder built with older scripts is thus not reused. ORFS's own rules
+# still compare dates: a checkout laid anew over a kept build folder has
+# files newer than the results, and ORFS then synthesizes again unless the
+# checkout's files are given older dates.
 STAMPS  = $(FLOW_BUILD)/stamps
 STAGES  = synth floorplan place cts grt route eco gds
 
