@@ -385,6 +385,14 @@ its clock from a leaf beside it. The gate's enable is timed against that clock,
 which comes before the tree below the gate, so a gate fed from a distant leaf
 loses setup margin on its enable.
 
+The registers that take a sample buffer's port B read data (the sample
+reader's read register and the BIST collar's port B sample register, 64 for
+each buffer) take their clock from the net that feeds that buffer's port B
+leaf, through a sg13g2_buf_16 branch at their centroid and a sg13g2_buf_4 leaf
+for each group of up to eight. Launch and capture of the read thus share the
+clock path down to that net, which runs round the macro stack, and the capture
+comes one branch stage after the launch.
+
 The tree builder places the branch buffers of a domain whose registers lie on
 both sides of the sample buffers on one side of them, and the branch to the far
 side then detours round the macro stack with no buffer. After global routing,

@@ -292,6 +292,153 @@ foreach group $groups {
 estimate_parasitics -placement
 
 # ============================================================================
+# Sample buffer read clock
+# ============================================================================
+
+# The registers that take a sample buffer's port B read data (the sample
+# reader's dout_pins and the BIST collar's dout_sample) hang on leaves of
+# the register tree west of the stack, while the macro's B_CLK hangs on a
+# leaf of the macro tree at the middle of its pin face. That macro tree net
+# serves both faces of the stack, so routed it goes round the stack, which
+# the placement estimate here does not see. In the clean-checkout run of
+# 78da021 the tree stage read 0.1 ns between g_sbuf[0]'s B_CLK and its
+# dout_pins clocks, and the routed layout 0.57 ns (2.792 against 2.222 ns):
+# each ECO round then missed setup on the port B read (7.0 ns of access and
+# 0.6 ns of wire) by 0.15 to 0.24 ns, and no repair can move a macro's
+# clock. Those registers now take their clock from the net that feeds the
+# macro's own leaf, through a sg13g2_buf_16 branch at their centroid and a
+# sg13g2_buf_4 for each group of up to 8 (sorted by height), as the tree
+# builder's leaves are. Launch and capture then share the clock path down to
+# that net, so its routing moves both alike, and the capture comes one
+# branch stage after the launch. Their other paths (into the sample
+# reader's centre registers) had over 6 ns of setup slack in that run; the
+# scan links into them go to hold repair below. Registers behind a clock
+# gate are left as they are.
+set read_leaf_master   [[ord::get_db] findMaster sg13g2_buf_4]
+set read_branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Register data pins fed from a net through buffers only
+proc buffered_data_loads {net} {
+  set found   {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set read_index 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set leaf      [[[$macro findITerm B_CLK] getNet] getFirstOutput]
+  set leaf_inst [$leaf getInst]
+  if {![string match sg13g2_buf_* [[$leaf_inst getMaster] getName]]} {
+    utl::warn FLW 975 "Sample buffer read clock: [$macro getName] B_CLK is not driven by a tree buffer; left as it is"
+    continue
+  }
+  set feed [[$leaf_inst findITerm A] getNet]
+  set feed_loads 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr feed_loads
+    }
+  }
+  if {$feed_loads >= 8} {
+    utl::warn FLW 975 "Sample buffer read clock: [$feed getName] has no free load for [$macro getName]'s readers; left as they are"
+    continue
+  }
+
+  # Readers of port B whose clock comes from a tree buffer
+  set readers [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach reader [buffered_data_loads [$iterm getNet]] {
+      set clock_pin [$reader findITerm CLK]
+      set driver    [[$clock_pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        dict set readers [$reader getName] $clock_pin
+      }
+    }
+  }
+  if {[dict size $readers] == 0} {
+    continue
+  }
+
+  set sinks {}
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {name clock_pin} $readers {
+    lassign [$clock_pin getAvgXY] found x y
+    lappend sinks [list $x $y $clock_pin]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set sinks  [lsort -integer -index 1 $sinks]
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  set size   [expr {int(ceil([llength $sinks] / double($groups)))}]
+
+  set branch     [odb::dbInst_create $block $read_branch_master clkbuf_read_branch_$read_index]
+  set branch_net [odb::dbNet_create $block clknet_read_branch_$read_index]
+  $branch_net setSigType CLOCK
+  $branch setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect $feed
+  [$branch findITerm X] connect $branch_net
+
+  set old_nets {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set leaf_new [odb::dbInst_create $block $read_leaf_master clkbuf_read_leaf_${read_index}_$group]
+    set leaf_net [odb::dbNet_create $block clknet_read_leaf_${read_index}_$group]
+    $leaf_net setSigType CLOCK
+    set gx 0
+    set gy 0
+    foreach member $members {
+      lassign $member x y clock_pin
+      lappend old_nets [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      incr gx $x
+      incr gy $y
+    }
+    $leaf_new setLocation [expr {$gx / [llength $members]}] [expr {$gy / [llength $members]}]
+    $leaf_new setPlacementStatus PLACED
+    [$leaf_new findITerm A] connect $branch_net
+    [$leaf_new findITerm X] connect $leaf_net
+  }
+  utl::info FLW 976 [format "Sample buffer read clock: %d readers of %s port B moved from %d leaves to clkbuf_read_branch_%d on %s (%d groups)" \
+    [llength $sinks] [$macro getName] [llength [lsort -unique $old_nets]] $read_index [$feed getName] $groups]
+  incr read_index
+}
+
+estimate_parasitics -placement
+foreach macro [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$macro getMaster] getName]]} {
+    utl::info FLW 976 [format "Sample buffer read clock: %s B_CLK at %.3f ns" [$macro getName] \
+      [get_property [get_pins "[$macro getName]/B_CLK"] arrival_max_rise]]
+  }
+}
+
+# ============================================================================
 # Buffers without loads
 # ============================================================================
 
