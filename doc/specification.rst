@@ -390,8 +390,8 @@ reader's read register and the BIST collar's port B sample register, 64 for
 each buffer) take their clock from the net that feeds that buffer's port B
 leaf, through a sg13g2_buf_16 branch at their centroid and a sg13g2_buf_4 leaf
 for each group of up to eight. Launch and capture of the read thus share the
-clock path down to that net, which runs round the macro stack, and the capture
-comes one branch stage after the launch.
+clock path down to that net, which runs round the macro stack, and the capture's
+path below that net is one branch stage longer than the launch's.
 
 The tree builder places the branch buffers of a domain whose registers lie on
 both sides of the sample buffers on one side of them, and the branch to the far

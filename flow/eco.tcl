@@ -127,12 +127,19 @@ if {!$split_only} {
   # took out buffers that the extraction then needed. The hold margin of
   # 0.08 ns covers the SRAM inputs' hold at the slow corner and the rerouting
   # of the changed nets.
-  repair_design -slew_margin 25 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-  # Chains of rebuffer cells that this round strung are taken out again
-  remove_rebuffer_chains "ECO round $round" 4 $before
-  repair_timing -hold -hold_margin 0.08 -verbose
-  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  # A session run again after a crash (flow.mk, ECO_SKIP_RESIZER) leaves
+  # out the resizer's repairs, where the crashes came; the delay cells
+  # below and the layout fixes still run
+  if {[info exists ::env(ECO_SKIP_RESIZER)] && $::env(ECO_SKIP_RESIZER)} {
+    utl::warn FLW 992 "ECO round $round: no resizer repair in this session"
+  } else {
+    repair_design -slew_margin 25 -cap_margin 10 -verbose
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+    # Chains of rebuffer cells that this round strung are taken out again
+    remove_rebuffer_chains "ECO round $round" 4 $before
+    repair_timing -hold -hold_margin 0.08 -verbose
+    repair_design -slew_margin 25 -cap_margin 10 -verbose
+  }
 
   # repair_timing can leave a few hold endpoints (RSZ-0064), and mends data
   # pins only; each of those, and each reset pin that misses removal, gets

@@ -150,7 +150,16 @@ finish: route
 # round's input, judgement and repair (eco.tcl), and routing of the changed
 # nets (eco_route.tcl), whose result is the next round's input. The rounds
 # go on while a slack is under its target or a miss is left and the last
-# round gained, up to ECO_ROUNDS repairs. The first round that does not
+# round gained, up to ECO_ROUNDS repairs. A repair session that fails is
+# run once more without the resizer's repairs (ECO_SKIP_RESIZER): in the
+# clean-checkout runs of 78da021 and fb0976e, the setup repair of rounds 5
+# and 4 stopped on SIGSEGV in the global router's pin lookup
+# (GlobalRouter::getPinGridPositions from Rebuffer::rebufferPin) at its
+# first endpoint, the sample buffers' port B read, and again from
+# dbInst::swapMaster (GlobalRouter::addDirtyNet) with the buffering moves
+# left out; with the setup repair left out, fb0976e's round 4 stopped in
+# repair_design on RSZ-0074 (no tree from the global routes). The first
+# round that does not
 # repair is followed by the antenna diodes (antenna_diodes.tcl: a diode
 # beside each gate input at 95% of the cumulative limit or more, on the
 # strict probe's four gates of release 1.1 at their cause), and its input
@@ -181,7 +190,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_extract.tcl ECO_ROUND=$$round \
 	      RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_extract || exit 1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round ECO_REJUDGE=$$rejudge \
-	      RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_repair || exit 1; \
+	      RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_repair || { \
+	    echo "ECO round $$round$$stem: the repair session failed; run again without the resizer's repairs"; \
+	    $(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round ECO_REJUDGE=$$rejudge \
+	        ECO_SKIP_RESIZER=1 RUN_LOG_NAME_STEM=7_eco_$${round}$${stem}_repair_again || exit 1; }; \
 	  rejudge=0; \
 	  decision=$$(cat $(ECO_RESULTS)/eco_$$round.decision) || exit 1; \
 	  echo "ECO round $$round$$stem: $$decision"; \

@@ -309,11 +309,11 @@ estimate_parasitics -placement
 # macro's own leaf, through a sg13g2_buf_16 branch at their centroid and a
 # sg13g2_buf_4 for each group of up to 8 (sorted by height), as the tree
 # builder's leaves are. Launch and capture then share the clock path down to
-# that net, so its routing moves both alike, and the capture comes one
-# branch stage after the launch. Their other paths (into the sample
-# reader's centre registers) had over 6 ns of setup slack in that run; the
-# scan links into them go to hold repair below. Registers behind a clock
-# gate are left as they are.
+# that net, so its routing moves both alike, and the capture's path below
+# it is one branch stage longer than the launch's. Their other paths (into
+# the sample reader's centre registers) had over 6 ns of setup slack in
+# that run; the scan links into them go to hold repair below. Registers
+# behind a clock gate are left as they are.
 set read_leaf_master   [[ord::get_db] findMaster sg13g2_buf_4]
 set read_branch_master [[ord::get_db] findMaster sg13g2_buf_16]
 

@@ -470,7 +470,71 @@ dout_pins[13] at 2.244 ns, so that 0.54 ns of skew goes against a path
 of 7.076 ns of read access and 0.57 ns of wire and repeaters. The
 registers' clock and the sample buffers' port B clock come from
 different leaves, and the ECO's clock repeaters cannot make the macro's
-clock earlier; balancing the two is the next change.
+clock earlier. Round 5's repair then stopped on SIGSEGV at its first
+endpoint, dout_pins[12], in the resizer's rebuffering
+(GlobalRouter::getPinGridPositions from Rebuffer::rebufferPin), and the
+run ended there with exit status 2. The same session run again by hand
+with -skip_buffering stopped on SIGSEGV from dbInst::swapMaster
+(GlobalRouter::addDirtyNet), and again with every route guide of the
+database removed first, at getPinGridPositions.
+
+The cause of the skew is the macro tree: CTS builds the sample buffers'
+port B clock pins into a tree of their own, and its level-4 net
+(clknet_4_1_0_core_clk_core) feeds the leaf at g_sbuf[0]'s pin face (the
+top of the stack) and the leaf at g_sbuf[1]'s (its bottom). The tree
+stage's placement estimate runs that net straight over the stack and read
+0.1 ns of skew; routed round the stack it took two clock repeaters and
+0.42 ns in the leaf, and the macro's clock came 0.57 ns after the
+readers'. Commit fb0976e gives the 64 registers that read each buffer's
+port B (dout_pins and the port B collar's dout_sample) a branch of their
+own on that same level-4 net: a sg13g2_buf_16 at their centroid and a
+sg13g2_buf_4 leaf for each group of eight. Launch and capture then share
+the clock path down to that net, and the capture comes one branch stage
+after the launch.
+
+Trial xc ran fb0976e's tree stage and global route on a copy of the
+78da021 run's placement, at eight threads. After the tree the worst read
+(dout_pins[22]) reads +0.41 ns (78da021's tree: +0.24 ns), with 0.257 ns
+of common path credited; the stage as a whole reads -0.011 ns of setup,
+as before. The global-route stage ends at +0.007 ns of setup and
++0.050 ns of hold, with no overflow.
+
+A clean-checkout make signoff of fb0976e started at 00:15 UTC on
+2026-12-29, at eight threads on eight cores of its own (xc's routing and
+ECO ran on the other seven, and made the same figures). Its synthesis,
+placement, tree and global route equal xc's and 78da021's figures where
+they share the stage. Its stages:
+
+=========================================== =========== ===========
+stage                                       setup       hold
+=========================================== =========== ===========
+after the tree                              -0.011 ns   -0.016 ns
+end of the global-route stage               +0.007 ns   +0.050 ns
+ECO round 1 input, routed                   -0.215 ns   +0.007 ns
+ECO round 2 input                           -0.122 ns   +0.000 ns
+ECO round 3 input                           -0.106 ns   +0.065 ns
+ECO round 4 input                           +0.010 ns   +0.065 ns
+=========================================== =========== ===========
+
+The detailed route ended with no violation. Round 1's input had 55 slew
+and 50 capacitance pins over their limits, round 4's 1 capacitance pin.
+The skew is gone: at round 4, g_sbuf[0]'s B_CLK has its clock at
+2.683 ns (late) and dout_pins[19] at 2.538 ns (early), and 0.276 ns of
+common path is credited, so the clocks leave the read 0.131 ns in hand
+(78da021's round 3: 0.543 ns late against 0.135 ns credited). What is left on that read is wire: 7 buffers and
+1.08 ns from B_DOUT[19], on the stack's top face, to the register west of
+the stack. Round 4's repair stopped on SIGSEGV at its first endpoint,
+dout_pins[19], as 78da021's round 5 had, at 02:31, and the run ended with
+exit status 2.
+
+The ECO rule now runs a repair session that fails once more without the
+resizer's repairs (flow.mk, ECO_SKIP_RESIZER): the delay cells of
+hold_cells.tcl and the layout fixes (clock and signal repeaters, tie
+cells) still run. The first attempt left out only the setup repair; on
+round 4 of the fb0976e run it stopped in the second repair_design on
+RSZ-0074 (no tree from the global routes for a net of lane 1's code NCO),
+which shows that the resizer builds its buffer trees from the database's
+global routes, whatever the parasitics source set in eco.tcl.
 
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one

@@ -288,4 +288,17 @@ rel-78  clean-checkout make signoff of    global rt. +0.001   0          +0.050 
         78da021; end of the global-route
         stage
 rel-78  ECO round 3 input                 routed     -0.197   -0.302     +0.053  n/a      0       n/a        n/a     n/a
+rel-78  ECO round 5 input; its repair     routed     -0.147   -0.473     +0.053  n/a      0       n/a        n/a     n/a
+        stopped on SIGSEGV
+xc      port B readers clocked beside     CTS        -0.011   -0.013     -0.016  n/a      not run n/a        n/a     n/a
+        the macro's leaf (fb0976e), on
+        rel-78's placement
+xc      end of the global-route stage     global rt. +0.007   0          +0.050  0        not run n/a        n/a     n/a
+rel-fb  clean-checkout make signoff of    routed     -0.215   -0.598     +0.007  n/a      0       n/a        n/a     n/a
+        fb0976e; ECO round 1 input
+        (its tree and global route as
+        xc's)
+rel-fb  ECO round 3 input                 routed     -0.106   -0.210     +0.065  n/a      0       n/a        n/a     n/a
+rel-fb  ECO round 4 input; its repair     routed     +0.010   0          +0.065  n/a      0       n/a        n/a     n/a
+        stopped on SIGSEGV
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
