@@ -556,14 +556,20 @@ Their answers stand in runs/mutants.rst.
 ======
 
 * Timing closure of the repaired design's layout. With the sample
-  buffers below the centre line (78da021) the global-route stage ends
-  with setup and hold met, and the ECO's rounds miss setup by about
-  0.2 ns only at the sample buffers' port B read, behind 0.54 ns of clock
-  skew between the macros' port B clock and the dout_pins registers
-  (Section 5).
+  buffers below the centre line (78da021) and their port B readers
+  clocked beside the macros' leaf (fb0976e), the global-route stage ends
+  with setup and hold met, and the ECO's fourth round input meets setup
+  by +0.010 ns and hold by +0.065 ns, short of the rounds' 45 ps target.
+  What is left on the sample buffers' read is 1.08 ns of wire from the
+  stack's top face to the registers west of it (Section 5).
+* The resizer's repairs in the ECO rounds stop on SIGSEGV in the global
+  router, or on RSZ-0074, once a round's input is a routed database with
+  the previous round's routes; the cause was not found. A failed session
+  now runs again without them, so such a round mends only hold (delay
+  cells), slew and load (repeaters) and no setup.
 * The clean-checkout make signoff of the release commit, and with it every
   sign-off check but grid, ir and routing on the repaired design's layout.
-  The run of 78da021 was in its fifth ECO round when this record was
-  written.
+  It takes about 2.3 hours to the ECO's fourth round; none has yet run to
+  its end.
 * The figures of the hand-off documents, which give release 1.2's layout
   until release 1.3 is laid out, and the README's release 1.3 section.

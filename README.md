@@ -146,13 +146,18 @@ stack stood in lane 0's memory front, lane 0's logic lay on three sides
 of it, and the ECO stalled at -0.413 ns on lane 0's measurement latch
 (trial x14, on a routed database that the clean-checkout run of 7295ddb
 made byte for byte). The stack now stands below the core's centre line
-(commit 78da021), which keeps lane 0 in its quadrant. The clean-checkout
-make signoff run of 78da021 ended its global-route stage at +0.001 ns of
-setup and +0.050 ns of hold, routed with no violation, and its ECO rounds
-then missed setup by about 0.2 ns at the sample buffers' port B read
-alone, behind 0.54 ns of clock skew (runs/release_1.3.rst, Sections 5
-and 7); it was still in its ECO when this was written. The figures above
-and the hand-off documents' layout figures are release 1.2's.
+(commit 78da021), which keeps lane 0 in its quadrant, and the registers
+that read the sample buffers' port B take their clock beside the
+macros' own leaf (commit fb0976e), which turned 0.41 ns of clock skew
+against that read into 0.13 ns in its favour. The clean-checkout make signoff run of fb0976e ended
+its global-route stage at +0.007 ns of setup and +0.050 ns of hold,
+routed with no violation, and its ECO rounds read -0.215, -0.122,
+-0.106 and +0.010 ns of setup; round 4's repair then stopped on a crash
+of the resizer (SIGSEGV in the global router), and the run ended there
+(runs/release_1.3.rst, Sections 5 and 7). The ECO rule now runs such a
+session again without the resizer's repairs. No clean-checkout run of
+the repaired design has yet reached its sign-off. The figures above and
+the hand-off documents' layout figures are release 1.2's.
 
 ## Release 1.2
 
