@@ -536,6 +536,24 @@ RSZ-0074 (no tree from the global routes for a net of lane 1's code NCO),
 which shows that the resizer builds its buffer trees from the database's
 global routes, whatever the parasitics source set in eco.tcl.
 
+Trial xt took the ECO of the fb0976e run on from round 4 in a scratch
+checkout of b51e4aa, on that run's build folder, at eight threads. Round
+4's repair stopped on SIGSEGV as before, and its second session, without
+the resizer's repairs, ran to its end: no delay cell was needed, and the
+signal repeaters took the one capacitance pin, 151 changed nets in all.
+Round 5's input then read -0.049 ns of setup and +0.080 ns of hold, with
+one capacitance pin still over its limit, and the ECO stopped for want of
+gain. The two misses are g_sbuf[0]'s port B read of bit 31 into
+dout_pins[31] and the collar's dout_sample[31]: a slew repeater of each
+of rounds 2, 3 and 4 now stands in series at the macro's B_DOUT[31],
+which drives 0.062 pF at 0.210 ns of slew (7.038 ns of access against
+6.94 ns on round 4's input), and two sg13g2_buf_4 carry the rest of the
+wire, the last with 0.123 pF. The antenna diode step then stopped on its
+own check, FLW-0958, since its legalisation moved one cell other than the
+diodes; the run ended there. The fallback thus keeps the ECO going but
+does not close it: the signal repeaters pile up along the read, and only
+the resizer's setup repair could take them out again.
+
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one
 that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns
@@ -566,7 +584,9 @@ Their answers stand in runs/mutants.rst.
   router, or on RSZ-0074, once a round's input is a routed database with
   the previous round's routes; the cause was not found. A failed session
   now runs again without them, so such a round mends only hold (delay
-  cells), slew and load (repeaters) and no setup.
+  cells), slew and load (repeaters) and no setup; in trial xt the round
+  after such a session read -0.049 ns, and the antenna diode step then
+  stopped on its own legalisation check (Section 5).
 * The clean-checkout make signoff of the release commit, and with it every
   sign-off check but grid, ir and routing on the repaired design's layout.
   It takes about 2.3 hours to the ECO's fourth round; none has yet run to

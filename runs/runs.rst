@@ -301,4 +301,8 @@ rel-fb  clean-checkout make signoff of    routed     -0.215   -0.598     +0.007 
 rel-fb  ECO round 3 input                 routed     -0.106   -0.210     +0.065  n/a      0       n/a        n/a     n/a
 rel-fb  ECO round 4 input; its repair     routed     +0.010   0          +0.065  n/a      0       n/a        n/a     n/a
         stopped on SIGSEGV
+xt      rel-fb's ECO from round 4, with   routed     -0.049   n/a        +0.080  n/a      not run n/a        n/a     n/a
+        b51e4aa's rerun without the
+        resizer; round 5 input; stopped
+        in the antenna diode step
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====
