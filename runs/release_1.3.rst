@@ -534,7 +534,10 @@ cells) still run. The first attempt left out only the setup repair; on
 round 4 of the fb0976e run it stopped in the second repair_design on
 RSZ-0074 (no tree from the global routes for a net of lane 1's code NCO),
 which shows that the resizer builds its buffer trees from the database's
-global routes, whatever the parasitics source set in eco.tcl.
+global routes, whatever the parasitics source set in eco.tcl. A probe of
+round 4's session with est::set_parasitics_src placement given again just
+before repair_timing stopped on the same SIGSEGV at the same endpoint, so
+the source setting is not the cause.
 
 Trial xt took the ECO of the fb0976e run on from round 4 in a scratch
 checkout of b51e4aa, on that run's build folder, at eight threads. Round
