@@ -155,7 +155,11 @@ routed with no violation, and its ECO rounds read -0.215, -0.122,
 -0.106 and +0.010 ns of setup; round 4's repair then stopped on a crash
 of the resizer (SIGSEGV in the global router), and the run ended there
 (runs/release_1.3.rst, Sections 5 and 7). The ECO rule now runs such a
-session again without the resizer's repairs. No clean-checkout run of
+session again without the resizer's repairs; taken on from round 4 in
+trial xt, that kept the ECO going, but round 5's input read -0.049 ns
+at the same read and the antenna diode step then stopped on its own
+legalisation check, so the resizer's crash is the open cause. No
+clean-checkout run of
 the repaired design has yet reached its sign-off. The figures above and
 the hand-off documents' layout figures are release 1.2's.
 
