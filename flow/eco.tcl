@@ -134,6 +134,35 @@ if {!$split_only} {
     utl::warn FLW 992 "ECO round $round: no resizer repair in this session"
   } else {
     repair_design -slew_margin 25 -cap_margin 10 -verbose
+    # The nets of the instances on each path under the setup margin lose
+    # their routed wires first, and are routed again with the changed nets.
+    # The resizer rebuffers and resizes a routed net through the global
+    # router's data, which stopped the session on SIGSEGV
+    # (GlobalRouter::getPinGridPositions, GlobalRouter::addDirtyNet) in
+    # round 4 of the clean-checkout run of fb0976e; with the 14 wires of
+    # those paths' nets removed, the same session repaired them (estimated
+    # +0.055 ns). The nets keep their extracted parasitics until the
+    # resizer changes them.
+    set unwired [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0.05] {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+          set net [$other getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            dict set unwired [$net getName] $net
+          }
+        }
+      }
+    }
+    dict for {name net} $unwired {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 993 "ECO round $round: [dict size $unwired] nets of the paths under the setup margin unrouted before the setup repair"
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
     # Chains of rebuffer cells that this round strung are taken out again
     remove_rebuffer_chains "ECO round $round" 4 $before
@@ -181,6 +210,13 @@ if {!$split_only} {
 # ============================================================================
 
 set changed [eco_legalise_nets $before]
+if {[info exists unwired]} {
+  foreach name [dict keys $unwired] {
+    if {[$block findNet $name] ne "NULL" && $name ni $changed} {
+      lappend changed $name
+    }
+  }
+}
 foreach name $split_nets {
   if {$name ni $changed} {
     lappend changed $name

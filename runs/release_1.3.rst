@@ -557,6 +557,20 @@ diodes; the run ended there. The fallback thus keeps the ECO going but
 does not close it: the signal repeaters pile up along the read, and only
 the resizer's setup repair could take them out again.
 
+A second probe removed the routed wires of the 14 signal nets on the
+paths under the setup margin just before repair_timing: the session ran
+to its end, and the repair estimated +0.055 ns. The resizer thus
+rebuffers and resizes a routed net through the global router's data,
+which these databases break. The repair session of flow/eco.tcl now
+removes, before its setup repair, the wires of every
+signal net of the instances on the paths under the setup margin, and
+lists those nets with the changed nets, so that eco_route.tcl routes them
+again. Trial xt, taken again from round 4 with that session (258 nets
+unrouted, 389 changed nets), routed with it and judged round 5's input at
+-0.033 ns of setup and +0.065 ns of hold, one capacitance pin still over
+its limit: the repair's +0.055 ns estimate did not survive the routing,
+and the ECO stopped for want of gain. Its later steps were not read.
+
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one
 that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns
@@ -583,9 +597,11 @@ Their answers stand in runs/mutants.rst.
   by +0.010 ns and hold by +0.065 ns, short of the rounds' 45 ps target.
   What is left on the sample buffers' read is 1.08 ns of wire from the
   stack's top face to the registers west of it (Section 5).
-* The resizer's repairs in the ECO rounds stop on SIGSEGV in the global
-  router, or on RSZ-0074, once a round's input is a routed database with
-  the previous round's routes; the cause was not found. A failed session
+* The resizer's repairs in the ECO rounds stopped on SIGSEGV in the
+  global router, or on RSZ-0074, on routed nets; the repair session now
+  unroutes the nets of the paths under the setup margin first, which
+  removed the crash on the one round tried, but the rerouted round read
+  -0.033 ns (trial xt). A failed session
   now runs again without them, so such a round mends only hold (delay
   cells), slew and load (repeaters) and no setup; in trial xt the round
   after such a session read -0.049 ns, and the antenna diode step then

@@ -305,4 +305,7 @@ xt      rel-fb's ECO from round 4, with   routed     -0.049   n/a        +0.080 
         b51e4aa's rerun without the
         resizer; round 5 input; stopped
         in the antenna diode step
+xt      again from round 4, the setup     routed     -0.033   n/a        +0.065  n/a      not run n/a        n/a     n/a
+        repair's paths unrouted first;
+        round 5 input
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

@@ -158,8 +158,10 @@ of the resizer (SIGSEGV in the global router), and the run ended there
 session again without the resizer's repairs; taken on from round 4 in
 trial xt, that kept the ECO going, but round 5's input read -0.049 ns
 at the same read and the antenna diode step then stopped on its own
-legalisation check, so the resizer's crash is the open cause. No
-clean-checkout run of
+legalisation check. The crash comes from the resizer's work on routed
+nets: the repair session now unroutes the nets of the paths it repairs,
+which let round 4's repair run to its end in a second trial, but the
+rerouted round 5 read -0.033 ns. No clean-checkout run of
 the repaired design has yet reached its sign-off. The figures above and
 the hand-off documents' layout figures are release 1.2's.
 
