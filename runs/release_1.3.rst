@@ -569,7 +569,9 @@ again. Trial xt, taken again from round 4 with that session (258 nets
 unrouted, 389 changed nets), routed with it and judged round 5's input at
 -0.033 ns of setup and +0.065 ns of hold, one capacitance pin still over
 its limit: the repair's +0.055 ns estimate did not survive the routing,
-and the ECO stopped for want of gain. Its later steps were not read.
+and the ECO stopped for want of gain. The antenna diode step then
+stopped on FLW-0958 again (one cell other than the diodes moved), which
+is open: which cell moved was not read.
 
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one
@@ -601,7 +603,9 @@ Their answers stand in runs/mutants.rst.
   global router, or on RSZ-0074, on routed nets; the repair session now
   unroutes the nets of the paths under the setup margin first, which
   removed the crash on the one round tried, but the rerouted round read
-  -0.033 ns (trial xt). A failed session
+  -0.033 ns (trial xt).
+* The antenna diode step stopped twice in trial xt on its own check
+  FLW-0958: its legalisation moved one cell other than the diodes. A failed session
   now runs again without them, so such a round mends only hold (delay
   cells), slew and load (repeaters) and no setup; in trial xt the round
   after such a session read -0.049 ns, and the antenna diode step then
