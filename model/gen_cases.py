@@ -12,7 +12,7 @@ from dataclasses import replace
 import numpy as np
 
 from codes import E1C_LENGTH, code_words, e1c_codes
-from discriminator import CARRIER_AID, CODE_RATE_NOMINAL, Gains
+from discriminator import CARRIER_AID, CODE_RATE_NOMINAL, VE_I, Gains, scale
 from lualaba_model import BLOCK_SAMPLES, Chip, block_busy_percent
 from program import (BLOCK, CARR_K1, CONTROL, CONTROL_MEAS_ENABLE, CONTROL_MEAS_SOURCE, CYCLES,
                      CYCLES_PER_US, DISC_SHIFT, ID, LATE_CHANNEL, LATENCY, MEAS_PERIOD, MEAS_SET,
@@ -384,6 +384,30 @@ def expect_jumps(case, designed):
     case.after_run.append(hook)
 
 
+def expect_quadrature(case, channels):
+    """Generation fails unless each channel's forward jump needs the Q term of its very-early power.
+
+    On the epoch that jumps, the very-early power from its I term alone must not win over the
+    prompt and very-late powers, so a very-early power that lost its Q term gives no jump."""
+    def hook(results):
+        for lane, slot in channels:
+            found = False
+            for event in results.epochs:
+                if (event.lane, event.slot) != (lane, slot) or event.update.jump != 1:
+                    continue
+                found = True
+                acc = [scale(value, case.gains.disc_shift) for value in event.context.acc]
+                _, power_p, power_vl = event.update.powers
+                in_phase = acc[VE_I] ** 2
+                if in_phase > power_p and in_phase >= power_vl:
+                    raise ScheduleError(f'{case.name}: channel {10 * lane + slot} jumps on the I '
+                                        f'term of its very-early power alone ({in_phase} against '
+                                        f'prompt {power_p}, very late {power_vl})')
+            if not found:
+                raise ScheduleError(f'{case.name}: channel {10 * lane + slot} has no forward jump')
+    case.after_run.append(hook)
+
+
 # ============================================================================
 # Bump-jump
 # ============================================================================
@@ -400,21 +424,25 @@ def bumpjump(seed):
     second = 2 * BLOCK_SAMPLES
     config = dict(half_spacing=6, bj_enable=1, bj_threshold=1)
 
-    # Slot 1, an epoch in mid-pass of block 2 in every lane, waiting for each other
-    mid = [(0, code_a, -0.5, 2000, 1500.0), (1, code_b, 0.5, 2001, -2200.0),
-           (2, code_a, 0.5, 1968, 1500.0)]
-    for lane, code, offset, crossing, doppler in mid:
+    # Slot 1, an epoch in mid-pass of block 2 in every lane, waiting for each other. The last
+    # column is the carrier phase error at the start, in cycles.
+    mid = [(0, code_a, -0.5, 2000, 1500.0, 0.45), (1, code_b, 0.5, 2001, -2200.0, 0.0),
+           (2, code_a, 0.5, 1968, 1500.0, 0.0)]
+    for lane, code, offset, crossing, doppler, phase in mid:
         channel_on_peak(case, lane, 1, TYPE_E1C, code, BJ_AMPLITUDE, doppler, second + crossing,
-                        offset, starts, freq_error=2.0, **config)
+                        offset, starts, carrier_error=phase, freq_error=2.0, **config)
 
     # Slots 4 and 6, epochs in the last quads, so the jumps land at the code's wrap in the next pass
-    late = [(0, 4, code_a, 0.5, 4090, 700.0), (1, 4, code_b, -0.5, 4090, -300.0),
-            (2, 4, code_a, 0.5, 4096, -1700.0), (2, 6, code_b, -0.5, 4093, 2600.0)]
-    for lane, slot, code, offset, crossing, doppler in late:
+    late = [(0, 4, code_a, 0.5, 4090, 700.0, 0.0), (1, 4, code_b, -0.5, 4090, -300.0, 0.2),
+            (2, 4, code_a, 0.5, 4096, -1700.0, 0.0), (2, 6, code_b, -0.5, 4093, 2600.0, 0.0)]
+    for lane, slot, code, offset, crossing, doppler, phase in late:
         channel_on_peak(case, lane, slot, TYPE_E1C, code, BJ_AMPLITUDE, doppler,
-                        second + crossing, offset, starts, freq_error=-2.0, **config)
-    expect_jumps(case, {(lane, 1): -int(2 * offset) for lane, _, offset, _, _ in mid})
-    expect_jumps(case, {(lane, slot): -int(2 * offset) for lane, slot, _, offset, _, _ in late})
+                        second + crossing, offset, starts, carrier_error=phase, freq_error=-2.0,
+                        **config)
+    expect_jumps(case, {(lane, 1): -int(2 * offset) for lane, _, offset, _, _, _ in mid})
+    expect_jumps(case, {(lane, slot): -int(2 * offset) for lane, slot, _, offset, _, _, _ in late})
+    expect_quadrature(case, [(lane, 1) for lane, _, _, _, _, phase in mid if phase]
+                      + [(lane, slot) for lane, slot, _, _, _, _, phase in late if phase])
 
     setup(case, meas_source=1)
     chips = e1c_codes(2)
@@ -452,8 +480,12 @@ def bumpjump(seed):
         'a few samples later) and channels 14 and 26 jump forward while the very-late tap '
         'sits in word 63. Every update takes effect '
         'within a few chips of an epoch, so the code wrap is the only word boundary that a '
-        'jump can meet. Time marks at block 3 sample 4 (borrow still set) and block 4 sample '
-        '2000 give the records, and the contexts show each channel on its main peak.')
+        'jump can meet. Channels 1 and 14 start with carrier phase errors of 0.45 and 0.2 cycles, '
+        'so that on the epoch that jumps their very-early correlation lies mostly in Q: their '
+        'very-early power wins over the prompt and very-late powers only with its Q term, and '
+        'generation fails if its I term alone would win. Time marks at block 3 sample 4 '
+        '(borrow still set) and block 4 sample 2000 give the records, and the contexts show '
+        'each channel on its main peak.')
     case.text.append('')
     case.text.append('Offset of the replica from the signal before and after the jump, chips:')
     case.after_run.append(lambda r: case.text.extend(jump_lines(case, r)))
