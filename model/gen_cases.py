@@ -12,7 +12,7 @@ from dataclasses import replace
 import numpy as np
 
 from codes import E1C_LENGTH, code_words, e1c_codes
-from discriminator import CARRIER_AID, CODE_RATE_NOMINAL, VE_I, Gains, scale
+from discriminator import CARRIER_AID, CODE_RATE_NOMINAL, P_I, VE_I, Gains, scale
 from lualaba_model import BLOCK_SAMPLES, Chip, block_busy_percent
 from program import (BLOCK, CARR_K1, CONTROL, CONTROL_MEAS_ENABLE, CONTROL_MEAS_SOURCE, CYCLES,
                      CYCLES_PER_US, DISC_SHIFT, ID, LATE_CHANNEL, LATENCY, MEAS_PERIOD, MEAS_SET,
@@ -408,6 +408,28 @@ def expect_quadrature(case, channels):
     case.after_run.append(hook)
 
 
+def expect_prompt_quadrature(case, channels):
+    """Generation fails unless each channel's prompt power holds its counter only with its Q term.
+
+    On every epoch of the channel, the prompt power from its I term alone must lose to the
+    very-early or the very-late power, so a prompt power that lost its Q term steps the counter."""
+    def hook(results):
+        for lane, slot in channels:
+            events = [e for e in results.epochs if (e.lane, e.slot) == (lane, slot)]
+            if not events:
+                raise ScheduleError(f'{case.name}: channel {10 * lane + slot} has no epoch')
+            for event in events:
+                acc = [scale(value, case.gains.disc_shift) for value in event.context.acc]
+                power_ve, _, power_vl = event.update.powers
+                in_phase = acc[P_I] ** 2
+                if not ((power_ve > in_phase and power_ve >= power_vl) or power_vl > in_phase):
+                    raise ScheduleError(f'{case.name}: channel {10 * lane + slot} holds its '
+                                        f'counter on the I term of its prompt power alone '
+                                        f'({in_phase} against very early {power_ve}, very late '
+                                        f'{power_vl})')
+    case.after_run.append(hook)
+
+
 # ============================================================================
 # Bump-jump
 # ============================================================================
@@ -444,6 +466,15 @@ def bumpjump(seed):
     expect_quadrature(case, [(lane, 1) for lane, _, _, _, _, phase in mid if phase]
                       + [(lane, slot) for lane, slot, _, _, _, _, phase in late if phase])
 
+    # Slot 8 of lane 1 on its main peak, with its prompt correlation mostly in Q at its epoch
+    centred = [(1, 8, code_b, 3000, 900.0, 0.25)]
+    for lane, slot, code, crossing, doppler, phase in centred:
+        channel_on_peak(case, lane, slot, TYPE_E1C, code, BJ_AMPLITUDE, doppler,
+                        second + crossing, 0.0, starts, carrier_error=phase, freq_error=2.0,
+                        **config)
+    expect_no_jumps(case, [(lane, slot) for lane, slot, _, _, _, _ in centred])
+    expect_prompt_quadrature(case, [(lane, slot) for lane, slot, _, _, _, _ in centred])
+
     setup(case, meas_source=1)
     chips = e1c_codes(2)
     load_code(case, code_a, chips[0])
@@ -458,7 +489,7 @@ def bumpjump(seed):
     p.fe_enable(0)
     p.wait_status(STATUS_MEAS_READY[1], 4)
 
-    channels = [1, 11, 21, 4, 14, 24, 26]
+    channels = [1, 11, 21, 4, 14, 24, 26, 18]
     check_set(case, 0, 3, 1, 4)
     check_records(case, 0, 3, channels)
     check_set(case, 1, 4, 1, 2000)
@@ -483,9 +514,12 @@ def bumpjump(seed):
         'jump can meet. Channels 1 and 14 start with carrier phase errors of 0.45 and 0.2 cycles, '
         'so that on the epoch that jumps their very-early correlation lies mostly in Q: their '
         'very-early power wins over the prompt and very-late powers only with its Q term, and '
-        'generation fails if its I term alone would win. Time marks at block 3 sample 4 '
-        '(borrow still set) and block 4 sample 2000 give the records, and the contexts show '
-        'each channel on its main peak.')
+        'generation fails if its I term alone would win. An eighth channel, 18 (code 31, '
+        'bump-jump on, threshold 1), starts on its main peak with a carrier phase error of '
+        '0.25 cycles and has its epoch in quad 749 of block 2: its prompt power holds the '
+        'counter at 0 only with its Q term, and generation fails if its I term alone would. '
+        'Time marks at block 3 sample 4 (borrow still set) and block 4 sample 2000 give the '
+        'records, and the contexts show each channel on its main peak.')
     case.text.append('')
     case.text.append('Offset of the replica from the signal before and after the jump, chips:')
     case.after_run.append(lambda r: case.text.extend(jump_lines(case, r)))

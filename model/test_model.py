@@ -306,7 +306,7 @@ def test_program_encoding(tmp_path):
 # Case design checks
 # ============================================================================
 
-def test_bumpjump_forward_jumps_need_the_q_term(tmp_path):
+def test_bumpjump_case_needs_the_q_terms(tmp_path):
     import gen_cases
     case = gen_cases.bumpjump(seed=sum(map(ord, 'bumpjump')))
     gen_cases.generate(case, str(tmp_path))
@@ -325,6 +325,22 @@ def test_quadrature_check_refuses_in_phase_jumps(tmp_path, monkeypatch):
     monkeypatch.setattr(gen_cases, 'channel_on_peak', in_phase)
     case = gen_cases.bumpjump(seed=sum(map(ord, 'bumpjump')))
     with pytest.raises(ScheduleError, match='I term of its very-early power alone'):
+        gen_cases.generate(case, str(tmp_path))
+
+
+def test_prompt_quadrature_check_refuses_an_in_phase_prompt(tmp_path, monkeypatch):
+    """With no carrier phase error, channel 18's prompt power holds its counter on the I term."""
+    import gen_cases
+    from program import ScheduleError
+    original = gen_cases.channel_on_peak
+
+    def in_phase(*args, carrier_error=0.0, **kwargs):
+        return original(*args, carrier_error=0.0, **kwargs)
+
+    monkeypatch.setattr(gen_cases, 'channel_on_peak', in_phase)
+    monkeypatch.setattr(gen_cases, 'expect_quadrature', lambda case, channels: None)
+    case = gen_cases.bumpjump(seed=sum(map(ord, 'bumpjump')))
+    with pytest.raises(ScheduleError, match='channel 18 holds its counter on the I term'):
         gen_cases.generate(case, str(tmp_path))
 
 

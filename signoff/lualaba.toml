@@ -234,11 +234,17 @@ patch   = "tests/faults/mbist_fe_reset_stuck.patch"
 command = "make bist-fault"
 says    = "BENCH FAIL BIST_RESULT is 0x00000400 with fault u_sbuf_0:A"
 
-# A very-early power that loses its Q term changes a bump-jump decision only
-# where the very-early correlation lies mostly in Q. Channels 1 and 14 of the
-# bumpjump case jump forward on such an epoch, so the bench's bumpjump run
-# carries it.
+# A very-early or prompt power that loses its Q term changes a bump-jump
+# step only where that correlation lies mostly in Q. Channels 1 and 14 of
+# the bumpjump case jump forward on such a very-early power, and channel
+# 18 holds its counter on such a prompt power, so the bench's bumpjump run
+# carries both.
 [[fault]]
 name    = "disc_very_early_dot"
 patch   = "tests/faults/disc_very_early_dot.patch"
+fails   = "bench:run/test=bumpjump"
+
+[[fault]]
+name    = "disc_prompt_dot"
+patch   = "tests/faults/disc_prompt_dot.patch"
 fails   = "bench:run/test=bumpjump"
