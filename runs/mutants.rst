@@ -26,6 +26,7 @@ run             all modules       control logic        survivors
 1.1 release     26 of 30          18 of 20             6, 9, 13, 22, 103, 107
 1.2, 63f48f6    26 of 30          18 of 20             6, 9, 13, 22, 103, 107
 1.3, 91e7c45    27 of 30          18 of 20             9, 13, 22, 103, 108
+1.3, dee242f    27 of 30          18 of 20             9, 13, 22, 103, 108
 =============== ================= ==================== ==============================
 
 The release 1.3 run is the same command on commit 91e7c45, the repaired
@@ -398,7 +399,115 @@ ports. make bist-fault runs it on both sample buffers, 17 runs in all.
 
 The other 16 runs pass on that copy.
 
-5 Not run, and weak
+5 Powers without their Q term
+=============================
+
+These mutants are not in sign-off's draw. The first turns the dot-sum
+select of the discriminator (rtl/discriminator.sv, line 261) into
+
+::
+
+   assign next_dot = stage[3] | stage[4] | stage[4] | stage[6];
+
+so that stage 5 no longer adds the second product, and the very-early
+power that disc_power compares in stage 8 is VE_I squared alone. It
+changes a bump-jump step only on an epoch where the very-early correlation
+lies mostly in Q. In the bumpjump case of commit 2246f6a every channel that
+jumped forward had it mostly in I, and the I term alone still won, so
+every bench run passed with the mutant. The powers of those epochs, in the
+model's units (squares of the scaled accumulators), were these.
+
+======= ============ ============ ============ ============
+channel VE, I term   VE, Q term   prompt       very late
+======= ============ ============ ============ ============
+1       2,383,936    65,025       410,365      207,945
+14      3,629,025    1,456,849    2,709,050    167,570
+26      4,206,601    380,689      1,168,180    82,282
+======= ============ ============ ============ ============
+
+The same line with each of the other three stages dropped in turn was
+also run on the bench (stage 3: the prompt power is P_I squared; stage 4:
+the code error loses its Q term; stage 6: the very-late power is VL_I
+squared). With the case of 9c0074a, the stage 4 mutant failed six runs
+and the stage 6 mutant two, while every run passed with the stage 3
+mutant, since no channel with bump-jump on had an epoch on its main peak,
+where the prompt power decides.
+
+The bumpjump case (commit dee242f) now starts channels 1 and 14 with
+carrier phase errors of 0.45 and 0.2 cycles, and has an eighth channel,
+18 (code 31, bump-jump on, threshold 1), on its main peak with a carrier
+phase error of 0.25 cycles and its epoch in quad 749 of block 2. The
+other six channels, their code offsets, Dopplers and epochs are
+unchanged. Their epochs give the following.
+
+======= ============ ============ ============ ============ ============ ====
+channel VE, I term   VE, Q term   prompt       P, I term    very late    jump
+======= ============ ============ ============ ============ ============ ====
+1       2,601        564,001      13,402       1,521        276,778      +1
+14      91,204       8,473,921    2,884,709    4,900        135,937      +1
+26      7,214,596    455,625      2,399,905    2,099,601    222,633      +1
+18      30,976       1,210,000    2,811,492    9,216        777,640      0
+======= ============ ============ ============ ============ ============ ====
+
+By the rule of the specification (Section 1.4), with the very-early power
+from its I term alone, channel 1's very-early power loses and its very
+late power beats the prompt, so it steps back; channel 14's beats
+neither, and its counter stays at 0. Channel 26 still jumps on its I
+term. With the prompt power from its I term alone, channel 18's
+very-early power wins and it jumps forward. The case generator checks
+this on every generation: expect_quadrature in model/gen_cases.py fails
+unless the very-early I term alone would lose on each forward jump of
+channels 1 and 14, and expect_prompt_quadrature fails unless the prompt
+I term alone would lose on each epoch of channel 18. make model-test
+runs both on the case as it is and each on the case with every carrier
+phase error at 0, where it must raise; all pass (62 tests in all).
+
+The case was regenerated with make cases; only the bumpjump files
+changed. The bumpjump run on the RTL and on copies with the mutants gave
+the following (commit dee242f's case).
+
+::
+
+   RTL                 BENCH PASS
+   without stage 3     BENCH FAIL case bumpjump op 374 CHECK of 0x2394: read 0xe400dde6, expected 0x6400dde6
+                       under mask 0xffffffff (run bumpjump, at 1825.890 us)
+   without stage 4     BENCH FAIL case bumpjump op 318 CHECK of 0x2044: read 0x2404120b, expected 0x240419f7
+                       under mask 0xffffffff (run bumpjump, at 1621.490 us)
+   without stage 5     BENCH FAIL case bumpjump op 319 CHECK of 0x2045: read 0x00006041, expected 0x00006042
+                       under mask 0x00007fff (run bumpjump, at 1625.140 us)
+   without stage 6     BENCH FAIL case bumpjump op 334 CHECK of 0x2444: read 0xa404320b, expected 0x2404320b
+                       under mask 0xffffffff (run bumpjump, at 1679.890 us)
+
+With +keep_going, the copy without stage 5 fails 23 checks, all of them
+channel 1's and channel 14's records at both time marks and contexts,
+and the copy without stage 3 fails 12, all of them channel 18's. With
+2246f6a's case, the copy without stage 5 passed the bumpjump run.
+
+The [[fault]] entries disc_very_early_dot and disc_prompt_dot in
+signoff/lualaba.toml plant the stage 5 and stage 3 mutants
+(tests/faults/disc_very_early_dot.patch, disc_prompt_dot.patch) and need
+the bench's bumpjump run to go from pass to fail, so every whole sign-off
+run judges them. The run of `signoff run signoff/lualaba.toml --only
+faults` on commit dee242f is given in Section 5.1.
+
+5.1 Runs on commit dee242f
+--------------------------
+
+`make check-design` (signoff run --only lock,design,bench,coverage,mutants
+-j 6) passed every check on the commit's RTL, bench and cases: bench 17
+of 17 items, coverage 98.8% of lines and 98.1% of branches, and mutants
+27 of 30 and 18 of 20 with survivors 9, 13, 22, 103 and 108, the same as
+on 91e7c45 (Section 1). `signoff run signoff/lualaba.toml --only faults
+-j 4` passed all three entries:
+
+::
+
+   PASS  faults       3 of 3 items passed, 297 s
+   mbist_fe_reset_stuck  the command exited with 2 and printed 'BENCH FAIL BIST_RESULT is 0x00000400 with fault u_sbuf_0:A'
+   disc_very_early_dot   caught by bench:run/test=bumpjump: BENCH FAIL case bumpjump op 319 CHECK of 0x2045 ...
+   disc_prompt_dot       caught by bench:run/test=bumpjump: BENCH FAIL case bumpjump op 374 CHECK of 0x2394 ...
+
+6 Not run, and weak
 ===================
 
 * The answers to 9 and 107 are unit benches in make ci, and the answer to 22
@@ -409,6 +518,13 @@ The other 16 runs pass on that copy.
   write against a lane's read of the same word (Section 3.5).
 * The proof of 103 holds scan_en low. It covers code_store alone with free
   inputs, which includes every input that the chip can give it.
+* Of the discriminator's operand and select lines, only the four stages
+  of the dot-sum select (Section 5) were tried outside the draw. Each of
+  the four is caught by the bumpjump run. The other eleven runs of make
+  bench pass with the stage 5 mutant (copy of dee242f) and with the stage
+  3 mutant (copy of 9c0074a, whose other cases are the same), so those
+  two rest on the bumpjump run alone. The extra bench run (bumphold) was
+  not run on the copies.
 * make bist-netlist keeps its own list of 15 runs, without the array runs.
   It was run once on release 1.1's final netlist with the two array runs
   added to GATE_FAULT_RUNS, and all 17 runs passed (u_sbuf_0:array 0x00003c01,

@@ -108,6 +108,16 @@ equiv: the aid stages against the exact sums (loop_filter.sby) and the
 carrier NCO's phase and cycle counts (carrier_nco_wraps.sby), each with a
 self-test that fails on a wrong constant or on one wrap a quad.
 
+The bumpjump case now starts channels 1 and 14 with carrier phase errors
+of 0.45 and 0.2 cycles, so that their forward jumps need the Q term of
+the very-early power, and adds channel 18 on its main peak, whose counter
+stays at 0 only with the Q term of the prompt power. This catches two
+mutants of the discriminator's dot-sum select that every bench run
+passed before (stage 5 or stage 3 without its dot sum), and the [[fault]]
+entries disc_very_early_dot and disc_prompt_dot keep them in every whole
+sign-off run (runs/mutants.rst, Section 5). make model-test now passes 62
+tests.
+
 4 spi_cs_n
 ==========
 

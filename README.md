@@ -140,8 +140,13 @@ carrier_cycles counting both wraps of a quad, CONTROL.meas_source held
 while meas_enable is 1 with each measurement record keeping its own
 source, irq holding each level for at least four core cycles, and a frame
 start flop that lets spi_cs_n keep the host's 45% of the SPI period. The
-bench, coverage and mutants checks and make equiv pass on it. Its layout
-is not yet signed off. With release 1.2's floorplan the sample buffer
+bench, coverage and mutants checks and make equiv pass on it. In the
+bumpjump case two channels jump forward only with the Q term of the
+very-early power and one holds its counter only with the Q term of the
+prompt power, which catches two mutants of the discriminator's dot-sum
+select that the bench passed before; two [[fault]] entries plant them in
+every whole sign-off run (runs/mutants.rst, Section 5). The layout of
+this RTL is not yet signed off. With release 1.2's floorplan the sample buffer
 stack stood in lane 0's memory front, lane 0's logic lay on three sides
 of it, and the ECO stalled at -0.413 ns on lane 0's measurement latch
 (trial x14, on a routed database that the clean-checkout run of 7295ddb
