@@ -437,8 +437,8 @@ The bumpjump case (commit dee242f) now starts channels 1 and 14 with
 carrier phase errors of 0.45 and 0.2 cycles, and has an eighth channel,
 18 (code 31, bump-jump on, threshold 1), on its main peak with a carrier
 phase error of 0.25 cycles and its epoch in quad 749 of block 2. The
-other six channels, their code offsets, Dopplers and epochs are
-unchanged. Their epochs give the following.
+other five channels, their code offsets, Dopplers and epochs are
+unchanged. The epochs of channels 1, 14, 26 and 18 give the following.
 
 ======= ============ ============ ============ ============ ============ ====
 channel VE, I term   VE, Q term   prompt       P, I term    very late    jump
@@ -450,8 +450,8 @@ channel VE, I term   VE, Q term   prompt       P, I term    very late    jump
 ======= ============ ============ ============ ============ ============ ====
 
 By the rule of the specification (Section 1.4), with the very-early power
-from its I term alone, channel 1's very-early power loses and its very
-late power beats the prompt, so it steps back; channel 14's beats
+from its I term alone, channel 1's very-early power loses and its
+very-late power beats the prompt, so it jumps back; channel 14's beats
 neither, and its counter stays at 0. Channel 26 still jumps on its I
 term. With the prompt power from its I term alone, channel 18's
 very-early power wins and it jumps forward. The case generator checks
