@@ -208,9 +208,18 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     dict set pass_nets [$net getName] $net
   }
 
+  # Every placed cell but this pass's diodes is locked: the earlier passes'
+  # diodes, and the cells of the diode master that the global-route stage
+  # put beside the macros' pins, are routed already and must stay put
+  set pass_diodes [dict create]
+  foreach item $diodes {
+    if {[lindex $item 3] == $pass} {
+      dict set pass_diodes [[lindex $item 0] getName] 1
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne $diode_master_name} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $pass_diodes [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -220,15 +229,21 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     $inst setPlacementStatus PLACED
   }
 
-  set moved 0
+  set moved {}
   dict for {name place} $places {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [list [$inst getLocation] [$inst getOrient]] ne $place} {
-      incr moved
+    if {$inst eq "NULL"} {
+      lappend moved "$name (removed)"
+    } elseif {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend moved [format "%s (%s, %s from %s to %s)" $name [[$inst getMaster] getName] \
+        [$inst getPlacementStatus] $place [list [$inst getLocation] [$inst getOrient]]]
     }
   }
-  if {$moved > 0} {
-    utl::error FLW 958 "Antenna diodes: $moved cells other than the diodes moved or went"
+  if {[llength $moved] > 0} {
+    foreach item [lrange $moved 0 9] {
+      utl::warn FLW 995 "Antenna diodes: moved: $item"
+    }
+    utl::error FLW 958 "Antenna diodes: [llength $moved] cells other than this pass's diodes moved or went"
   }
 
   # A diode's Metal1 pin can meet another net's wire over the freed site.

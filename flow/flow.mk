@@ -44,7 +44,7 @@ STAGE_INPUTS_synth     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/co
                          $(addprefix $(FLOW_MK_DIR)/,config.mk synth.tcl abc_area.script)
 STAGE_INPUTS_floorplan = $(addprefix $(FLOW_MK_DIR)/,outline.tcl pad_ring.tcl scan_replace.tcl macro_place.tcl \
                            pdn.tcl make_tracks.tcl fastroute.tcl)
-STAGE_INPUTS_place     = $(addprefix $(FLOW_MK_DIR)/,post_global_place.tcl post_detail_place.tcl scan_stitch.tcl \
+STAGE_INPUTS_place     = $(addprefix $(FLOW_MK_DIR)/,post_global_place.tcl sbuf_readers.tcl post_detail_place.tcl scan_stitch.tcl \
                            scan_enable_tree.tcl tie_cells.tcl spare_cells.tcl layer_rc.tcl)
 STAGE_INPUTS_cts       = $(addprefix $(FLOW_MK_DIR)/,pre_cts.tcl post_cts.tcl hold_cells.tcl)
 STAGE_INPUTS_grt       = $(addprefix $(FLOW_MK_DIR)/,pre_global_route.tcl grt_fixes.tcl clock_repeaters.tcl \

@@ -2,6 +2,9 @@
 # post_global_place.tcl  Scan chains and design checks after placement
 # ----------------------------------------------------------------------------
 
+# The sample buffers' port B readers go to the pin faces before the chains
+# are stitched by place
+source [file join [file dirname [info script]] sbuf_readers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 source [file join [file dirname [info script]] tie_cells.tcl]
