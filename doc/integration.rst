@@ -9,6 +9,12 @@ are specified in the Lualaba-TRK interface, and every pad with its place and
 bond-pad centre is listed in the Lualaba-TRK pad list, which is generated from
 the final layout.
 
+The layout figures below are those of the last finished layout, release
+1.2 (the clean-checkout make signoff run of 72698c0). Its RTL lacks the six
+repairs of release 1.3 (Lualaba-TRK design review, Section 2), whose layout
+is not yet signed off. Release 1.3 adds 10 scan flops (12,148 in all on
+its last layout), so its chains are longer than those given here.
+
 1 Pads
 ======
 

@@ -387,7 +387,10 @@ loses setup margin on its enable.
 
 The registers that take a sample buffer's port B read data (the sample
 reader's read register and the BIST collar's port B sample register, 64 for
-each buffer) take their clock from the net that feeds that buffer's port B
+each buffer) are placed at their B_DOUT pins, just outside the macro's pin
+face, once global placement is done, because the read already carries the
+macro's access time and their outputs have several nanoseconds of slack.
+They take their clock from the net that feeds that buffer's port B
 leaf, through a sg13g2_buf_16 branch at their centroid and a sg13g2_buf_4 leaf
 for each group of up to eight. Launch and capture of the read thus share the
 clock path down to that net, which runs round the macro stack, and the capture's

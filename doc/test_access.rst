@@ -8,6 +8,12 @@ clock muxes, and rst_n drives every flop's reset directly, bypassing the reset
 synchronizers. CONTROL.core_reset and CONTROL.fe_reset have no effect while
 test_mode is high.
 
+The layout figures below are those of the last finished layout, release
+1.2 (the clean-checkout make signoff run of 72698c0). Its RTL lacks the six
+repairs of release 1.3 (Lualaba-TRK design review, Section 2), whose layout
+is not yet signed off. Release 1.3 adds 10 scan flops (12,148 in all on
+its last layout), so its chains are longer than those given here.
+
 1 Memory BIST
 =============
 

@@ -586,7 +586,124 @@ is open: which cell moved was not read.
 The flow keeps the whole new route and sets Metal2's adjustment to 0.5
 (x13's change, commit ede4731): of the variants run it is the only one
 that routes clean and starts its ECO within 0.55 ns of setup and 0.02 ns
-of hold, but its ECO does not close, so it is not a layout for release.
+of hold.
+
+Commit 88e0108 moves each of the sample buffers' port B readers, and any
+buffer between it and its pin, to its B_DOUT pin just outside the macro's
+face after global placement (flow/sbuf_readers.tcl), before the scan
+stitch. Their outputs have over 6 ns of setup slack, so the wire belongs
+behind them. The moves show where the global placer had put them: the 64
+readers of each buffer moved a median of 573 um (g_sbuf[0]) and 459 um
+(g_sbuf[1]), and up to 854 um (FLW-0994 in the run below). After detailed
+placement every reader stands 10 to 24 um from its pin (OpenROAD on
+3_place.odb). The same commit
+makes the antenna diode step lock every placed cell but its own pass's
+diodes: it had locked only cells of other masters, so the legalisation
+could move a routed sg13g2_antennanp of the global-route stage or of an
+earlier pass, which is the likely cause of FLW-0958 in trial xt. The
+check now names the cells that moved.
+
+A clean-checkout make signoff of 88e0108 started at 17:33 UTC on
+2026-12-29, at eight threads on eight cores of its own. A scratch build
+of the same commit at eight threads on the other seven cores gave the
+same 3_place.odb and 4_cts.odb (MD5) and was stopped in the ECO's second
+round. The clean-checkout run's stages (slow corner setup, fast corner
+hold):
+
+=========================================== =========== ===========
+stage                                       setup       hold
+=========================================== =========== ===========
+after the tree                              -0.017 ns   -0.041 ns
+end of the global-route stage               +0.004 ns   -0.036 ns
+ECO round 1 input, routed                   -0.153 ns   -0.105 ns
+ECO round 2 input                           -0.091 ns   -0.087 ns
+ECO round 3 input                           +0.055 ns   +0.064 ns
+ECO round 3 input after the antenna diodes  +0.041 ns   +0.062 ns
+ECO round 4 input, the final layout         +0.165 ns   +0.067 ns
+=========================================== =========== ===========
+
+The detailed route ended with no violation (34,334 after its first
+iteration). Round 1's input had 106 slew and 62 capacitance pins over their
+limits and round 2's one slew pin. Round 3's had none and met the 45 ps
+target, so the antenna diode step followed. The worst endpoints of round 1's setup repair are the
+register file's response_data[6], lane 0's epoch[169] and the
+discriminator's prompt_i[3]. No sample buffer read is among the misses of
+rounds 1 to 3, and no repair session crashed. The antenna diode step
+placed 24 diodes in one pass, with no cell but its diodes moved, and left
+no gate at or over 95% of the limit. Round 3 judged again after the
+diodes read +0.041 ns, under the 45 ps target, and repaired once more
+(one setup endpoint, four hold buffers, and clock repeaters on a reader
+leaf whose slew read 0.162 ns). Round 4's input met every target and is
+the final layout.
+
+One fault of 88e0108 shows in its ECO. The tree stage's branch for the
+readers (post_cts.tcl) cuts them into groups of eight by height. With the
+readers in one band along the pin face, each group spans the face, up to
+630 um, and round 1 put 24 clock repeaters on 21 of those leaves and a
+repeater each on two of them at the global-route stage. Trial xd, the
+scratch build taken on from its placement with the groups cut along the
+readers' longer spread, needed no repeater on a reader leaf at the
+global-route stage and ended that stage at 0.000 ns of setup and
+-0.002 ns of hold. That change is not in main.
+
+The GDS, the sign-off run and the own checks then ran to their end, and
+make signoff ended at 23:31 with exit status 1 (runs/clean_run_88e0108.txt,
+runs/paths_88e0108.txt):
+
+::
+
+    FAIL  crossings    20 of 22 items passed, 347 s
+    FAIL  slack        57 of 60 items passed, 1050 s
+            fail setup/func/slow_1p08V_125C: -3.2856 ns (at least 0),
+            u_core/u_host_if.u_spi_slave.hold_data[31]$_DFFE_PN0P_/Q to
+            u_core/u_mbist/g_sbuf[1].u_collar_a.dout_sample[25]$_DFF_P_/SCD
+    FAIL  equiv        5 of 6 items passed, 2830 s
+            fail registers: 64 of 12148 registers' next states differ from
+            the synthesised netlist: u_core.u_mbist.g_sbuf[0].u_collar_b.dout_sample[0], ...
+    OPEN  routing      4 of 5 items passed, 3378 s
+    FAIL  rtl          5 of 6 items passed, 4455 s
+    SIGNOFF FAIL lualaba (not signed off): 25 passed; failed: equiv, rtl, crossings, slack; open: routing
+
+Every other check passed, among them electrical (28 of 28), clocks, DRC,
+LVS, IR, antenna, gatesim and mutants, and so did every own check: the
+four chains of 3,037 flops traced and flushed, the four-state reset
+check, BIST on the final netlist (15 runs, 10,250 cycles), the figures
+(utilization 58.4%, fe_clk insertion 2.167 ns, supply EM ratio 0.221 on
+Metal1, no signal shape above Metal5) and the strict antenna probe (0
+markers). Hold is +0.067 ns in every mode and corner, and the recovery
+path from spi_cs_n, at its 45% budget, to the frame start flop holds
++0.879 ns in func at the slow corner. The sign-off's figures:
+62,384 synthesized cells and 25.7 mW at the workload. The causes of the
+four failures were read on the run's reports and netlist:
+
+* slack: the scan stitch joins u_spi_slave hold_data[31] (spi_sck) to the
+  port A collar's dout_sample[25] (fe_clk). The cell's SCD setup arc has no
+  condition on its scan enable, so every mode times the link, and only the
+  flow SDC bounds links between these two clocks (78da021). The stitch
+  walks a strip's clock domains smallest first (SPI, sample, core); with
+  the core domain between the other two, no chain would join spi_sck to
+  fe_clk.
+* equiv and rtl: the 64 registers are the port B collars' dout_sample of
+  both sample buffers. Their clock comes through a clock gate, and
+  post_cts.tcl (fb0976e) moves every reader whose clock pin is driven by
+  a buffer onto the ungated read branch, so a gated register became an
+  ungated one. It must take only readers whose clock path reaches the
+  root through buffers alone. The rtl check's other 1,255 registers
+  follow from these 64.
+* crossings: Yosys extracts spi_slave's field register as a state machine
+  and recodes it one-hot, and two of its four flops lose their names
+  (u_core._2153_ and _2154_). The entry for rst_n into the SPI side
+  (*u_host_if*) then misses them, so the reset entry takes them and finds
+  no synchronizer. The entry's second pattern, *spi_miso*, matches
+  nothing since spi_miso comes from a gate after the frame start repair.
+  An fsm_encoding of "none" on field keeps its two flops and their names
+  (Yosys on spi_slave.sv alone found no state machine with it); the
+  pattern must go.
+
+None of the four was seen before this run, since no clean-checkout run of
+the repaired RTL had reached its sign-off, and check-design runs neither
+crossings, equiv, rtl nor slack. The layout is not released. Its picture,
+drawn by make gds-picture from the run's final GDS, is runs/gds_88e0108.png.
 
 6 Checks on the repaired RTL
 ============================
@@ -602,27 +719,12 @@ Their answers stand in runs/mutants.rst.
 7 Open
 ======
 
-* Timing closure of the repaired design's layout. With the sample
-  buffers below the centre line (78da021) and their port B readers
-  clocked beside the macros' leaf (fb0976e), the global-route stage ends
-  with setup and hold met, and the ECO's fourth round input meets setup
-  by +0.010 ns and hold by +0.065 ns, short of the rounds' 45 ps target.
-  What is left on the sample buffers' read is 1.08 ns of wire from the
-  stack's top face to the registers west of it (Section 5).
-* The resizer's repairs in the ECO rounds stopped on SIGSEGV in the
-  global router, or on RSZ-0074, on routed nets; the repair session now
-  unroutes the nets of the paths under the setup margin first, which
-  removed the crash on the one round tried, but the rerouted round read
-  -0.033 ns (trial xt).
-* The antenna diode step stopped twice in trial xt on its own check
-  FLW-0958: its legalisation moved one cell other than the diodes. A failed session
-  now runs again without them, so such a round mends only hold (delay
-  cells), slew and load (repeaters) and no setup; in trial xt the round
-  after such a session read -0.049 ns, and the antenna diode step then
-  stopped on its own legalisation check (Section 5).
-* The clean-checkout make signoff of the release commit, and with it every
-  sign-off check but grid, ir and routing on the repaired design's layout.
-  It takes about 2.3 hours to the ECO's fourth round; none has yet run to
-  its end.
-* The figures of the hand-off documents, which give release 1.2's layout
-  until release 1.3 is laid out, and the README's release 1.3 section.
+* The four sign-off failures of the 88e0108 run (Section 5): the scan
+  link from spi_sck to fe_clk registers, the gated port B collar
+  registers on the ungated read branch, and the SPI field register's
+  names in the crossings check. Each fix changes a stage's input, so the
+  next clean-checkout run rebuilds from synthesis.
+* The read branch's groups of eight are cut by height, so along the pin
+  face each leaf spans up to 630 um (Section 5, trial xd).
+* The hand-off documents and the README's targets table give release
+  1.2's layout (72698c0), whose RTL lacks the six repairs.

@@ -308,4 +308,16 @@ xt      rel-fb's ECO from round 4, with   routed     -0.049   n/a        +0.080 
 xt      again from round 4, the setup     routed     -0.033   n/a        +0.065  n/a      not run n/a        n/a     n/a
         repair's paths unrouted first;
         round 5 input
+rel-88  clean-checkout make signoff of    global rt. +0.004   0          -0.036  0        not run n/a        n/a     n/a
+        88e0108 (readers at the pin
+        face); end of the global-route
+        stage
+rel-88  ECO round 1 input, routed         routed     -0.153   n/a        -0.105  n/a      0       n/a        n/a     n/a
+rel-88  final layout, sign-off (the ECO  final      -3.286   -3.286     +0.067  n/a      0       1615816    82733   58.4%
+        read +0.165 ns); FAIL on one scan
+        link's setup, crossings, equiv
+        and rtl
+xd      rel-88's placement, read branch   global rt. 0.000    0          -0.002  0        not run n/a        n/a     n/a
+        groups along the face; end of
+        the global-route stage
 ======= ================================= ========== ======== ========== ======= ======== ======= ========== ======= =====

@@ -145,30 +145,26 @@ bumpjump case two channels jump forward only with the Q term of the
 very-early power and one holds its counter only with the Q term of the
 prompt power, which catches two mutants of the discriminator's dot-sum
 select that the bench passed before; two [[fault]] entries plant them in
-every whole sign-off run (runs/mutants.rst, Section 5). The layout of
-this RTL is not yet signed off. With release 1.2's floorplan the sample buffer
-stack stood in lane 0's memory front, lane 0's logic lay on three sides
-of it, and the ECO stalled at -0.413 ns on lane 0's measurement latch
-(trial x14, on a routed database that the clean-checkout run of 7295ddb
-made byte for byte). The stack now stands below the core's centre line
-(commit 78da021), which keeps lane 0 in its quadrant, and the registers
-that read the sample buffers' port B take their clock beside the
-macros' own leaf (commit fb0976e), which turned 0.41 ns of clock skew
-against that read into 0.13 ns in its favour. The clean-checkout make signoff run of fb0976e ended
-its global-route stage at +0.007 ns of setup and +0.050 ns of hold,
-routed with no violation, and its ECO rounds read -0.215, -0.122,
--0.106 and +0.010 ns of setup; round 4's repair then stopped on a crash
-of the resizer (SIGSEGV in the global router), and the run ended there
-(runs/release_1.3.rst, Sections 5 and 7). The ECO rule now runs such a
-session again without the resizer's repairs; taken on from round 4 in
-trial xt, that kept the ECO going, but round 5's input read -0.049 ns
-at the same read and the antenna diode step then stopped on its own
-legalisation check. The crash comes from the resizer's work on routed
-nets: the repair session now unroutes the nets of the paths it repairs,
-which let round 4's repair run to its end in a second trial, but the
-rerouted round 5 read -0.033 ns. No clean-checkout run of
-the repaired design has yet reached its sign-off. The figures above and
-the hand-off documents' layout figures are release 1.2's.
+every whole sign-off run (runs/mutants.rst, Section 5).
+
+The layout of this RTL is not signed off. The sample buffer stack stands
+below the core's centre line (commit 78da021), the registers that read
+the buffers' port B take their clock beside the macros' own leaf (commit
+fb0976e) and stand at their B_DOUT pins (commit 88e0108), and the
+antenna diode step locks every cell but its own diodes. The
+clean-checkout make signoff run of 88e0108 closed its ECO in four
+rounds (setup +0.165 ns and hold +0.067 ns on the ECO's extraction),
+and every own check passed on its layout, but the sign-off gave SIGNOFF
+FAIL on four checks (runs/clean_run_88e0108.txt; runs/release_1.3.rst,
+Section 5). A scan link from an SPI register to a sample register misses
+setup by 3.286 ns in func, because every mode times the scan data input
+and only the flow SDC bounds that clock pair. The port B collars'
+registers were moved onto the ungated read branch by fb0976e's tree
+change, so equiv and rtl find 64 registers whose next state differs.
+Synthesis recodes the SPI field register one-hot and two of its flops
+lose their names, so the crossings check's entry for the SPI side misses
+them. Their fixes are open, and the figures above and the hand-off
+documents' layout figures are release 1.2's.
 
 ## Release 1.2
 
